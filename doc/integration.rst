@@ -1,0 +1,126 @@
+=================
+Integration notes
+=================
+
+Merope-RX is delivered as one flat hard block, ``merope_rx``, placed between the channelizer on its
+west side and the host subsystem on its east side. Two revisions share the outline, the pins and the
+macro placement: the base revision (``merope_rx``) and the final revision (``merope_rx_final``), which
+adds the noise-variance estimator. The hand-off views of each are GDS, LEF, Liberty, the netlist, SPEF
+and SDC, together with the pin definition.
+
+The outline is a rectangle of 1.4:1, about 2.64 x 1.89 mm. It is provisional until RTL freeze, when it
+is set from the synthesized base netlist at 50% utilization. The frozen outline will be recorded in
+``runs/`` and in the LEF.
+
+
+Pins
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 12 28
+
+   * - Edge
+     - Ports
+     - Pins
+     - Neighbour
+   * - West
+     - ``fe_sample_*`` (37 inputs), ``fe_corr_*`` (37 outputs)
+     - 74
+     - Channelizer
+   * - East
+     - ``host_in_*``, ``host_out_*``
+     - 68
+     - Host subsystem
+   * - South
+     - ``core_clk``, ``core_rst_n``, ``host_clk``, ``host_rst_n``, ``scan_en``, ``scan_mode``,
+       ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 22
+     - Chip clock, reset and test
+   * - North
+     - none
+     - 0
+     -
+
+The ``fe_`` pins lie within the height of the logic spine, in the middle of the west edge, and the
+south pins in the gaps between the macro columns. Pin layers and positions are those of the delivered
+LEF and are identical in both revisions. Port functions are in ``interface.rst``.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 34 34
+
+   * - Clock
+     - Period
+     - Insertion delay, slow corner
+     - Insertion delay, fast corner
+   * - ``core_clk``
+     - 8.695 ns
+     - measured at the clock tree stage
+     - measured at the clock tree stage
+   * - ``host_clk``
+     - 20 ns
+     - measured at the clock tree stage
+     - measured at the clock tree stage
+
+The figures are the mean clock arrival at the port registers, from the clock pin. They will be
+published here once the clock tree stage has run.
+
+The ``fe_`` ports have 5.65 ns of external delay in each direction, which leaves 2.785 ns inside the
+block, counted from the mean arrival at the block's registers. The chip must therefore deliver the
+channelizer's clock with the same insertion delay as the block's ``core_clk``, within the chip's own
+skew budget, to keep that split valid. The host link assumes 9.0 ns of external delay each way on
+``host_clk`` and leaves 10.4 ns inside the block. The host subsystem's clock is matched to the block's
+``host_clk`` insertion delay in the same way, with a much wider margin.
+
+In the ``shift`` mode both clock ports carry the 25 MHz tester clock.
+
+
+Power
+=====
+
+The block's supply pins are its TopMetal1 straps. Nothing is drawn on TopMetal2, which belongs to the
+chip. The chip's TopMetal2 grid must cross the straps and drop vias onto them.
+
+For the static IR-drop analysis we assume chip TopMetal2 straps at a 200 um pitch, at right angles to
+the block's TopMetal1 straps, with a source at each crossing. The 3% per rail is split between the
+chip grid above TopMetal2 and the block below it, because the two drops add. What we judge in the
+block is its share, from the crossings down to the cells. The chip must keep its grid drop at the
+crossings within the rest of the 3%. A coarser chip grid than 200 um raises the block's share, and the
+analysis must then be repeated with the real pitch.
+
+The measured share of each rail will be recorded in ``runs/`` at sign-off.
+
+
+Reset sequencing
+================
+
+``core_rst_n`` and ``host_rst_n`` are independent. Either can be asserted at any time without a clock,
+and each is released through two flops of its own clock, so the clock must run for release to take
+effect. They may be released in either order.
+
+- After a core reset all channels return to its default settings, and the block needs 512 core
+  cycles to clear its equalizer memories before it takes samples. The host must send its settings
+  again.
+- A host reset alone loses only the packets on the link. The settings, the lock of each channel and
+  the decoding in progress survive. Codewords finished during the host reset are discarded and show as
+  a gap in the sequence numbers.
+- ``host_in_ready`` and ``host_out_valid`` stay low until both domains are out of reset and each has
+  seen the other's release.
+- ``scan_mode`` and ``scan_en`` must be held low in functional operation.
+
+The full behaviour at the ports is in ``interface.rst``.
+
+
+Final revision
+==============
+
+The final revision adds a per-channel noise-variance estimator between the equalizer and the
+demapper. It needs no new pins. Bit 17 of the first payload word of a channel-settings packet selects
+the LLR scale source, 0 for the host-written scale and 1 for the estimated scale. The base revision
+stores the bit and ignores it, so host software can be written for both revisions alike. Writing 0
+keeps the host-written scale in both revisions.
