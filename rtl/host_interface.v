@@ -1,0 +1,201 @@
+// Host link crossing with one asynchronous FIFO in each direction and the pin registers.
+module host_interface (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        scan_en,
+    input  wire        scan_mode,
+    input  wire        host_clk,
+    input  wire        host_rst_n,       // host local reset
+    output wire        rx_valid,
+    output wire [31:0] rx_data,
+    input  wire        rx_ready,
+    input  wire        tx_valid,
+    input  wire [31:0] tx_data,
+    output wire        tx_ready,
+    output wire        link_down,
+    input  wire [31:0] host_in_data,
+    input  wire        host_in_valid,
+    output wire        host_in_ready,
+    output wire [31:0] host_out_data,
+    output wire        host_out_valid,
+    input  wire        host_out_ready
+);
+
+    // Reset rules of the link, and why no phantom or stale word can appear.
+    //
+    // Each side has an alive flag that its own reset clears at once. The far
+    // side sees the flag through a synchronizer and, while it reads low,
+    // holds its half of both FIFOs cleared and its ports closed. It also
+    // echoes what it sees back through a second synchronizer. Alive rises
+    // again only after the echo has been seen low, so even a short reset is
+    // always noticed and acted on by the far side. A side opens only after
+    // the echo has been seen high as well, so it never moves a word before
+    // the far side is certain to notice its next reset, and it then waits
+    // four more cycles.
+    //
+    // A reset throws the pointers of its own side to zero in one jump. The
+    // pointers cross through a synchronizer and two further flops, while the
+    // alive flag crosses through the synchronizer alone. The far side
+    // therefore closes at least one cycle before the first value of the jump
+    // can reach its pointer compare, and it stays closed until its own
+    // pointers are zero and the delayed copies of the reset pointers read
+    // zero as well. From then on both sides start from equal pointers, so
+    // a reader can only see words written after the clear (no stale word),
+    // and every pointer step it sees is a single Gray step of a real write
+    // (no phantom word). Storage is never cleared because a slot can only be
+    // read after the pointer step that follows its write has crossed over.
+
+    wire unused_scan = scan_en | scan_mode;
+
+    // LINK HANDSHAKE
+    wire core_alive;
+    wire core_echo;
+    wire core_clear;
+    wire core_active;
+    wire host_alive;
+    wire host_echo;
+    wire host_clear;
+    wire host_active;
+
+    link_handshake u_core_link (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .far_alive (host_alive),
+        .far_echo  (host_echo),
+        .alive     (core_alive),
+        .echo      (core_echo),
+        .clear     (core_clear),
+        .active    (core_active)
+    );
+
+    link_handshake u_host_link (
+        .clk       (host_clk),
+        .rst_n     (host_rst_n),
+        .far_alive (core_alive),
+        .far_echo  (core_echo),
+        .alive     (host_alive),
+        .echo      (host_echo),
+        .clear     (host_clear),
+        .active    (host_active)
+    );
+
+    assign link_down = ~core_active;
+
+    // HOST IN PINS
+    reg        in_ready_reg;
+    reg        in_valid_reg;
+    reg [31:0] in_data_reg;
+    wire [4:0] in_used;
+
+    // Ready may rise only with room for the word in the pin register and the
+    // two that can be accepted before the used count reflects them.
+    wire in_room = (in_used <= 5'd13);
+
+    always @(posedge host_clk or negedge host_rst_n) begin
+        if (!host_rst_n) begin
+            in_ready_reg <= 1'b0;
+            in_valid_reg <= 1'b0;
+            in_data_reg <= 32'd0;
+        end else begin
+            in_ready_reg <= host_active & in_room;
+            in_valid_reg <= host_in_valid & in_ready_reg & host_active;
+            in_data_reg <= host_in_data;
+        end
+    end
+
+    assign host_in_ready = in_ready_reg;
+
+    // HOST TO CORE FIFO
+    wire rx_empty;
+
+    async_fifo #(
+        .WIDTH (32)
+    ) u_rx_fifo (
+        .write_clk    (host_clk),
+        .write_rst_n  (host_rst_n),
+        .write_clear  (host_clear),
+        .write_enable (in_valid_reg & host_active),
+        .write_data   (in_data_reg),
+        .write_used   (in_used),
+        .read_clk     (clk),
+        .read_rst_n   (rst_n),
+        .read_clear   (core_clear),
+        .read_enable  (rx_valid & rx_ready),
+        .read_data    (rx_data),
+        .read_empty   (rx_empty)
+    );
+
+    assign rx_valid = core_active & ~rx_empty;
+
+    // CORE TO HOST FIFO
+    // Words offered while the link is down are taken and dropped so that the
+    // packet sources never stall on a host in reset.
+    wire [4:0] tx_used;
+    wire       tx_full = (tx_used == 5'd16);
+    wire       out_empty;
+    wire [31:0] out_word;
+    wire       out_pop;
+
+    assign tx_ready = ~core_active | ~tx_full;
+
+    async_fifo #(
+        .WIDTH (32)
+    ) u_tx_fifo (
+        .write_clk    (clk),
+        .write_rst_n  (rst_n),
+        .write_clear  (core_clear),
+        .write_enable (tx_valid & core_active & ~tx_full),
+        .write_data   (tx_data),
+        .write_used   (tx_used),
+        .read_clk     (host_clk),
+        .read_rst_n   (host_rst_n),
+        .read_clear   (host_clear),
+        .read_enable  (out_pop),
+        .read_data    (out_word),
+        .read_empty   (out_empty)
+    );
+
+    // HOST OUT PINS
+    // host_out_ready is registered at the pin, so a word is shown for one
+    // cycle and the next cycle checks the captured ready. A word is shown
+    // again until it is taken, which limits the link to one word every two
+    // host cycles.
+    reg        out_valid_reg;
+    reg [31:0] out_data_reg;
+    reg        out_holding;
+    reg        out_ready_reg;
+
+    wire out_taken = out_holding & ~out_valid_reg & out_ready_reg;
+    wire out_free = ~out_holding | out_taken;
+
+    assign out_pop = host_active & ~out_valid_reg & out_free & ~out_empty;
+
+    always @(posedge host_clk or negedge host_rst_n) begin
+        if (!host_rst_n) begin
+            out_ready_reg <= 1'b0;
+            out_valid_reg <= 1'b0;
+            out_holding <= 1'b0;
+            out_data_reg <= 32'd0;
+        end else begin
+            out_ready_reg <= host_out_ready;
+            if (!host_active) begin
+                out_valid_reg <= 1'b0;
+                out_holding <= 1'b0;
+            end else if (out_valid_reg) begin
+                out_valid_reg <= 1'b0;
+            end else if (out_pop) begin
+                out_valid_reg <= 1'b1;
+                out_holding <= 1'b1;
+                out_data_reg <= out_word;
+            end else if (out_holding & ~out_ready_reg) begin
+                out_valid_reg <= 1'b1;
+            end else begin
+                out_holding <= 1'b0;
+            end
+        end
+    end
+
+    assign host_out_valid = out_valid_reg;
+    assign host_out_data = out_data_reg;
+
+endmodule
