@@ -185,7 +185,8 @@ def schedule_cycles(layers, node_units, l0, iterations):
     layers is the processing order as [(column, shift), ...] per layer. One word
     is read per cycle. The writes of a row group begin L0 + 1 cycles after its
     last read and follow in read order, so without stalls a word read at t in a
-    group of d reads is written at t + d + L0.
+    group of d reads is written at t + d + L0. There is one write port, so a
+    group's writes also queue behind the previous group's.
     """
     groups = Z // node_units
     written = {}
@@ -201,7 +202,7 @@ def schedule_cycles(layers, node_units, l0, iterations):
                     # A read of a word with a pending write waits for the cycle after the write
                     cycle = max(cycle, written.get(word, -1) + 1)
                     cycle += 1
-                first_write = cycle + l0
+                first_write = max(cycle + l0, last_write + 1)
                 for position, word in enumerate(words):
                     written[word] = first_write + position
                 last_write = first_write + len(words) - 1
