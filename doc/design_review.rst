@@ -4,8 +4,8 @@ Design review
 
 The architecture was reviewed before design work by readers who had no part in it and had only the
 requirements and the architecture plan. Each worked concrete cases through the plan and reported only
-faults that a case could show. R1 to R7 come from that round and R8 to R12 from a second round on
-the specification. Every fix below is in ``plan.rst`` and ``interface.rst``.
+faults that a case could show. R1 to R7 come from that round, R8 to R12 from a second round on
+the specification, and R13 and R14 from the model and unit runs. Every fix below is in ``plan.rst`` and ``interface.rst``.
 
 Bench runs are named by their ``test=`` argument. Flow runs are named by their stage.
 
@@ -124,6 +124,22 @@ Bench runs are named by their ``test=`` argument. Flow runs are named by their s
        each of the sixteen channels has staging for 2 samples and 1 decision. The results do not
        depend on timing.
      - ``test=lane_rate``, ``test=channels``
+   * - R13
+     - With one channel at one sample every 32 cycles the lane is fully busy. When the first lock
+       moves the channel's sample phase, one extra pass runs, the lane never catches up, the two
+       staging slots overflow and the frame is lost.
+     - medium
+     - The accepted rate is one sample every 35 cycles, summed over all channels. The lane then
+       drains the extra pass within 11 symbols.
+     - ``test=workload`` and ``test=rate_limit`` at 35 cycles, ``test=over_rate`` above it
+   * - R14
+     - The frame search at a threshold of 14, kept running in TENTATIVE, hit on random data about
+       once per 1,000 symbols and moved a good frame off its position (12% of first frames lost in
+       the model).
+     - medium
+     - The search needs all 16 signs and runs only while UNLOCKED. A false entry costs at most one
+       block, until the check at s = 127.
+     - ``test=acquisition``, ``test=codes``
 
 The first round also checked the following and found them sound:
 

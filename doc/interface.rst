@@ -400,7 +400,10 @@ Requests meet in the following places. The outcome is fixed unless the order is 
 Rates and backpressure
 ======================
 
-The lane accepts one sample every 32 core cycles on average, summed over all channels. The decoder
+The block accepts one sample every 35 core cycles on average, summed over all channels. The lane's
+raw capacity is one every 32, and the margin drains the extra pass of a phase move at acquisition. A
+single channel at one sample every 32 cycles works until its first lock moves its phase, which then
+overruns its staging and loses that frame (the channel locks again at the next frame). The decoder
 accepts one codeword per iteration limit times the cycles per iteration of its code. The lower of the
 two sets the accepted input rate (see ``plan.rst``, input rate limit).
 

@@ -194,18 +194,22 @@ and the metric is the larger of the two magnitudes.
    * - State
      - Behaviour
    * - UNLOCKED
-     - Each sample is scored against F in the register of its parity. A metric of 14 or more moves
-       the channel to TENTATIVE, sets p to the parity of this sample and makes it the on-time sample
-       of s = 15. A pass runs at it as a probe symbol.
+     - Each sample is scored against F in the register of its parity. A metric of 16 (all sixteen
+       signs of I or of Q agree with F, in either polarity) moves the channel to TENTATIVE, sets p to
+       the parity of this sample and makes it the on-time sample of s = 15. A pass runs at it as a
+       probe symbol.
    * - TENTATIVE
-     - The F search continues on each sample, and a hit restarts the frame as above, which drops the
-       partial codeword. At the end of the first block probe (s = 127) the p register is scored
+     - The F search stops. At the end of the first block probe (s = 127) the p register is scored
        against P. A metric of 12 or more moves the channel to LOCKED, otherwise it returns to
        UNLOCKED and the frame is dropped.
    * - LOCKED
      - At each probe end (s = 112 b + 15) the p register is scored against the expected pattern (F
        for b = 0, P otherwise). Below 12 is a miss. Two misses in a row return the channel to
        UNLOCKED and drop the frame.
+
+The search runs only while UNLOCKED and needs a full match, because random data symbols matched a
+threshold of 14 about once per 1,000 symbols in the model and pulled a good frame off its position.
+A false entry on data costs at most one block, until the check at s = 127.
 
 A pass is locked when the state is TENTATIVE or LOCKED. Only locked passes update taps, produce
 symbols for the demapper and feed the estimators. Unlocked passes still run, slice as data symbols
@@ -246,8 +250,11 @@ is ``e = sat16(d - y)``, per axis. Each pass writes its decision to the decision
 not.
 
 One pass is 64 lane cycles, 32 feedforward and 32 feedback multiply-accumulates, and passes of any
-channels run back to back. The sample rate that the lane accepts is therefore one sample every 32
-cycles on average, summed over all channels. One channel may take all of it.
+channels run back to back, so the lane's raw capacity is one sample every 32 cycles, summed over all
+channels. When acquisition moves a channel's sample phase, one extra pass runs, and the lane must
+drain it before the channel's two staging slots overflow. The accepted rate is therefore one sample
+every 35 cycles on average, summed over all channels, and one channel may take all of it. At 35 cycles
+the lane gains 6 cycles per symbol and drains the extra 64 cycles within 11 symbols.
 
 LMS lane
 --------
@@ -543,17 +550,19 @@ Input rate limit
 
 The highest accepted input rate is the lower of two rates.
 
-- Lane. A pass takes 64 cycles and runs once per two samples, so the lane takes one sample every 32
-  cycles, summed over all channels. A frame needs 64 x 112 B cycles, 14,336 at 64-QAM.
+- Lane. A pass takes 64 cycles and runs once per two samples, so the lane's capacity is one sample
+  every 32 cycles, summed over all channels. With the margin for a phase move at acquisition the
+  accepted rate is one sample every 35 cycles, and a frame then needs 70 x 112 B cycles, 15,680 at
+  64-QAM.
 - Decoder. A codeword needs its iteration limit times the cycles per iteration, plus a pipeline tail
   of d + 5 cycles. A frame brings 1,152 LLRs in 2,688 / m samples, 448 at 64-QAM.
 
-For one channel at 64-QAM, rate 1/2, 20 iterations and N = 8 the decoder needs 20 x 516 = 10,320
-cycles per codeword and the lane 14,336, so the lane sets the limit at one sample per 32 cycles. The
-decoder takes over above 14,336 / 516 = 27.8 iterations, and at 31 iterations the limit is
-31 x 516 / 448 = 35.7 cycles per sample. At N = 6, 20 x 688 = 13,760 cycles still fits under 14,336.
-At the design targets of 600 and 776 cycles the decoder needs 12,000 and 15,520 cycles, so a decoder
-at the N = 6 target would set the limit at 15,520 / 448 = 34.6 cycles per sample.
+For one channel at 64-QAM, rate 1/2, 20 iterations and N = 8 the decoder needs 20 x 516 + 13 =
+10,333 cycles per codeword and the lane 15,680, so the lane sets the limit at one sample per 35
+cycles. The decoder takes over above 15,680 / 516 = 30.4 iterations, and at 31 iterations the limit
+is 31 x 516 / 448 = 35.7 cycles per sample. At N = 6, 20 x 688 + 13 = 13,773 cycles still fits under
+15,680. At the design targets of 600 and 776 cycles the decoder needs 12,000 and 15,520 cycles, both
+under 15,680.
 
 Above the limit the page pool absorbs bursts until it runs out of pages, after which codewords are
 dropped and counted. A channel that sends faster than its staging can drain loses samples and its
