@@ -18,8 +18,7 @@ module eq_arrival (
     // STAGING
     input  wire [31:0] stage_count,
     input  wire        queue_two_free,
-    output wire        push_valid,
-    output wire [3:0]  push_channel,
+    output wire [15:0] push_select,        // one-hot channel of an accepted sample
     output wire [31:0] push_sample,
 
     // PASS REQUESTS
@@ -47,6 +46,7 @@ module eq_arrival (
     // STAGE A
     reg        a_valid;
     reg [3:0]  a_channel;
+    reg [15:0] a_select;                   // one-hot copy of a_channel
     reg [31:0] a_sample;
     reg        a_enable;
     reg [15:0] a_pattern_frame;
@@ -63,6 +63,7 @@ module eq_arrival (
         if (!rst_n) begin
             a_valid <= 1'b0;
             a_channel <= 4'd0;
+            a_select <= 16'd1;
             a_sample <= 32'd0;
             a_enable <= 1'b0;
             a_pattern_frame <= 16'd0;
@@ -72,6 +73,7 @@ module eq_arrival (
         end else begin
             a_valid <= sample_valid;
             a_channel <= sample_channel;
+            a_select <= 16'd1 << sample_channel;
             a_sample <= {sample_i, sample_q};
             a_enable <= s_enable;
             a_pattern_frame <= s_pattern_frame;
@@ -89,34 +91,51 @@ module eq_arrival (
     // sample parity on the symbol timing, and the pass it removes clears the backlog.
     reg [15:0] drop_next;
 
-    wire [1:0] used = stage_count[2*a_channel +: 2];
-    wire       offered = a_valid && a_enable && init_done;
-    wire       accept = offered && !drop_next[a_channel] && used != 2'd2 && queue_two_free;
-    wire       overrun = offered && !accept;
-    wire       sample_parity = parity[a_channel];
-    wire [4:0] sign_index = {a_channel, sample_parity};
+    // Admission is decided per channel so that no channel decode sits in front of the staging enables.
+    reg [15:0] room;
+
+    integer channel_index;
+
+    always @(*) begin
+        for (channel_index = 0; channel_index < 16; channel_index = channel_index + 1)
+            room[channel_index] = stage_count[2*channel_index +: 2] != 2'd2 && !drop_next[channel_index];
+    end
+
+    wire        offered = a_valid && a_enable && init_done;
+    wire [15:0] admit = (offered && queue_two_free) ? (a_select & room) : 16'd0;
+    wire        accept = |admit;
+    wire        overrun = offered && !accept;
+    wire        sample_parity = |(parity & a_select);
     wire [31:0] signs = sample_parity ? a_signs[63:32] : a_signs[31:0];
     wire [15:0] shifted_i = {a_sample[31], signs[31:17]};
     wire [15:0] shifted_q = {a_sample[15], signs[15:1]};
     wire        unused_oldest_signs = signs[16] ^ signs[0];
 
-    assign push_valid = accept;
-    assign push_channel = a_channel;
+    assign push_select = admit;
     assign push_sample = a_sample;
 
+    // Summed as a tree because a chain of increments is too deep for one cycle.
     function [4:0] popcount;
         input [15:0] bits;
-        integer bit_index;
+        reg [15:0] pairs;
+        reg [11:0] nibbles;
+        reg [7:0]  bytes;
+        integer group;
         begin
-            popcount = 5'd0;
-            for (bit_index = 0; bit_index < 16; bit_index = bit_index + 1)
-                popcount = popcount + {4'd0, bits[bit_index]};
+            for (group = 0; group < 8; group = group + 1)
+                pairs[2*group +: 2] = {1'b0, bits[2*group]} + {1'b0, bits[2*group+1]};
+            for (group = 0; group < 4; group = group + 1)
+                nibbles[3*group +: 3] = {1'b0, pairs[4*group +: 2]} + {1'b0, pairs[4*group+2 +: 2]};
+            for (group = 0; group < 2; group = group + 1)
+                bytes[4*group +: 4] = {1'b0, nibbles[6*group +: 3]} + {1'b0, nibbles[6*group+3 +: 3]};
+            popcount = {1'b0, bytes[3:0]} + {1'b0, bytes[7:4]};
         end
     endfunction
 
     reg        b_accept;
     reg        b_overrun;
     reg [3:0]  b_channel;
+    reg [15:0] b_select;
     reg        b_parity;
     reg [1:0]  b_modulation;
     reg [4:0]  b_frame_i;                  // mismatches against F and P
@@ -125,6 +144,7 @@ module eq_arrival (
     reg [4:0]  b_block_q;
 
     integer slot;
+    integer channel_number;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -137,6 +157,7 @@ module eq_arrival (
             b_accept <= 1'b0;
             b_overrun <= 1'b0;
             b_channel <= 4'd0;
+            b_select <= 16'd1;
             b_parity <= 1'b0;
             b_modulation <= 2'd0;
             b_frame_i <= 5'd0;
@@ -147,18 +168,26 @@ module eq_arrival (
             b_accept <= accept;
             b_overrun <= overrun;
             b_channel <= a_channel;
+            b_select <= a_select;
             b_parity <= sample_parity;
             b_modulation <= a_modulation;
             b_frame_i <= popcount(shifted_i ^ a_pattern_frame);
             b_frame_q <= popcount(shifted_q ^ a_pattern_frame);
             b_block_i <= popcount(shifted_i ^ a_pattern_block);
             b_block_q <= popcount(shifted_q ^ a_pattern_block);
-            if (offered)
-                drop_next[a_channel] <= overrun && !drop_next[a_channel];
-            if (accept) begin
-                parity[a_channel] <= ~sample_parity;
-                sign_i[sign_index] <= shifted_i;
-                sign_q[sign_index] <= shifted_q;
+            for (channel_number = 0; channel_number < 16; channel_number = channel_number + 1) begin
+                if (offered && a_select[channel_number])
+                    drop_next[channel_number] <= overrun && !drop_next[channel_number];
+                if (admit[channel_number]) begin
+                    parity[channel_number] <= ~parity[channel_number];
+                    if (parity[channel_number]) begin
+                        sign_i[2*channel_number+1] <= shifted_i;
+                        sign_q[2*channel_number+1] <= shifted_q;
+                    end else begin
+                        sign_i[2*channel_number] <= shifted_i;
+                        sign_q[2*channel_number] <= shifted_q;
+                    end
+                end
             end
         end
     end
@@ -188,14 +217,34 @@ module eq_arrival (
         endcase
     end
 
-    wire [1:0] current_state = state[b_channel];
-    wire [6:0] current_position = position[b_channel];
-    wire [3:0] current_block = block[b_channel];
+    // Channel state is read through the one-hot select rather than a mux tree.
+    reg [1:0] current_state;
+    reg [6:0] current_position;
+    reg [3:0] current_block;
+
+    integer read_index;
+
+    always @(*) begin
+        current_state = 2'd0;
+        current_position = 7'd0;
+        current_block = 4'd0;
+        for (read_index = 0; read_index < 16; read_index = read_index + 1) begin
+            current_state = current_state | (state[read_index] & {2{b_select[read_index]}});
+            current_position = current_position | (position[read_index] & {7{b_select[read_index]}});
+            current_block = current_block | (block[read_index] & {4{b_select[read_index]}});
+        end
+    end
+
+    wire current_missed = |(missed & b_select);
+    wire current_phase = |(phase & b_select);
+    wire current_since = |(since & b_select);
+    wire current_owed = |(abort_owed & b_select);
+
     wire       block_end = current_position == 7'd111;
     wire       frame_wrap = block_end && current_block == last_block;
     wire [6:0] next_position = block_end ? 7'd0 : current_position + 7'd1;
     wire [3:0] next_block = frame_wrap ? 4'd0 : (block_end ? current_block + 4'd1 : current_block);
-    wire       on_time = b_parity == phase[b_channel];
+    wire       on_time = b_parity == current_phase;
     wire       hit = current_state == UNLOCKED && frame_hit;
     wire       next_probe = next_position < 7'd16;
     wire       next_probe_end = next_position == 7'd15;
@@ -211,7 +260,7 @@ module eq_arrival (
         pass = 1'b0;
         new_state = current_state;
         lost = 1'b0;
-        new_missed = missed[b_channel];
+        new_missed = current_missed;
         frame_start = 1'b0;
         if (hit) begin
             pass = 1'b1;
@@ -230,7 +279,7 @@ module eq_arrival (
                 end else if (next_probe_end) begin
                     if (expected_ok)
                         new_missed = 1'b0;
-                    else if (missed[b_channel])
+                    else if (current_missed)
                         lost = 1'b1;
                     else
                         new_missed = 1'b1;
@@ -250,7 +299,7 @@ module eq_arrival (
     wire       pass_probe_end = pass_locked && (hit || (tracking && next_probe_end));
     wire       pass_first = tracking && next_position == 7'd16 && next_block == 4'd0;
     wire       pass_last = tracking && next_position == 7'd111 && next_block == last_block;
-    wire       pass_abort = lost || abort_owed[b_channel];
+    wire       pass_abort = lost || current_owed;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -260,7 +309,7 @@ module eq_arrival (
             apply_channel <= 4'd0;
         end else begin
             request_valid <= b_accept && pass;
-            request_entry <= {b_channel, since[b_channel], pass_locked, pass_probe, pass_index, pass_block0,
+            request_entry <= {b_channel, current_since, pass_locked, pass_probe, pass_index, pass_block0,
                               pass_probe_end, hit, pass_first, pass_last, pass_abort};
             apply_valid <= b_accept && frame_start;
             apply_channel <= b_channel;
@@ -308,26 +357,28 @@ module eq_arrival (
                 else if (pass_done && pass_done_channel == index[3:0] && !(request_valid && request_entry[16:13] == index[3:0]))
                     outstanding[index] <= outstanding[index] - 3'd1;
             end
-            if (owed_abort_taken)
-                abort_owed[owed_abort_channel] <= 1'b0;
-            if (b_overrun) begin
-                if (state[b_channel] != UNLOCKED)
-                    abort_owed[b_channel] <= 1'b1;
-                state[b_channel] <= UNLOCKED;
-            end else if (b_accept) begin
-                state[b_channel] <= new_state;
-                missed[b_channel] <= new_missed;
-                since[b_channel] <= !pass;
-                if (hit) begin
-                    phase[b_channel] <= b_parity;
-                    position[b_channel] <= 7'd15;
-                    block[b_channel] <= 4'd0;
-                end else if (on_time && current_state != UNLOCKED) begin
-                    position[b_channel] <= next_position;
-                    block[b_channel] <= next_block;
+            for (index = 0; index < 16; index = index + 1) begin
+                if (owed_abort_taken && owed_abort_channel == index[3:0])
+                    abort_owed[index] <= 1'b0;
+                if (b_overrun && b_select[index]) begin
+                    if (current_state != UNLOCKED)
+                        abort_owed[index] <= 1'b1;
+                    state[index] <= UNLOCKED;
+                end else if (b_accept && b_select[index]) begin
+                    state[index] <= new_state;
+                    missed[index] <= new_missed;
+                    since[index] <= !pass;
+                    if (hit) begin
+                        phase[index] <= b_parity;
+                        position[index] <= 7'd15;
+                        block[index] <= 4'd0;
+                    end else if (on_time && current_state != UNLOCKED) begin
+                        position[index] <= next_position;
+                        block[index] <= next_block;
+                    end
+                    if (pass)
+                        abort_owed[index] <= 1'b0;
                 end
-                if (pass)
-                    abort_owed[b_channel] <= 1'b0;
             end
             if (disable_valid)
                 state[disable_channel] <= UNLOCKED;

@@ -38,13 +38,16 @@ module eq_estimator (
     wire signed [20:0] next_i = held_negative ? base_i - held_sample_i : base_i + held_sample_i;
     wire signed [20:0] next_q = held_negative ? base_q - held_sample_q : base_q + held_sample_q;
 
-    reg [5:0]         step;                // one-hot sequence after a probe end
+    reg [7:0]         step;                // one-hot sequence after a probe end
     reg signed [20:0] total_i;
     reg signed [20:0] total_q;
     reg signed [15:0] c16_i;
     reg signed [15:0] c16_q;
     reg        [17:0] magnitude;          // (|C_I| + |C_Q|) >> 4
+    reg        [15:0] gain;
     reg signed [31:0] cross_first;
+    reg signed [17:0] cross_upper;        // upper bits of the difference before the borrow
+    reg               cross_borrow;
 
     integer index;
 
@@ -118,30 +121,36 @@ module eq_estimator (
     reg  signed [15:0] multiplier_a;
     reg  signed [15:0] multiplier_b;
     wire signed [31:0] product;
-    wire signed [32:0] cross_difference = {cross_first[31], cross_first} - {product[31], product};
-    wire signed [17:0] cross_shifted = cross_difference[32:15];
-    wire unused_cross_bits = ^{cross_difference[14:0], magnitude_next[3:0]};
+    wire unused_magnitude_bits = ^magnitude_next[3:0];
+
+    // The difference is split at bit 15, so the borrow of the low half is applied one stage later.
+    wire signed [17:0] upper_difference = {cross_first[31], cross_first[31:15]} - {product[31], product[31:15]};
+    wire               lower_borrow = cross_first[14:0] < product[14:0];
+    wire signed [17:0] cross_shifted = cross_upper - {17'd0, cross_borrow};
 
     eq_multiplier u_mult (.clk(clk), .rst_n(rst_n), .a(multiplier_a), .b(multiplier_b), .product(product));
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            step <= 6'd0;
+            step <= 8'd0;
             total_i <= 21'sd0;
             total_q <= 21'sd0;
             c16_i <= 16'sd0;
             c16_q <= 16'sd0;
             magnitude <= 18'd0;
+            gain <= 16'd0;
             multiplier_a <= 16'sd0;
             multiplier_b <= 16'sd0;
             cross_first <= 32'sd0;
+            cross_upper <= 18'sd0;
+            cross_borrow <= 1'b0;
             corr_valid <= 1'b0;
             corr_channel <= 4'd0;
             corr_gain <= 16'd0;
             corr_freq <= 16'd0;
         end else begin
-            step <= {step[4:0], held_valid & held_end};
-            corr_valid <= step[5];
+            step <= {step[6:0], held_valid & held_end};
+            corr_valid <= step[7];
             if (held_valid && held_end) begin
                 total_i <= next_i;
                 total_q <= next_q;
@@ -154,21 +163,26 @@ module eq_estimator (
             if (step[1]) begin
                 multiplier_a <= c16_q;
                 multiplier_b <= previous_i;
+                if (gain_wide > 23'sd32767)
+                    gain <= 16'h7fff;
+                else if (gain_wide < -23'sd32768)
+                    gain <= 16'h8000;
+                else
+                    gain <= gain_wide[15:0];
             end
             if (step[2]) begin
                 multiplier_a <= c16_i;
                 multiplier_b <= previous_q;
             end
-            if (step[4])
+            if (step[5])
                 cross_first <= product;
-            if (step[5]) begin
+            if (step[6]) begin
+                cross_upper <= upper_difference;
+                cross_borrow <= lower_borrow;
+            end
+            if (step[7]) begin
                 corr_channel <= channel;
-                if (gain_wide > 23'sd32767)
-                    corr_gain <= 16'h7fff;
-                else if (gain_wide < -23'sd32768)
-                    corr_gain <= 16'h8000;
-                else
-                    corr_gain <= gain_wide[15:0];
+                corr_gain <= gain;
                 if (!have_previous)
                     corr_freq <= 16'd0;
                 else if (cross_shifted > 18'sd32767)

@@ -25,16 +25,13 @@ module eq_filter_lane (
 
     // LANE CLOCK GATE
     reg        op_valid;
-    reg  [1:0] product_valid;
-    reg  [1:0] product_first;
-    reg  [1:0] product_last;
-    reg        term_valid;
-    reg        term_first;
-    reg        term_last;
+    reg  [2:0] product_valid;
+    reg  [2:0] product_first;
+    reg  [2:0] product_last;
     reg        acc_done;
     reg        rounded_valid;
 
-    wire busy = operand_valid | op_valid | (|product_valid) | term_valid | acc_done | rounded_valid | result_valid;
+    wire busy = operand_valid | op_valid | (|product_valid) | acc_done | rounded_valid | result_valid;
     wire lane_clk;
 
     clock_gate u_gate (
@@ -79,67 +76,89 @@ module eq_filter_lane (
 
     always @(posedge lane_clk or negedge rst_n) begin
         if (!rst_n) begin
-            product_valid <= 2'd0;
-            product_first <= 2'd0;
-            product_last <= 2'd0;
+            product_valid <= 3'd0;
+            product_first <= 3'd0;
+            product_last <= 3'd0;
         end else begin
-            product_valid <= {product_valid[0], op_valid};
-            product_first <= {product_first[0], op_first};
-            product_last <= {product_last[0], op_last};
-        end
-    end
-
-    // COMPLEX PRODUCT
-    reg  signed [32:0] term_i;
-    reg  signed [32:0] term_q;
-
-    always @(posedge lane_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            term_valid <= 1'b0;
-            term_first <= 1'b0;
-            term_last <= 1'b0;
-            term_i <= 33'sd0;
-            term_q <= 33'sd0;
-        end else begin
-            term_valid <= product_valid[1];
-            term_first <= product_first[1];
-            term_last <= product_last[1];
-            term_i <= {tap_i_data_i[31], tap_i_data_i} - {tap_q_data_q[31], tap_q_data_q};
-            term_q <= {tap_i_data_q[31], tap_i_data_q} + {tap_q_data_i[31], tap_q_data_i};
+            product_valid <= {product_valid[1:0], op_valid};
+            product_first <= {product_first[1:0], op_first};
+            product_last <= {product_last[1:0], op_last};
         end
     end
 
     // ACCUMULATE
-    wire signed [39:0] term_wide_i = {{7{term_i[32]}}, term_i};
-    wire signed [39:0] term_wide_q = {{7{term_q[32]}}, term_q};
-    reg  signed [39:0] acc_i;
-    reg  signed [39:0] acc_q;
+    // The 40-bit sums are kept as two 20-bit halves. Carries out of the low half
+    // are held as two bits of weight 2^20 and enter the high half one cycle later,
+    // and the last pair is added when the result is rounded. The rounding constant
+    // is preloaded with the first term.
+    wire        term_valid = product_valid[2];
+    wire        term_first = product_first[2];
+    wire        term_last = product_last[2];
+    wire [39:0] wide_ii = {{8{tap_i_data_i[31]}}, tap_i_data_i};
+    wire [39:0] inverted_qq = ~{{8{tap_q_data_q[31]}}, tap_q_data_q};
+    wire [39:0] wide_iq = {{8{tap_i_data_q[31]}}, tap_i_data_q};
+    wire [39:0] wide_qi = {{8{tap_q_data_i[31]}}, tap_q_data_i};
+
+    reg  [19:0] acc_low_i;
+    reg  [19:0] acc_high_i;
+    reg  [1:0]  acc_carry_i;
+    reg  [19:0] acc_low_q;
+    reg  [19:0] acc_high_q;
+    reg  [1:0]  acc_carry_q;
+
+    wire [19:0] base_low_i = term_first ? 20'd8192 : acc_low_i;
+    wire [19:0] base_high_i = term_first ? 20'd0 : acc_high_i;
+    wire [1:0]  carry_in_i = term_first ? 2'd0 : acc_carry_i;
+    wire [19:0] base_low_q = term_first ? 20'd8192 : acc_low_q;
+    wire [19:0] base_high_q = term_first ? 20'd0 : acc_high_q;
+    wire [1:0]  carry_in_q = term_first ? 2'd0 : acc_carry_q;
+
+    // CARRY-SAVE STEP
+    // The +1 that completes the subtraction of the Q product goes into the free carry bit.
+    wire [19:0] sum_low_i = base_low_i ^ wide_ii[19:0] ^ inverted_qq[19:0];
+    wire [19:0] carry_low_i = (base_low_i & wide_ii[19:0]) | (base_low_i & inverted_qq[19:0]) | (wide_ii[19:0] & inverted_qq[19:0]);
+    wire [20:0] low_i = {1'b0, sum_low_i} + {1'b0, carry_low_i[18:0], 1'b1};
+    wire [19:0] sum_high_i = base_high_i ^ wide_ii[39:20] ^ inverted_qq[39:20];
+    wire [19:0] carry_high_i = (base_high_i & wide_ii[39:20]) | (base_high_i & inverted_qq[39:20]) | (wide_ii[39:20] & inverted_qq[39:20]);
+    wire [19:0] high_i = sum_high_i + {carry_high_i[18:0], carry_in_i[1]} + {19'd0, carry_in_i[0]};
+
+    wire [19:0] sum_low_q = base_low_q ^ wide_iq[19:0] ^ wide_qi[19:0];
+    wire [19:0] carry_low_q = (base_low_q & wide_iq[19:0]) | (base_low_q & wide_qi[19:0]) | (wide_iq[19:0] & wide_qi[19:0]);
+    wire [20:0] low_q = {1'b0, sum_low_q} + {1'b0, carry_low_q[18:0], 1'b0};
+    wire [19:0] sum_high_q = base_high_q ^ wide_iq[39:20] ^ wide_qi[39:20];
+    wire [19:0] carry_high_q = (base_high_q & wide_iq[39:20]) | (base_high_q & wide_qi[39:20]) | (wide_iq[39:20] & wide_qi[39:20]);
+    wire [19:0] high_q = sum_high_q + {carry_high_q[18:0], carry_in_q[1]} + {19'd0, carry_in_q[0]};
+
+    wire unused_carry_bits = carry_high_i[19] ^ carry_high_q[19];
 
     always @(posedge lane_clk or negedge rst_n) begin
         if (!rst_n) begin
-            acc_i <= 40'sd0;
-            acc_q <= 40'sd0;
+            acc_low_i <= 20'd0;
+            acc_high_i <= 20'd0;
+            acc_carry_i <= 2'd0;
+            acc_low_q <= 20'd0;
+            acc_high_q <= 20'd0;
+            acc_carry_q <= 2'd0;
             acc_done <= 1'b0;
         end else begin
             acc_done <= term_valid & term_last;
             if (term_valid) begin
-                if (term_first) begin
-                    acc_i <= term_wide_i;
-                    acc_q <= term_wide_q;
-                end else begin
-                    acc_i <= acc_i + term_wide_i;
-                    acc_q <= acc_q + term_wide_q;
-                end
+                acc_low_i <= low_i[19:0];
+                acc_high_i <= high_i;
+                acc_carry_i <= {carry_low_i[19], low_i[20]};
+                acc_low_q <= low_q[19:0];
+                acc_high_q <= high_q;
+                acc_carry_q <= {carry_low_q[19], low_q[20]};
             end
         end
     end
 
     // ROUND AND SATURATE
-    wire signed [39:0] round_i = acc_i + 40'sd8192;
-    wire signed [39:0] round_q = acc_q + 40'sd8192;
-    wire signed [25:0] shifted_i = round_i[39:14];
-    wire signed [25:0] shifted_q = round_q[39:14];
-    wire unused_round_bits = ^{round_i[13:0], round_q[13:0]};
+    wire [19:0] total_high_i = acc_high_i + {18'd0, acc_carry_i[1] & acc_carry_i[0], acc_carry_i[1] ^ acc_carry_i[0]};
+    wire [19:0] total_high_q = acc_high_q + {18'd0, acc_carry_q[1] & acc_carry_q[0], acc_carry_q[1] ^ acc_carry_q[0]};
+    wire signed [25:0] shifted_i = {total_high_i, acc_low_i[19:14]};
+    wire signed [25:0] shifted_q = {total_high_q, acc_low_q[19:14]};
+    wire unused_round_bits = ^{acc_low_i[13:0], acc_low_q[13:0]};
     reg  [15:0] rounded_i;
     reg  [15:0] rounded_q;
 

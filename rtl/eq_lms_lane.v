@@ -20,11 +20,11 @@ module eq_lms_lane (
 
     // PIPELINE CONTROL
     reg        op_valid;
-    reg [3:0]  stage_valid;
-    reg [2:0]  stage_feedback;
-    reg [2:0]  stage_probe;
-    reg [26:0] stage_address;
-    reg [95:0] stage_tap;
+    reg [5:0]   stage_valid;
+    reg [4:0]   stage_feedback;
+    reg [4:0]   stage_probe;
+    reg [44:0]  stage_address;
+    reg [159:0] stage_tap;
 
     wire busy = operand_valid | op_valid | (|stage_valid);
     wire lane_clk;
@@ -64,20 +64,20 @@ module eq_lms_lane (
         end
     end
 
-    // Stage 0 and 1 are the multiplier, 2 the sum, 3 the tap update.
+    // Stages 0 to 2 are the multiplier, 3 and 4 the sum, 5 the tap update.
     always @(posedge lane_clk or negedge rst_n) begin
         if (!rst_n) begin
-            stage_valid <= 4'd0;
-            stage_feedback <= 3'd0;
-            stage_probe <= 3'd0;
-            stage_address <= 27'd0;
-            stage_tap <= 96'd0;
+            stage_valid <= 6'd0;
+            stage_feedback <= 5'd0;
+            stage_probe <= 5'd0;
+            stage_address <= 45'd0;
+            stage_tap <= 160'd0;
         end else begin
-            stage_valid <= {stage_valid[2:0], op_valid};
-            stage_feedback <= {stage_feedback[1:0], op_feedback};
-            stage_probe <= {stage_probe[1:0], op_probe};
-            stage_address <= {stage_address[17:0], op_address};
-            stage_tap <= {stage_tap[63:0], op_tap};
+            stage_valid <= {stage_valid[4:0], op_valid};
+            stage_feedback <= {stage_feedback[3:0], op_feedback};
+            stage_probe <= {stage_probe[3:0], op_probe};
+            stage_address <= {stage_address[35:0], op_address};
+            stage_tap <= {stage_tap[127:0], op_tap};
         end
     end
 
@@ -93,28 +93,48 @@ module eq_lms_lane (
     eq_multiplier u_mult_iq (.clk(lane_clk), .rst_n(rst_n), .a(op_error[31:16]), .b(op_data[15:0]), .product(error_i_data_q));
 
     // SUM WITH ROUNDING CONSTANT
-    wire signed [33:0] half_step = stage_probe[1] ? 34'sd524288 : 34'sd2097152;
-    wire signed [33:0] sum_i_next = {{2{error_i_data_i[31]}}, error_i_data_i} + {{2{error_q_data_q[31]}}, error_q_data_q} + half_step;
-    wire signed [33:0] sum_q_next = {{2{error_q_data_i[31]}}, error_q_data_i} - {{2{error_i_data_q[31]}}, error_i_data_q} + half_step;
-    reg  signed [33:0] sum_i;
-    reg  signed [33:0] sum_q;
-    wire unused_sum_bits = ^{sum_i[19:0], sum_q[19:0]};
+    // Only bits 33:20 of the 34-bit sums are used. The low 20 bits are added first
+    // and their two carry bits join the upper part in the next stage.
+    wire [19:0] half_low = stage_probe[2] ? 20'd524288 : 20'd0;
+    wire [13:0] half_high = stage_probe[2] ? 14'd0 : 14'd2;
+    wire [31:0] negated_i_data_q = ~error_i_data_q;
+
+    wire [21:0] low_i = {2'd0, error_i_data_i[19:0]} + {2'd0, error_q_data_q[19:0]} + {2'd0, half_low};
+    wire [21:0] low_q = {2'd0, error_q_data_i[19:0]} + {2'd0, negated_i_data_q[19:0]} + {2'd0, half_low} + 22'd1;
+    wire [13:0] high_i = {{2{error_i_data_i[31]}}, error_i_data_i[31:20]} + {{2{error_q_data_q[31]}}, error_q_data_q[31:20]} + half_high;
+    wire [13:0] high_q = {{2{error_q_data_i[31]}}, error_q_data_i[31:20]} + {{2{negated_i_data_q[31]}}, negated_i_data_q[31:20]} + half_high;
+    wire unused_low_bits = ^{low_i[19:0], low_q[19:0]};
+
+    reg  [13:0] partial_i;
+    reg  [13:0] partial_q;
+    reg  [1:0]  carry_i;
+    reg  [1:0]  carry_q;
+    reg  [13:0] sum_i;
+    reg  [13:0] sum_q;
 
     always @(posedge lane_clk or negedge rst_n) begin
         if (!rst_n) begin
-            sum_i <= 34'sd0;
-            sum_q <= 34'sd0;
+            partial_i <= 14'd0;
+            partial_q <= 14'd0;
+            carry_i <= 2'd0;
+            carry_q <= 2'd0;
+            sum_i <= 14'd0;
+            sum_q <= 14'd0;
         end else begin
-            sum_i <= sum_i_next;
-            sum_q <= sum_q_next;
+            partial_i <= high_i;
+            partial_q <= high_q;
+            carry_i <= low_i[21:20];
+            carry_q <= low_q[21:20];
+            sum_i <= partial_i + {12'd0, carry_i};
+            sum_q <= partial_q + {12'd0, carry_q};
         end
     end
 
     // TAP UPDATE
-    wire signed [13:0] step_i = stage_probe[2] ? sum_i[33:20] : {{2{sum_i[33]}}, sum_i[33:22]};
-    wire signed [13:0] step_q = stage_probe[2] ? sum_q[33:20] : {{2{sum_q[33]}}, sum_q[33:22]};
-    wire signed [15:0] old_i = stage_tap[95:80];
-    wire signed [15:0] old_q = stage_tap[79:64];
+    wire signed [13:0] step_i = stage_probe[4] ? sum_i : {{2{sum_i[13]}}, sum_i[13:2]};
+    wire signed [13:0] step_q = stage_probe[4] ? sum_q : {{2{sum_q[13]}}, sum_q[13:2]};
+    wire signed [15:0] old_i = stage_tap[159:144];
+    wire signed [15:0] old_q = stage_tap[143:128];
     wire signed [16:0] new_i = {old_i[15], old_i} + {{3{step_i[13]}}, step_i};
     wire signed [16:0] new_q = {old_q[15], old_q} + {{3{step_q[13]}}, step_q};
 
@@ -135,9 +155,9 @@ module eq_lms_lane (
             write_address <= 9'd0;
             write_data <= 32'd0;
         end else begin
-            write_feedforward <= stage_valid[2] & ~stage_feedback[2];
-            write_feedback <= stage_valid[2] & stage_feedback[2];
-            write_address <= stage_address[26:18];
+            write_feedforward <= stage_valid[4] & ~stage_feedback[4];
+            write_feedback <= stage_valid[4] & stage_feedback[4];
+            write_address <= stage_address[44:36];
             write_data <= {saturate17(new_i), saturate17(new_q)};
         end
     end

@@ -1,4 +1,4 @@
-// Signed 16 x 16 multiplier split into two register stages.
+// Signed 16 x 16 multiplier in three register stages.
 module eq_multiplier (
     input  wire               clk,
     input  wire               rst_n,
@@ -7,24 +7,44 @@ module eq_multiplier (
     output reg  signed [31:0] product
 );
 
-    reg signed [24:0] low_reg;
-    reg signed [23:0] high_reg;
+    // NIBBLE PRODUCTS
+    wire signed [19:0] nibble0 = a * $signed({1'b0, b[3:0]});
+    wire signed [19:0] nibble1 = a * $signed({1'b0, b[7:4]});
+    wire signed [19:0] nibble2 = a * $signed({1'b0, b[11:8]});
+    wire signed [19:0] nibble3 = a * $signed(b[15:12]);
 
-    // PARTIAL PRODUCTS
-    wire signed [8:0]  b_low = {1'b0, b[7:0]};
-    wire signed [7:0]  b_high = b[15:8];
-    wire signed [24:0] low = a * b_low;
-    wire signed [23:0] high = a * b_high;
+    reg signed [19:0] nibble0_reg;
+    reg signed [19:0] nibble1_reg;
+    reg signed [19:0] nibble2_reg;
+    reg signed [19:0] nibble3_reg;
+
+    // BYTE PRODUCTS
+    wire signed [19:0] low_upper = {{4{nibble0_reg[19]}}, nibble0_reg[19:4]} + nibble1_reg;
+    wire signed [19:0] high_upper = {{4{nibble2_reg[19]}}, nibble2_reg[19:4]} + nibble3_reg;
+
+    reg signed [23:0] low_reg;             // a * b[7:0]
+    reg signed [23:0] high_reg;            // a * b[15:8]
+
+    // FINAL SUM
+    wire signed [23:0] product_upper = {{8{low_reg[23]}}, low_reg[23:8]} + high_reg;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            low_reg <= 25'sd0;
+            nibble0_reg <= 20'sd0;
+            nibble1_reg <= 20'sd0;
+            nibble2_reg <= 20'sd0;
+            nibble3_reg <= 20'sd0;
+            low_reg <= 24'sd0;
             high_reg <= 24'sd0;
             product <= 32'sd0;
         end else begin
-            low_reg <= low;
-            high_reg <= high;
-            product <= {high_reg, 8'd0} + {{7{low_reg[24]}}, low_reg};
+            nibble0_reg <= nibble0;
+            nibble1_reg <= nibble1;
+            nibble2_reg <= nibble2;
+            nibble3_reg <= nibble3;
+            low_reg <= {low_upper, nibble0_reg[3:0]};
+            high_reg <= {high_upper, nibble2_reg[3:0]};
+            product <= {product_upper, low_reg[7:0]};
         end
     end
 

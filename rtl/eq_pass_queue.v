@@ -1,4 +1,4 @@
-// Pass request queue, first in first out.
+// Pass request queue, first in first out, with the head held in its own register.
 module eq_pass_queue #(
     parameter WIDTH = 17
 ) (
@@ -7,8 +7,8 @@ module eq_pass_queue #(
     input  wire             push,
     input  wire [WIDTH-1:0] push_entry,
     input  wire             pop,
-    output wire             head_valid,
-    output wire [WIDTH-1:0] head_entry,
+    output reg              head_valid,
+    output reg  [WIDTH-1:0] head_entry,
     output wire             two_free
 );
 
@@ -17,6 +17,12 @@ module eq_pass_queue #(
     reg [3:0]       write_pointer;
     reg [4:0]       used;
 
+    // The head register is loaded from the entry behind the one being popped, or
+    // straight from the pushed entry when the queue is about to hold only that one.
+    wire [3:0] next_pointer = read_pointer + 4'd1;
+    wire       refill = pop && used != 5'd1;
+    wire       bypass = push && (used == 5'd0 || (pop && used == 5'd1));
+
     integer index;
 
     always @(posedge clk or negedge rst_n) begin
@@ -24,6 +30,8 @@ module eq_pass_queue #(
             read_pointer <= 4'd0;
             write_pointer <= 4'd0;
             used <= 5'd0;
+            head_valid <= 1'b0;
+            head_entry <= {WIDTH{1'b0}};
             for (index = 0; index < 16; index = index + 1)
                 entry[index] <= {WIDTH{1'b0}};
         end else begin
@@ -32,16 +40,22 @@ module eq_pass_queue #(
                 write_pointer <= write_pointer + 4'd1;
             end
             if (pop)
-                read_pointer <= read_pointer + 4'd1;
+                read_pointer <= next_pointer;
             if (push && !pop)
                 used <= used + 5'd1;
             else if (pop && !push)
                 used <= used - 5'd1;
+            if (push && !pop)
+                head_valid <= 1'b1;
+            else if (pop && !push)
+                head_valid <= used != 5'd1;
+            if (bypass)
+                head_entry <= push_entry;
+            else if (refill)
+                head_entry <= entry[next_pointer];
         end
     end
 
-    assign head_valid = used != 5'd0;
-    assign head_entry = entry[read_pointer];
     assign two_free = used < 5'd15;
 
 endmodule

@@ -41,13 +41,15 @@ module eq_readback (
     reg [3:0]  channel_reg;
     reg [6:0]  entry;                      // 0..31 feedforward, 32..63 feedback, 64..95 decisions
     reg [15:0] value_q;
+    reg [4:0]  pass_base;                  // pass number of the channel, settled before the first read
+    reg [31:0] staged_copy;
 
     assign readback_ready = state == IDLE;
     assign channel = channel_reg;
     assign hold = (state != IDLE) && !((state == SEND_I || state == SEND_Q) && entry == 7'd95);
 
     // MEMORY READS
-    wire [4:0] decision_slot = pass_number + entry[4:0];
+    wire [4:0] decision_slot = pass_base + entry[4:0];
     wire       issue = state == ISSUE;
 
     assign read_feedforward = issue && entry[6:5] == 2'd0;
@@ -61,8 +63,21 @@ module eq_readback (
         case (entry[6:5])
             2'd0: selected = feedforward_capture;
             2'd1: selected = feedback_capture;
-            default: selected = (entry == 7'd95) ? staged_decision : decision_capture;
+            default: selected = (entry == 7'd95) ? staged_copy : decision_capture;
         endcase
+    end
+
+    // CHANNEL STATE COPIES
+    // Both are copied every cycle. No pass runs from the WAIT state on, so they are
+    // stable long before the first read.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pass_base <= 5'd0;
+            staged_copy <= 32'd0;
+        end else begin
+            pass_base <= pass_number;
+            staged_copy <= staged_decision;
+        end
     end
 
     // PACKET

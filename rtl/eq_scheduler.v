@@ -21,8 +21,7 @@ module eq_scheduler (
     input  wire [7:0]  p_llr_scale,
 
     // STAGING
-    input  wire        push_valid,
-    input  wire [3:0]  push_channel,
+    input  wire [15:0] push_select,        // one-hot channel of an accepted sample
     input  wire [31:0] push_sample,
     output wire [31:0] stage_count,        // two bits per channel
 
@@ -152,6 +151,7 @@ module eq_scheduler (
     reg        f_valid;
     reg [5:0]  f_cycle;
     reg [3:0]  f_channel;
+    reg [15:0] f_select;                   // one-hot copy of f_channel
     reg        f_count2;
     reg        f_locked;
     reg        f_probe;
@@ -186,6 +186,7 @@ module eq_scheduler (
             f_valid <= 1'b0;
             f_cycle <= 6'd0;
             f_channel <= 4'd0;
+            f_select <= 16'd1;
             f_count2 <= 1'b0;
             f_locked <= 1'b0;
             f_probe <= 1'b0;
@@ -205,6 +206,7 @@ module eq_scheduler (
             f_valid <= 1'b1;
             f_cycle <= 6'd0;
             f_channel <= head_channel;
+            f_select <= 16'd1 << head_channel;
             f_count2 <= head_count2;
             f_locked <= head_entry[11] && !head_disabled;
             f_probe <= head_probe && !head_disabled;
@@ -225,6 +227,32 @@ module eq_scheduler (
             f_cycle <= f_cycle + 6'd1;
         end
     end
+
+    // RUNNING CHANNEL
+    // Values of the running pass's channel are picked with the one-hot select, so
+    // no channel decode sits in front of these wide multiplexers.
+    reg [31:0] selected_first;
+    reg [31:0] selected_second;
+    reg [31:0] selected_decision;
+    reg [31:0] selected_error;
+
+    integer pick;
+
+    always @(*) begin
+        selected_first = 32'd0;
+        selected_second = 32'd0;
+        selected_decision = 32'd0;
+        selected_error = 32'd0;
+        for (pick = 0; pick < 16; pick = pick + 1) begin
+            selected_first = selected_first | (stage_first[pick] & {32{f_select[pick]}});
+            selected_second = selected_second | (stage_second[pick] & {32{f_select[pick]}});
+            selected_decision = selected_decision | (stage_decision[pick] & {32{f_select[pick]}});
+            selected_error = selected_error | (last_error[pick] & {32{f_select[pick]}});
+        end
+    end
+
+    wire selected_locked = |(last_locked & f_select);
+    wire selected_probe = |(last_probe & f_select);
 
     // LMS CONTEXT (cycles 32 to 95 of the pass)
     reg        l_valid;
@@ -249,14 +277,14 @@ module eq_scheduler (
             l_probe <= 1'b0;
             l_error <= 32'd0;
         end else if (l_start) begin
-            l_valid <= last_locked[f_channel];
+            l_valid <= selected_locked;
             l_cycle <= 6'd0;
             l_channel <= f_channel;
             l_count2 <= f_count2;
             l_sample <= f_sample - (f_count2 ? 5'd2 : 5'd1);
             l_pass <= f_pass;
-            l_probe <= last_probe[f_channel];
-            l_error <= last_error[f_channel];
+            l_probe <= selected_probe;
+            l_error <= selected_error;
         end else if (l_valid) begin
             l_valid <= l_cycle != 6'd63;
             l_cycle <= l_cycle + 6'd1;
@@ -349,11 +377,11 @@ module eq_scheduler (
 
     always @(*) begin
         if (operand_cycle == 6'd0)
-            filter_data_mux = f_count2 ? stage_second[f_channel] : stage_first[f_channel];
+            filter_data_mux = f_count2 ? selected_second : selected_first;
         else if (operand_cycle == 6'd1 && f_count2)
-            filter_data_mux = stage_first[f_channel];
+            filter_data_mux = selected_first;
         else if (operand_cycle == 6'd32)
-            filter_data_mux = stage_decision[f_channel];
+            filter_data_mux = selected_decision;
         else if (operand_cycle[5])
             filter_data_mux = decision_capture;
         else
@@ -440,21 +468,33 @@ module eq_scheduler (
     // Staged samples enter the ring only after cycles 0 and 1 have read the slots they replace.
     wire stage_write_first = f_valid && f_cycle == 6'd2;
     wire stage_write_second = f_valid && f_cycle == 6'd3 && f_count2;
-    wire stage_release = f_valid && f_cycle == 6'd3;
+
+    // Decoded one cycle early into its own register, so the staging enables share
+    // neither the cycle compare nor the heavily loaded f_select.
+    reg  [15:0] release_select;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            release_select <= 16'd0;
+        else if (f_valid && f_cycle == 6'd2)
+            release_select <= f_select;
+        else
+            release_select <= 16'd0;
+    end
 
     always @(*) begin
         sample_write = stage_write_first | stage_write_second;
         sample_write_address = {f_channel, stage_write_second ? f_sample : f_sample - (f_count2 ? 5'd1 : 5'd0)};
-        sample_write_data = stage_write_second ? stage_second[f_channel] : stage_first[f_channel];
+        sample_write_data = stage_write_second ? selected_second : selected_first;
         decision_write = f_valid && f_cycle == 6'd33;
         decision_write_address = {f_channel, f_pass - 5'd1};
-        decision_write_data = stage_decision[f_channel];
+        decision_write_data = selected_decision;
     end
 
     // ESTIMATOR INPUT
     assign probe_valid = f_valid && f_cycle == 6'd0 && f_locked && f_probe;
     assign probe_channel = f_channel;
-    assign probe_sample = f_count2 ? stage_second[f_channel] : stage_first[f_channel];
+    assign probe_sample = f_count2 ? selected_second : selected_first;
     assign probe_negative = f_reference;
     assign probe_restart = f_restart;
     assign probe_end = f_probe_end;
@@ -581,18 +621,18 @@ module eq_scheduler (
             frame_open <= 16'd0;
         end else begin
             for (index = 0; index < 16; index = index + 1) begin
-                if (stage_release && f_channel == index[3:0]) begin
+                if (release_select[index]) begin
                     if (f_count2 || stage_used[index] == 2'd1) begin
-                        stage_used[index] <= (push_valid && push_channel == index[3:0]) ? 2'd1 : 2'd0;
-                        if (push_valid && push_channel == index[3:0])
+                        stage_used[index] <= push_select[index] ? 2'd1 : 2'd0;
+                        if (push_select[index])
                             stage_first[index] <= push_sample;
                     end else begin
                         stage_first[index] <= stage_second[index];
-                        stage_used[index] <= (push_valid && push_channel == index[3:0]) ? 2'd2 : 2'd1;
-                        if (push_valid && push_channel == index[3:0])
+                        stage_used[index] <= push_select[index] ? 2'd2 : 2'd1;
+                        if (push_select[index])
                             stage_second[index] <= push_sample;
                     end
-                end else if (push_valid && push_channel == index[3:0]) begin
+                end else if (push_select[index]) begin
                     stage_used[index] <= stage_used[index] + 2'd1;
                     if (stage_used[index] == 2'd0)
                         stage_first[index] <= push_sample;
@@ -601,8 +641,10 @@ module eq_scheduler (
                 end
             end
 
-            if (stage_release)
-                ring_head[f_channel] <= f_sample;
+            for (index = 0; index < 16; index = index + 1) begin
+                if (release_select[index])
+                    ring_head[index] <= f_sample;
+            end
 
             if (pop)
                 pass_number[head_channel] <= pass_number[head_channel] + 5'd1;

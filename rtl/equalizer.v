@@ -77,8 +77,7 @@ module equalizer (
     wire [31:0] init_feedforward = (init_address[4:0] == 5'd0) ? 32'h4000_0000 : 32'd0;
 
     // ARRIVAL AND PASS QUEUE
-    wire        push_valid;
-    wire [3:0]  push_channel;
+    wire [15:0] push_select;
     wire [31:0] push_sample;
     wire [31:0] stage_count;
     wire        queue_two_free;
@@ -113,8 +112,7 @@ module equalizer (
         .s_modulation       (s_modulation),
         .stage_count        (stage_count),
         .queue_two_free     (queue_two_free),
-        .push_valid         (push_valid),
-        .push_channel       (push_channel),
+        .push_select        (push_select),
         .push_sample        (push_sample),
         .request_valid      (request_valid),
         .request_entry      (request_entry),
@@ -271,8 +269,7 @@ module equalizer (
         .p_rate                    (p_rate),
         .p_iteration_limit         (p_iteration_limit),
         .p_llr_scale               (p_llr_scale),
-        .push_valid                (push_valid),
-        .push_channel              (push_channel),
+        .push_select               (push_select),
         .push_sample               (push_sample),
         .stage_count               (stage_count),
         .feedforward_read          (feedforward_read),
