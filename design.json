@@ -96,9 +96,10 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/merope_rx_func.sdc"
+      "constraints/merope_rx_func.sdc",
+      "constraints/merope_rx_shift.sdc"
     ]
   },
   "goal": {

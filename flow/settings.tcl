@@ -1,0 +1,56 @@
+# PLATFORM
+set site_name CoreSite
+set manufacturing_grid 0.005
+set signal_layers {Metal2 Metal5}
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+
+# FLOORPLAN
+set core_utilization 0.50
+set aspect_ratio 1.4
+set die_margin 10.08           ;# no power ring, the supply pins are the TopMetal1 straps
+set column_gap_min 120.0
+set tier_channel 80.0
+set halo_pin_side 11.0            ;# rows snap outward, so the open band stays below 15 um
+set halo_other_side 10.0
+set spine_max_density 45       ;# percent, held for the estimator of the final revision
+
+# Macro plan: instance pattern, column, tier (1 = next to the spine), side.
+set macro_plan {
+    {*taps_ff*macro            west   1 north}
+    {*taps_fb*macro            west   2 north}
+    {*history_samples*macro    west   1 south}
+    {*history_decisions*macro  west   2 south}
+    {*check_even*macro         middle 1 north}
+    {*deint_bank0*macro        middle 2 north}
+    {*deint_bank2*macro        middle 3 north}
+    {*check_odd*macro          middle 1 south}
+    {*deint_bank1*macro        middle 2 south}
+    {*posterior0_lo*macro      east   1 north}
+    {*posterior0_hi*macro      east   2 north}
+    {*writeback_lo*macro       east   3 north}
+    {*posterior1_lo*macro      east   1 south}
+    {*posterior1_hi*macro      east   2 south}
+    {*writeback_hi*macro       east   3 south}
+}
+
+# POWER GRID
+set rail_width 0.44
+set top_strap_width 2.2
+set top_strap_pitch 75.6
+set top_strap_offset 13.6
+set sram_strap_width 1.8
+set sram_strap_pitch 9.0
+set sram_strap_count 4
+set sram_strap_inset 3.0
+
+# SCAN
+set scan_chain_count 8
+set scan_flop_pattern sg13g2_sdfrbpq*
+set lockup_latch sg13g2_dllrq_1
+
+# PLACEMENT
+set place_density 0.62
+set gpl_timing_driven 0
+set setup_slack_margin 0.0
+set slack_target -0.43         ;# 5% of the core period
