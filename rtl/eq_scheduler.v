@@ -162,6 +162,8 @@ module eq_scheduler (
     reg        f_sym_last;
     reg        f_abort;
     reg [4:0]  f_sample;                   // index of the on-time sample
+    reg [31:0] f_stage_first;              // staged samples of the pass
+    reg [31:0] f_stage_second;
     reg [4:0]  f_pass;
     reg [1:0]  f_modulation;
     reg [1:0]  f_rate;
@@ -196,6 +198,8 @@ module eq_scheduler (
             f_sym_last <= 1'b0;
             f_abort <= 1'b0;
             f_sample <= 5'd0;
+            f_stage_first <= 32'd0;
+            f_stage_second <= 32'd0;
             f_pass <= 5'd0;
             f_modulation <= 2'd0;
             f_rate <= 2'd0;
@@ -215,6 +219,8 @@ module eq_scheduler (
             f_sym_last <= head_entry[1];
             f_abort <= head_entry[0];
             f_sample <= ring_head[head_channel] + (head_count2 ? 5'd2 : 5'd1);
+            f_stage_first <= stage_first[head_channel];
+            f_stage_second <= stage_second[head_channel];
             f_pass <= pass_number[head_channel];
             f_modulation <= p_modulation;
             f_rate <= p_rate;
@@ -345,13 +351,14 @@ module eq_scheduler (
 
     // Samples and the newest decision that are still staged bypass the ring.
     // The pass context still holds the same pass at operand cycles 0, 1 and 32.
+    // The staged samples come from the copies taken at pop.
     reg [31:0] filter_data_mux;
 
     always @(*) begin
         if (operand_cycle == 6'd0)
-            filter_data_mux = f_count2 ? stage_second[f_channel] : stage_first[f_channel];
+            filter_data_mux = f_count2 ? f_stage_second : f_stage_first;
         else if (operand_cycle == 6'd1 && f_count2)
-            filter_data_mux = stage_first[f_channel];
+            filter_data_mux = f_stage_first;
         else if (operand_cycle == 6'd32)
             filter_data_mux = stage_decision[f_channel];
         else if (operand_cycle[5])
@@ -445,7 +452,7 @@ module eq_scheduler (
     always @(*) begin
         sample_write = stage_write_first | stage_write_second;
         sample_write_address = {f_channel, stage_write_second ? f_sample : f_sample - (f_count2 ? 5'd1 : 5'd0)};
-        sample_write_data = stage_write_second ? stage_second[f_channel] : stage_first[f_channel];
+        sample_write_data = stage_write_second ? f_stage_second : f_stage_first;
         decision_write = f_valid && f_cycle == 6'd33;
         decision_write_address = {f_channel, f_pass - 5'd1};
         decision_write_data = stage_decision[f_channel];
@@ -454,7 +461,7 @@ module eq_scheduler (
     // ESTIMATOR INPUT
     assign probe_valid = f_valid && f_cycle == 6'd0 && f_locked && f_probe;
     assign probe_channel = f_channel;
-    assign probe_sample = f_count2 ? stage_second[f_channel] : stage_first[f_channel];
+    assign probe_sample = f_count2 ? f_stage_second : f_stage_first;
     assign probe_negative = f_reference;
     assign probe_restart = f_restart;
     assign probe_end = f_probe_end;
@@ -580,9 +587,12 @@ module eq_scheduler (
             last_probe <= 16'd0;
             frame_open <= 16'd0;
         end else begin
+            // Staging frees its slots at pop, because the pass runs on its own copies.
+            // Freeing them later drops the next sample of a pass that waited about
+            // one sample interval for the lane.
             for (index = 0; index < 16; index = index + 1) begin
-                if (stage_release && f_channel == index[3:0]) begin
-                    if (f_count2 || stage_used[index] == 2'd1) begin
+                if (pop && head_channel == index[3:0]) begin
+                    if (head_count2 || stage_used[index] == 2'd1) begin
                         stage_used[index] <= (push_valid && push_channel == index[3:0]) ? 2'd1 : 2'd0;
                         if (push_valid && push_channel == index[3:0])
                             stage_first[index] <= push_sample;
