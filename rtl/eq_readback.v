@@ -8,8 +8,10 @@ module eq_readback (
     output wire        readback_ready,
     input  wire [7:0]  rejected_count,
 
-    output wire        hold,               // keeps new passes from starting
+    output wire        hold,               // keeps passes of the channel from starting
     input  wire        lane_idle,
+    input  wire        feedforward_free,
+    input  wire        feedback_free,
     output wire [3:0]  channel,
     input  wire [4:0]  pass_number,        // of the channel under readback
     input  wire [31:0] staged_decision,
@@ -28,41 +30,111 @@ module eq_readback (
     input  wire        rb_ready
 );
 
-    localparam IDLE = 3'd0;
-    localparam WAIT = 3'd1;
-    localparam HEADER = 3'd2;
-    localparam ISSUE = 3'd3;
-    localparam CAPTURE = 3'd4;
-    localparam LOAD = 3'd5;
-    localparam SEND_I = 3'd6;
-    localparam SEND_Q = 3'd7;
+    localparam IDLE = 2'd0;
+    localparam WAIT = 2'd1;
+    localparam RUN = 2'd2;
 
-    reg [2:0]  state;
+    reg [1:0]  state;
     reg [3:0]  channel_reg;
-    reg [6:0]  entry;                      // 0..31 feedforward, 32..63 feedback, 64..95 decisions
-    reg [15:0] value_q;
+    reg [6:0]  read_entry;                 // 0..31 feedforward, 32..63 feedback, 64..95 decisions
+    reg [4:0]  pass_base;                  // pass number of the channel, settled before the first read
+    reg [31:0] staged_copy;
+
+    wire reading = state == RUN && read_entry != 7'd96;
 
     assign readback_ready = state == IDLE;
     assign channel = channel_reg;
-    assign hold = (state != IDLE) && !((state == SEND_I || state == SEND_Q) && entry == 7'd95);
+    assign hold = state == WAIT || reading;
+
+    // CHANNEL STATE COPIES
+    // Both are copied every cycle. No pass of the channel runs from the WAIT state
+    // on, so they are stable long before the first read.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pass_base <= 5'd0;
+            staged_copy <= 32'd0;
+        end else begin
+            pass_base <= pass_number;
+            staged_copy <= staged_decision;
+        end
+    end
 
     // MEMORY READS
-    wire [4:0] decision_slot = pass_number + entry[4:0];
-    wire       issue = state == ISSUE;
+    // A read goes out only in a cycle where neither lane uses the port, and only
+    // when the buffer has room for it and for the reads still in flight.
+    reg [2:0]  buffer_count;
+    reg        flight_valid_1;
+    reg        flight_valid_2;
+    reg [1:0]  flight_kind_1;              // 0 feedforward, 1 feedback, 2 decision, 3 staged
+    reg [1:0]  flight_kind_2;
 
-    assign read_feedforward = issue && entry[6:5] == 2'd0;
-    assign read_feedback = issue && entry[6:5] == 2'd1;
-    assign read_decision = issue && entry[6:5] == 2'd2 && entry != 7'd95;
-    assign read_address = {channel_reg, entry[6] ? decision_slot : entry[4:0]};
+    wire [2:0] occupancy = buffer_count + {2'd0, flight_valid_1} + {2'd0, flight_valid_2};
+    wire [1:0] read_kind = (read_entry == 7'd95) ? 2'd3 : read_entry[6:5];
+    wire       port_free = (read_kind == 2'd0) ? feedforward_free : (read_kind == 2'd3 || feedback_free);
+    wire       issue = reading && occupancy < 3'd4 && port_free;
+    wire [4:0] decision_slot = pass_base + read_entry[4:0];
 
-    reg [31:0] selected;
+    assign read_feedforward = issue && read_kind == 2'd0;
+    assign read_feedback = issue && read_kind == 2'd1;
+    assign read_decision = issue && read_kind == 2'd2;
+    assign read_address = {channel_reg, read_entry[6] ? decision_slot : read_entry[4:0]};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            flight_valid_1 <= 1'b0;
+            flight_valid_2 <= 1'b0;
+            flight_kind_1 <= 2'd0;
+            flight_kind_2 <= 2'd0;
+        end else begin
+            flight_valid_1 <= issue;
+            flight_valid_2 <= flight_valid_1;
+            flight_kind_1 <= read_kind;
+            flight_kind_2 <= flight_kind_1;
+        end
+    end
+
+    reg [31:0] arrived;
 
     always @(*) begin
-        case (entry[6:5])
-            2'd0: selected = feedforward_capture;
-            2'd1: selected = feedback_capture;
-            default: selected = (entry == 7'd95) ? staged_decision : decision_capture;
+        case (flight_kind_2)
+            2'd0: arrived = feedforward_capture;
+            2'd1: arrived = feedback_capture;
+            2'd2: arrived = decision_capture;
+            default: arrived = staged_copy;
         endcase
+    end
+
+    // ENTRY BUFFER
+    reg [31:0] buffer [0:3];
+    reg [1:0]  buffer_write;
+    reg [1:0]  buffer_read;
+    reg        second_half;                // the Q word of the head entry is next
+    reg [6:0]  send_entry;
+
+    wire buffer_empty = buffer_count == 3'd0;
+    wire word_space = !rb_valid || rb_ready;
+    wire send_word = state == RUN && word_space && !buffer_empty;
+    wire send_pop = send_word && second_half;
+    wire [31:0] head = buffer[buffer_read];
+
+    integer slot;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (slot = 0; slot < 4; slot = slot + 1)
+                buffer[slot] <= 32'd0;
+            buffer_write <= 2'd0;
+            buffer_read <= 2'd0;
+            buffer_count <= 3'd0;
+        end else begin
+            if (flight_valid_2) begin
+                buffer[buffer_write] <= arrived;
+                buffer_write <= buffer_write + 2'd1;
+            end
+            if (send_pop)
+                buffer_read <= buffer_read + 2'd1;
+            buffer_count <= buffer_count + {2'd0, flight_valid_2} - {2'd0, send_pop};
+        end
     end
 
     // PACKET
@@ -70,8 +142,9 @@ module eq_readback (
         if (!rst_n) begin
             state <= IDLE;
             channel_reg <= 4'd0;
-            entry <= 7'd0;
-            value_q <= 16'd0;
+            read_entry <= 7'd0;
+            send_entry <= 7'd0;
+            second_half <= 1'b0;
             rb_valid <= 1'b0;
             rb_data <= 32'd0;
             rb_last <= 1'b0;
@@ -87,45 +160,28 @@ module eq_readback (
                     if (lane_idle) begin
                         rb_valid <= 1'b1;
                         rb_data <= {1'b1, 3'd2, channel_reg, rejected_count, 8'd192, 8'd0};
-                        state <= HEADER;
-                    end
-                end
-                HEADER: begin
-                    if (rb_ready) begin
-                        rb_valid <= 1'b0;
-                        entry <= 7'd0;
-                        state <= ISSUE;
-                    end
-                end
-                ISSUE: begin
-                    state <= CAPTURE;
-                end
-                CAPTURE: begin
-                    state <= LOAD;
-                end
-                LOAD: begin
-                    rb_valid <= 1'b1;
-                    rb_data <= {16'd0, selected[31:16]};
-                    value_q <= selected[15:0];
-                    state <= SEND_I;
-                end
-                SEND_I: begin
-                    if (rb_ready) begin
-                        rb_data <= {16'd0, value_q};
-                        rb_last <= entry == 7'd95;
-                        state <= SEND_Q;
+                        rb_last <= 1'b0;
+                        read_entry <= 7'd0;
+                        send_entry <= 7'd0;
+                        second_half <= 1'b0;
+                        state <= RUN;
                     end
                 end
                 default: begin
-                    if (rb_ready) begin
+                    if (issue)
+                        read_entry <= read_entry + 7'd1;
+                    if (send_word) begin
+                        rb_valid <= 1'b1;
+                        rb_data <= {16'd0, second_half ? head[15:0] : head[31:16]};
+                        rb_last <= second_half && send_entry == 7'd95;
+                        second_half <= !second_half;
+                        if (second_half)
+                            send_entry <= send_entry + 7'd1;
+                    end else if (rb_ready) begin
                         rb_valid <= 1'b0;
                         rb_last <= 1'b0;
-                        if (entry == 7'd95) begin
+                        if (rb_last)
                             state <= IDLE;
-                        end else begin
-                            entry <= entry + 7'd1;
-                            state <= ISSUE;
-                        end
                     end
                 end
             endcase

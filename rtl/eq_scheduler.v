@@ -83,8 +83,10 @@ module eq_scheduler (
     output wire        probe_end,
 
     // READBACK
-    input  wire        hold,
-    output wire        lane_idle,
+    input  wire        hold,               // applies to the readback channel only
+    output wire        lane_idle,          // readback channel out of the lanes
+    output wire        feedforward_free,   // port free for a readback read this cycle
+    output wire        feedback_free,
     input  wire [3:0]  readback_channel,
     output wire [4:0]  readback_pass_number,
     output wire [31:0] readback_staged_decision,
@@ -172,7 +174,10 @@ module eq_scheduler (
 
     wire lane_ready = !f_valid || f_cycle == 6'd63;
 
-    assign pop = init_done && !hold && head_valid && lane_ready && !(head_probe && sample_port_busy);
+    // A readback stops only the passes of its own channel, so other channels keep their lane time.
+    wire head_held = hold && head_channel == readback_channel;
+
+    assign pop = init_done && !head_held && head_valid && lane_ready && !(head_probe && sample_port_busy);
 
     wire [15:0] pattern = head_block0 ? s_pattern_frame : s_pattern_block;
 
@@ -277,6 +282,9 @@ module eq_scheduler (
     wire [4:0] filter_decision_slot = f_pass - 5'd1 - f_cycle[4:0];
     wire [4:0] lms_sample_slot = l_sample - l_cycle[4:0];
     wire [4:0] lms_decision_slot = l_pass - 5'd2 - l_cycle[4:0];
+
+    assign feedforward_free = !(f_valid && !filter_feedback) && !(l_valid && !lms_feedback_half);
+    assign feedback_free = !(f_valid && filter_feedback) && !(l_valid && lms_feedback_half);
 
     always @(*) begin
         feedforward_read = 1'b0;
@@ -554,18 +562,22 @@ module eq_scheduler (
     end
 
     // DRAIN TIMER FOR READBACK
-    reg [4:0] drain;
+    // The timer restarts while no readback holds, so it always covers the last
+    // tap and decision writes of the channel being read.
+    wire       readback_filter = f_valid && f_channel == readback_channel;
+    wire       readback_lms = l_valid && l_channel == readback_channel;
+    reg  [4:0] drain;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
-            drain <= 5'd0;
-        else if (f_valid || l_valid)
+            drain <= 5'd16;
+        else if (!hold || readback_filter || readback_lms)
             drain <= 5'd16;
         else if (drain != 5'd0)
             drain <= drain - 5'd1;
     end
 
-    assign lane_idle = !f_valid && !l_valid && drain == 5'd0;
+    assign lane_idle = !readback_filter && !readback_lms && drain == 5'd0;
     assign readback_pass_number = pass_number[readback_channel];
     assign readback_staged_decision = stage_decision[readback_channel];
 

@@ -244,6 +244,8 @@ module equalizer (
     wire        probe_end;
     wire        hold;
     wire        lane_idle;
+    wire        feedforward_free;
+    wire        feedback_free;
     wire [3:0]  readback_engine_channel;
     wire [4:0]  readback_pass_number;
     wire [31:0] readback_staged_decision;
@@ -323,6 +325,8 @@ module equalizer (
         .probe_end                 (probe_end),
         .hold                      (hold),
         .lane_idle                 (lane_idle),
+        .feedforward_free          (feedforward_free),
+        .feedback_free             (feedback_free),
         .readback_channel          (readback_engine_channel),
         .readback_pass_number      (readback_pass_number),
         .readback_staged_decision  (readback_staged_decision),
@@ -419,6 +423,8 @@ module equalizer (
         .rejected_count      (rejected_count),
         .hold                (hold),
         .lane_idle           (lane_idle),
+        .feedforward_free    (feedforward_free),
+        .feedback_free       (feedback_free),
         .channel             (readback_engine_channel),
         .pass_number         (readback_pass_number),
         .staged_decision     (readback_staged_decision),
