@@ -7,6 +7,7 @@ module eq_scheduler (
     // PASS QUEUE
     input  wire        head_valid,
     input  wire [16:0] head_entry,
+    input  wire [15:0] head_select,        // one-hot channel of the head entry
     output wire        pop,
     input  wire        sample_port_busy,   // settings port S is taken by an arriving sample
     output wire [3:0]  head_channel,
@@ -21,8 +22,7 @@ module eq_scheduler (
     input  wire [7:0]  p_llr_scale,
 
     // STAGING
-    input  wire        push_valid,
-    input  wire [3:0]  push_channel,
+    input  wire [15:0] push_select,        // one-hot channel of an accepted sample
     input  wire [31:0] push_sample,
     output wire [31:0] stage_count,        // two bits per channel
 
@@ -154,6 +154,7 @@ module eq_scheduler (
     reg        f_valid;
     reg [5:0]  f_cycle;
     reg [3:0]  f_channel;
+    reg [15:0] f_select;                   // one-hot copy of f_channel
     reg        f_count2;
     reg        f_locked;
     reg        f_probe;
@@ -188,11 +189,27 @@ module eq_scheduler (
     assign disable_valid = pop && head_disabled;
     assign disable_channel = head_channel;
 
+    // HEAD CHANNEL STAGING
+    reg [31:0] head_first;
+    reg [31:0] head_second;
+
+    integer head_pick;
+
+    always @(*) begin
+        head_first = 32'd0;
+        head_second = 32'd0;
+        for (head_pick = 0; head_pick < 16; head_pick = head_pick + 1) begin
+            head_first = head_first | (stage_first[head_pick] & {32{head_select[head_pick]}});
+            head_second = head_second | (stage_second[head_pick] & {32{head_select[head_pick]}});
+        end
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             f_valid <= 1'b0;
             f_cycle <= 6'd0;
             f_channel <= 4'd0;
+            f_select <= 16'd1;
             f_count2 <= 1'b0;
             f_locked <= 1'b0;
             f_probe <= 1'b0;
@@ -214,6 +231,7 @@ module eq_scheduler (
             f_valid <= 1'b1;
             f_cycle <= 6'd0;
             f_channel <= head_channel;
+            f_select <= 16'd1 << head_channel;
             f_count2 <= head_count2;
             f_locked <= head_entry[11] && !head_disabled;
             f_probe <= head_probe && !head_disabled;
@@ -224,8 +242,8 @@ module eq_scheduler (
             f_sym_last <= head_entry[1];
             f_abort <= head_entry[0];
             f_sample <= ring_head[head_channel] + (head_count2 ? 5'd2 : 5'd1);
-            f_stage_first <= stage_first[head_channel];
-            f_stage_second <= stage_second[head_channel];
+            f_stage_first <= head_first;
+            f_stage_second <= head_second;
             f_pass <= pass_number[head_channel];
             f_modulation <= p_modulation;
             f_rate <= p_rate;
@@ -236,6 +254,26 @@ module eq_scheduler (
             f_cycle <= f_cycle + 6'd1;
         end
     end
+
+    // RUNNING CHANNEL
+    // Values of the running pass's channel are picked with the one-hot select, so
+    // no channel decode sits in front of these wide multiplexers.
+    reg [31:0] selected_decision;
+    reg [31:0] selected_error;
+
+    integer pick;
+
+    always @(*) begin
+        selected_decision = 32'd0;
+        selected_error = 32'd0;
+        for (pick = 0; pick < 16; pick = pick + 1) begin
+            selected_decision = selected_decision | (stage_decision[pick] & {32{f_select[pick]}});
+            selected_error = selected_error | (last_error[pick] & {32{f_select[pick]}});
+        end
+    end
+
+    wire selected_locked = |(last_locked & f_select);
+    wire selected_probe = |(last_probe & f_select);
 
     // LMS CONTEXT (cycles 32 to 95 of the pass)
     reg        l_valid;
@@ -260,14 +298,14 @@ module eq_scheduler (
             l_probe <= 1'b0;
             l_error <= 32'd0;
         end else if (l_start) begin
-            l_valid <= last_locked[f_channel];
+            l_valid <= selected_locked;
             l_cycle <= 6'd0;
             l_channel <= f_channel;
             l_count2 <= f_count2;
             l_sample <= f_sample - (f_count2 ? 5'd2 : 5'd1);
             l_pass <= f_pass;
-            l_probe <= last_probe[f_channel];
-            l_error <= last_error[f_channel];
+            l_probe <= selected_probe;
+            l_error <= selected_error;
         end else if (l_valid) begin
             l_valid <= l_cycle != 6'd63;
             l_cycle <= l_cycle + 6'd1;
@@ -368,7 +406,7 @@ module eq_scheduler (
         else if (operand_cycle == 6'd1 && f_count2)
             filter_data_mux = f_stage_first;
         else if (operand_cycle == 6'd32)
-            filter_data_mux = stage_decision[f_channel];
+            filter_data_mux = selected_decision;
         else if (operand_cycle[5])
             filter_data_mux = decision_capture;
         else
@@ -455,7 +493,19 @@ module eq_scheduler (
     // Staged samples enter the ring only after cycles 0 and 1 have read the slots they replace.
     wire stage_write_first = f_valid && f_cycle == 6'd2;
     wire stage_write_second = f_valid && f_cycle == 6'd3 && f_count2;
-    wire stage_release = f_valid && f_cycle == 6'd3;
+
+    // Decoded one cycle early into its own register, so the ring head enables share
+    // neither the cycle compare nor the heavily loaded f_select.
+    reg  [15:0] release_select;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            release_select <= 16'd0;
+        else if (f_valid && f_cycle == 6'd2)
+            release_select <= f_select;
+        else
+            release_select <= 16'd0;
+    end
 
     always @(*) begin
         sample_write = stage_write_first | stage_write_second;
@@ -463,7 +513,7 @@ module eq_scheduler (
         sample_write_data = stage_write_second ? f_stage_second : f_stage_first;
         decision_write = f_valid && f_cycle == 6'd33;
         decision_write_address = {f_channel, f_pass - 5'd1};
-        decision_write_data = stage_decision[f_channel];
+        decision_write_data = selected_decision;
     end
 
     // ESTIMATOR INPUT
@@ -603,18 +653,18 @@ module eq_scheduler (
             // Freeing them later drops the next sample of a pass that waited about
             // one sample interval for the lane.
             for (index = 0; index < 16; index = index + 1) begin
-                if (pop && head_channel == index[3:0]) begin
+                if (pop && head_select[index]) begin
                     if (head_count2 || stage_used[index] == 2'd1) begin
-                        stage_used[index] <= (push_valid && push_channel == index[3:0]) ? 2'd1 : 2'd0;
-                        if (push_valid && push_channel == index[3:0])
+                        stage_used[index] <= push_select[index] ? 2'd1 : 2'd0;
+                        if (push_select[index])
                             stage_first[index] <= push_sample;
                     end else begin
                         stage_first[index] <= stage_second[index];
-                        stage_used[index] <= (push_valid && push_channel == index[3:0]) ? 2'd2 : 2'd1;
-                        if (push_valid && push_channel == index[3:0])
+                        stage_used[index] <= push_select[index] ? 2'd2 : 2'd1;
+                        if (push_select[index])
                             stage_second[index] <= push_sample;
                     end
-                end else if (push_valid && push_channel == index[3:0]) begin
+                end else if (push_select[index]) begin
                     stage_used[index] <= stage_used[index] + 2'd1;
                     if (stage_used[index] == 2'd0)
                         stage_first[index] <= push_sample;
@@ -623,8 +673,10 @@ module eq_scheduler (
                 end
             end
 
-            if (stage_release)
-                ring_head[f_channel] <= f_sample;
+            for (index = 0; index < 16; index = index + 1) begin
+                if (release_select[index])
+                    ring_head[index] <= f_sample;
+            end
 
             if (pop)
                 pass_number[head_channel] <= pass_number[head_channel] + 5'd1;

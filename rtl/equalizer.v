@@ -77,8 +77,7 @@ module equalizer (
     wire [31:0] init_feedforward = (init_address[4:0] == 5'd0) ? 32'h4000_0000 : 32'd0;
 
     // ARRIVAL AND PASS QUEUE
-    wire        push_valid;
-    wire [3:0]  push_channel;
+    wire [15:0] push_select;
     wire [31:0] push_sample;
     wire [31:0] stage_count;
     wire        queue_two_free;
@@ -91,6 +90,7 @@ module equalizer (
     wire        owed_abort_taken;
     wire        head_valid;
     wire [16:0] head_entry;
+    wire [15:0] head_select;
     wire        pop;
     wire [3:0]  head_channel;
     wire        disable_valid;
@@ -113,8 +113,7 @@ module equalizer (
         .s_modulation       (s_modulation),
         .stage_count        (stage_count),
         .queue_two_free     (queue_two_free),
-        .push_valid         (push_valid),
-        .push_channel       (push_channel),
+        .push_select        (push_select),
         .push_sample        (push_sample),
         .request_valid      (request_valid),
         .request_entry      (request_entry),
@@ -131,14 +130,15 @@ module equalizer (
     );
 
     eq_pass_queue u_queue (
-        .clk        (clk),
-        .rst_n      (rst_n),
-        .push       (request_valid),
-        .push_entry (request_entry),
-        .pop        (pop),
-        .head_valid (head_valid),
-        .head_entry (head_entry),
-        .two_free   (queue_two_free)
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .push        (request_valid),
+        .push_entry  (request_entry),
+        .pop         (pop),
+        .head_valid  (head_valid),
+        .head_entry  (head_entry),
+        .head_select (head_select),
+        .two_free    (queue_two_free)
     );
 
     // MEMORIES
@@ -263,6 +263,7 @@ module equalizer (
         .init_done                 (init_done),
         .head_valid                (head_valid),
         .head_entry                (head_entry),
+        .head_select               (head_select),
         .pop                       (pop),
         .sample_port_busy          (sample_valid),
         .head_channel              (head_channel),
@@ -273,8 +274,7 @@ module equalizer (
         .p_rate                    (p_rate),
         .p_iteration_limit         (p_iteration_limit),
         .p_llr_scale               (p_llr_scale),
-        .push_valid                (push_valid),
-        .push_channel              (push_channel),
+        .push_select               (push_select),
         .push_sample               (push_sample),
         .stage_count               (stage_count),
         .feedforward_read          (feedforward_read),
