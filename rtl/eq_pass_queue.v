@@ -1,4 +1,4 @@
-// Pass request queue, first in first out, with the head held in its own register.
+// Pass request queue, first in first out, with the head and its channel select held in registers.
 module eq_pass_queue #(
     parameter WIDTH = 17
 ) (
@@ -9,6 +9,7 @@ module eq_pass_queue #(
     input  wire             pop,
     output reg              head_valid,
     output reg  [WIDTH-1:0] head_entry,
+    output reg  [15:0]      head_select,   // one-hot of the channel in the top four bits
     output wire             two_free
 );
 
@@ -22,6 +23,7 @@ module eq_pass_queue #(
     wire [3:0] next_pointer = read_pointer + 4'd1;
     wire       refill = pop && used != 5'd1;
     wire       bypass = push && (used == 5'd0 || (pop && used == 5'd1));
+    wire [WIDTH-1:0] next_head = bypass ? push_entry : entry[next_pointer];
 
     integer index;
 
@@ -32,6 +34,7 @@ module eq_pass_queue #(
             used <= 5'd0;
             head_valid <= 1'b0;
             head_entry <= {WIDTH{1'b0}};
+            head_select <= 16'd1;
             for (index = 0; index < 16; index = index + 1)
                 entry[index] <= {WIDTH{1'b0}};
         end else begin
@@ -49,10 +52,10 @@ module eq_pass_queue #(
                 head_valid <= 1'b1;
             else if (pop && !push)
                 head_valid <= used != 5'd1;
-            if (bypass)
-                head_entry <= push_entry;
-            else if (refill)
-                head_entry <= entry[next_pointer];
+            if (bypass || refill) begin
+                head_entry <= next_head;
+                head_select <= 16'd1 << next_head[WIDTH-1:WIDTH-4];
+            end
         end
     end
 

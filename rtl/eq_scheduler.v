@@ -7,6 +7,7 @@ module eq_scheduler (
     // PASS QUEUE
     input  wire        head_valid,
     input  wire [16:0] head_entry,
+    input  wire [15:0] head_select,        // one-hot channel of the head entry
     output wire        pop,
     input  wire        sample_port_busy,   // settings port S is taken by an arriving sample
     output wire [3:0]  head_channel,
@@ -82,8 +83,10 @@ module eq_scheduler (
     output wire        probe_end,
 
     // READBACK
-    input  wire        hold,
-    output wire        lane_idle,
+    input  wire        hold,               // applies to the readback channel only
+    output wire        lane_idle,          // readback channel out of the lanes
+    output wire        feedforward_free,   // port free for a readback read this cycle
+    output wire        feedback_free,
     input  wire [3:0]  readback_channel,
     output wire [4:0]  readback_pass_number,
     output wire [31:0] readback_staged_decision,
@@ -162,6 +165,8 @@ module eq_scheduler (
     reg        f_sym_last;
     reg        f_abort;
     reg [4:0]  f_sample;                   // index of the on-time sample
+    reg [31:0] f_stage_first;              // staged samples of the pass
+    reg [31:0] f_stage_second;
     reg [4:0]  f_pass;
     reg [1:0]  f_modulation;
     reg [1:0]  f_rate;
@@ -170,7 +175,10 @@ module eq_scheduler (
 
     wire lane_ready = !f_valid || f_cycle == 6'd63;
 
-    assign pop = init_done && !hold && head_valid && lane_ready && !(head_probe && sample_port_busy);
+    // A readback stops only the passes of its own channel, so other channels keep their lane time.
+    wire head_held = hold && head_channel == readback_channel;
+
+    assign pop = init_done && !head_held && head_valid && lane_ready && !(head_probe && sample_port_busy);
 
     wire [15:0] pattern = head_block0 ? s_pattern_frame : s_pattern_block;
 
@@ -180,6 +188,21 @@ module eq_scheduler (
 
     assign disable_valid = pop && head_disabled;
     assign disable_channel = head_channel;
+
+    // HEAD CHANNEL STAGING
+    reg [31:0] head_first;
+    reg [31:0] head_second;
+
+    integer head_pick;
+
+    always @(*) begin
+        head_first = 32'd0;
+        head_second = 32'd0;
+        for (head_pick = 0; head_pick < 16; head_pick = head_pick + 1) begin
+            head_first = head_first | (stage_first[head_pick] & {32{head_select[head_pick]}});
+            head_second = head_second | (stage_second[head_pick] & {32{head_select[head_pick]}});
+        end
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -197,6 +220,8 @@ module eq_scheduler (
             f_sym_last <= 1'b0;
             f_abort <= 1'b0;
             f_sample <= 5'd0;
+            f_stage_first <= 32'd0;
+            f_stage_second <= 32'd0;
             f_pass <= 5'd0;
             f_modulation <= 2'd0;
             f_rate <= 2'd0;
@@ -217,6 +242,8 @@ module eq_scheduler (
             f_sym_last <= head_entry[1];
             f_abort <= head_entry[0];
             f_sample <= ring_head[head_channel] + (head_count2 ? 5'd2 : 5'd1);
+            f_stage_first <= head_first;
+            f_stage_second <= head_second;
             f_pass <= pass_number[head_channel];
             f_modulation <= p_modulation;
             f_rate <= p_rate;
@@ -231,21 +258,15 @@ module eq_scheduler (
     // RUNNING CHANNEL
     // Values of the running pass's channel are picked with the one-hot select, so
     // no channel decode sits in front of these wide multiplexers.
-    reg [31:0] selected_first;
-    reg [31:0] selected_second;
     reg [31:0] selected_decision;
     reg [31:0] selected_error;
 
     integer pick;
 
     always @(*) begin
-        selected_first = 32'd0;
-        selected_second = 32'd0;
         selected_decision = 32'd0;
         selected_error = 32'd0;
         for (pick = 0; pick < 16; pick = pick + 1) begin
-            selected_first = selected_first | (stage_first[pick] & {32{f_select[pick]}});
-            selected_second = selected_second | (stage_second[pick] & {32{f_select[pick]}});
             selected_decision = selected_decision | (stage_decision[pick] & {32{f_select[pick]}});
             selected_error = selected_error | (last_error[pick] & {32{f_select[pick]}});
         end
@@ -299,6 +320,9 @@ module eq_scheduler (
     wire [4:0] filter_decision_slot = f_pass - 5'd1 - f_cycle[4:0];
     wire [4:0] lms_sample_slot = l_sample - l_cycle[4:0];
     wire [4:0] lms_decision_slot = l_pass - 5'd2 - l_cycle[4:0];
+
+    assign feedforward_free = !(f_valid && !filter_feedback) && !(l_valid && !lms_feedback_half);
+    assign feedback_free = !(f_valid && filter_feedback) && !(l_valid && lms_feedback_half);
 
     always @(*) begin
         feedforward_read = 1'b0;
@@ -373,13 +397,14 @@ module eq_scheduler (
 
     // Samples and the newest decision that are still staged bypass the ring.
     // The pass context still holds the same pass at operand cycles 0, 1 and 32.
+    // The staged samples come from the copies taken at pop.
     reg [31:0] filter_data_mux;
 
     always @(*) begin
         if (operand_cycle == 6'd0)
-            filter_data_mux = f_count2 ? selected_second : selected_first;
+            filter_data_mux = f_count2 ? f_stage_second : f_stage_first;
         else if (operand_cycle == 6'd1 && f_count2)
-            filter_data_mux = selected_first;
+            filter_data_mux = f_stage_first;
         else if (operand_cycle == 6'd32)
             filter_data_mux = selected_decision;
         else if (operand_cycle[5])
@@ -469,7 +494,7 @@ module eq_scheduler (
     wire stage_write_first = f_valid && f_cycle == 6'd2;
     wire stage_write_second = f_valid && f_cycle == 6'd3 && f_count2;
 
-    // Decoded one cycle early into its own register, so the staging enables share
+    // Decoded one cycle early into its own register, so the ring head enables share
     // neither the cycle compare nor the heavily loaded f_select.
     reg  [15:0] release_select;
 
@@ -485,7 +510,7 @@ module eq_scheduler (
     always @(*) begin
         sample_write = stage_write_first | stage_write_second;
         sample_write_address = {f_channel, stage_write_second ? f_sample : f_sample - (f_count2 ? 5'd1 : 5'd0)};
-        sample_write_data = stage_write_second ? selected_second : selected_first;
+        sample_write_data = stage_write_second ? f_stage_second : f_stage_first;
         decision_write = f_valid && f_cycle == 6'd33;
         decision_write_address = {f_channel, f_pass - 5'd1};
         decision_write_data = selected_decision;
@@ -494,7 +519,7 @@ module eq_scheduler (
     // ESTIMATOR INPUT
     assign probe_valid = f_valid && f_cycle == 6'd0 && f_locked && f_probe;
     assign probe_channel = f_channel;
-    assign probe_sample = f_count2 ? selected_second : selected_first;
+    assign probe_sample = f_count2 ? f_stage_second : f_stage_first;
     assign probe_negative = f_reference;
     assign probe_restart = f_restart;
     assign probe_end = f_probe_end;
@@ -587,18 +612,22 @@ module eq_scheduler (
     end
 
     // DRAIN TIMER FOR READBACK
-    reg [4:0] drain;
+    // The timer restarts while no readback holds, so it always covers the last
+    // tap and decision writes of the channel being read.
+    wire       readback_filter = f_valid && f_channel == readback_channel;
+    wire       readback_lms = l_valid && l_channel == readback_channel;
+    reg  [4:0] drain;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
-            drain <= 5'd0;
-        else if (f_valid || l_valid)
+            drain <= 5'd16;
+        else if (!hold || readback_filter || readback_lms)
             drain <= 5'd16;
         else if (drain != 5'd0)
             drain <= drain - 5'd1;
     end
 
-    assign lane_idle = !f_valid && !l_valid && drain == 5'd0;
+    assign lane_idle = !readback_filter && !readback_lms && drain == 5'd0;
     assign readback_pass_number = pass_number[readback_channel];
     assign readback_staged_decision = stage_decision[readback_channel];
 
@@ -620,9 +649,12 @@ module eq_scheduler (
             last_probe <= 16'd0;
             frame_open <= 16'd0;
         end else begin
+            // Staging frees its slots at pop, because the pass runs on its own copies.
+            // Freeing them later drops the next sample of a pass that waited about
+            // one sample interval for the lane.
             for (index = 0; index < 16; index = index + 1) begin
-                if (release_select[index]) begin
-                    if (f_count2 || stage_used[index] == 2'd1) begin
+                if (pop && head_select[index]) begin
+                    if (head_count2 || stage_used[index] == 2'd1) begin
                         stage_used[index] <= push_select[index] ? 2'd1 : 2'd0;
                         if (push_select[index])
                             stage_first[index] <= push_sample;

@@ -90,6 +90,7 @@ module equalizer (
     wire        owed_abort_taken;
     wire        head_valid;
     wire [16:0] head_entry;
+    wire [15:0] head_select;
     wire        pop;
     wire [3:0]  head_channel;
     wire        disable_valid;
@@ -129,14 +130,15 @@ module equalizer (
     );
 
     eq_pass_queue u_queue (
-        .clk        (clk),
-        .rst_n      (rst_n),
-        .push       (request_valid),
-        .push_entry (request_entry),
-        .pop        (pop),
-        .head_valid (head_valid),
-        .head_entry (head_entry),
-        .two_free   (queue_two_free)
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .push        (request_valid),
+        .push_entry  (request_entry),
+        .pop         (pop),
+        .head_valid  (head_valid),
+        .head_entry  (head_entry),
+        .head_select (head_select),
+        .two_free    (queue_two_free)
     );
 
     // MEMORIES
@@ -242,6 +244,8 @@ module equalizer (
     wire        probe_end;
     wire        hold;
     wire        lane_idle;
+    wire        feedforward_free;
+    wire        feedback_free;
     wire [3:0]  readback_engine_channel;
     wire [4:0]  readback_pass_number;
     wire [31:0] readback_staged_decision;
@@ -259,6 +263,7 @@ module equalizer (
         .init_done                 (init_done),
         .head_valid                (head_valid),
         .head_entry                (head_entry),
+        .head_select               (head_select),
         .pop                       (pop),
         .sample_port_busy          (sample_valid),
         .head_channel              (head_channel),
@@ -320,6 +325,8 @@ module equalizer (
         .probe_end                 (probe_end),
         .hold                      (hold),
         .lane_idle                 (lane_idle),
+        .feedforward_free          (feedforward_free),
+        .feedback_free             (feedback_free),
         .readback_channel          (readback_engine_channel),
         .readback_pass_number      (readback_pass_number),
         .readback_staged_decision  (readback_staged_decision),
@@ -416,6 +423,8 @@ module equalizer (
         .rejected_count      (rejected_count),
         .hold                (hold),
         .lane_idle           (lane_idle),
+        .feedforward_free    (feedforward_free),
+        .feedback_free       (feedback_free),
         .channel             (readback_engine_channel),
         .pass_number         (readback_pass_number),
         .staged_decision     (readback_staged_decision),
