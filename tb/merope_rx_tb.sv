@@ -138,6 +138,7 @@ module merope_rx_tb;
     bit          receive_active = 1'b0;
     logic [31:0] receive_words [0:255];
 
+    int          sequence_slip [0:15];
     int          skipped_drops_total = 0;
     int          worst_iteration_cycles = 0;
     int          packets_checked = 0;
@@ -218,6 +219,7 @@ module merope_rx_tb;
         for (int c = 0; c < 16; c++) begin
             corr_head[c] = -1;
             previous_corr[c] = -1;
+            sequence_slip[c] = 0;
         end
         index = 0;
         while (index < expect_count) begin
@@ -284,7 +286,7 @@ module merope_rx_tb;
         int loop_left;
         logic [63:0] command;
 
-        spacing = 32;
+        spacing = 35;
         loop_start = 0;
         loop_left = 0;
         wait (loaded);
@@ -370,6 +372,10 @@ module merope_rx_tb;
     // RESET TRACKING
     always @(negedge core_rst_n or negedge host_rst_n)
         reset_epoch++;
+
+    always @(negedge core_rst_n)
+        for (int c = 0; c < 16; c++)
+            sequence_slip[c] = 0;
 
     always @(posedge core_clk)
         if (!core_rst_n)
@@ -484,14 +490,19 @@ module merope_rx_tb;
     // samples an overrun drops, the page numbers and bank conflicts of the page pool, the taps between
     // readbacks and the check messages of the decoder. Records that a reset or a full page pool may
     // remove are marked optional, and a dropped codeword must show in the drops field of the next one.
+    // A frame lost to an overrun right after its lock may end before or after its first LLR, so the
+    // codeword after it may carry a sequence number and a drop count one higher than the model's. The
+    // channel's later sequence numbers are then taken one higher as well.
     // The decoder cycle count is bounded and reported, never compared.
     task automatic check_packet();
         logic [31:0] header;
         logic [63:0] meta;
         logic [31:0] expected;
+        logic [7:0]  expected_sequence;
         int key;
         int record;
         int skipped;
+        int slip;
         int drops;
         int iterations;
         int cycles;
@@ -507,20 +518,27 @@ module merope_rx_tb;
         key = int'(header[27:24]) * 2 + (readback ? 1 : 0);
         record = packet_head[key];
         skipped = 0;
+        slip = 0;
 
         while (record >= 0) begin
             expected = expect_data(record + 1);
+            meta = expect_word(record);
             if (readback) begin
                 same = 1'b1;
                 for (int w = 0; w < receive_length; w++)
                     if (receive_words[w] != expect_data(record + 1 + w))
                         same = 1'b0;
             end else begin
-                same = (expected[23:16] == header[23:16]);
+                expected_sequence = expected[23:16] + 8'(sequence_slip[header[27:24]]);
+                same = (expected_sequence == header[23:16]);
+                if (!same && meta[54] && sequence_slip[header[27:24]] == 0 && expected_sequence + 8'd1 == header[23:16]) begin
+                    same = 1'b1;
+                    slip = 1;
+                    sequence_slip[header[27:24]] = 1;
+                end
             end
             if (same || !record_optional(record))
                 break;
-            meta = expect_word(record);
             if (meta[5])
                 skipped += int'(expect_data(record + 2) [30:24]) + 1;
             packet_head[key] = record_next[record];
@@ -536,8 +554,10 @@ module merope_rx_tb;
         mismatches = 0;
         for (int w = 0; w < receive_length; w++) begin
             expected = expect_data(record + 1 + w);
+            if (!readback && w == 0)
+                expected[23:16] = expected[23:16] + 8'(sequence_slip[header[27:24]]);
             if (!readback && w == 1) begin
-                drops = int'(expected[30:24]) + skipped;
+                drops = int'(expected[30:24]) + skipped + slip;
                 if (drops > 127)
                     drops = 127;
                 if (receive_words[1][31] != 1'b0 || int'(receive_words[1][30:24]) != drops)

@@ -36,10 +36,16 @@ TAG_WORD = 2
 TAG_CORR = 3
 MAY_LOSE = 1 << 4
 MAY_DROP = 1 << 5
+MAY_SLIP = 1 << 54
 
 READY_HIGH, READY_LOW, READY_RANDOM = 0, 1, 2
 HOST_TO_CORE = 20.0 / 8.695
 INIT_CYCLES = 700
+ACCEPTED_SPACING = 35     # core cycles per sample, summed over channels
+BURST_EXCESS = 70         # cycles a stream may run ahead of the accepted rate
+PASS_CYCLES = 64
+STAGING_SAMPLES = 2
+STAGING_MARGIN = 8        # pipeline between the lane and the staging release
 BPSK, QPSK, QAM16, QAM64 = 0, 1, 2, 3
 RATE_1_2, RATE_2_3, RATE_3_4 = 0, 1, 2
 
@@ -66,7 +72,7 @@ class Case:
         self.host = []
         self.events = []
         self.cycle = 17
-        self.spacing = 32
+        self.spacing = None
         self.flags = 0
         self.settle = 400
         self.minimum_drops = 0
@@ -74,8 +80,11 @@ class Case:
         self.check_last_sample = True
         self.loss_windows = []
         self.drop_windows = []
+        self.slip_windows = []
         self.extra_watchdog = 0
         self.looped = set()
+        self.arrivals = []
+        self.set_spacing(ACCEPTED_SPACING)
 
     # STIMULUS
     def set_spacing(self, spacing):
@@ -98,6 +107,8 @@ class Case:
         self.core.append(word)
         if to_model:
             self.events.append(("sample", channel, value_i, value_q, index, self.cycle + 1))
+        else:
+            self.events.append(("unseen", channel, self.cycle + 1))
         self.cycle += self.spacing
         return index
 
@@ -198,6 +209,7 @@ class Case:
         sequencer = Sequencer()
         channels = [Channel(number, sequencer, None, None) for number in range(CHANNELS)]
         outputs = []
+        self.arrivals = []
         for event in self.events:
             kind = event[0]
             if kind == "sample":
@@ -206,7 +218,10 @@ class Case:
                 codeword_count = len(channel.codewords)
                 correction_count = len(channel.corrections)
                 phase = channel.tracker.phase
+                count = channel.count
                 channel.sample(value_i, value_q)
+                passed = channel.count != count and (count & 1) == channel.tracker.phase
+                self.arrivals.append((cycle, number, passed))
                 if channel.tracker.phase != phase:
                     outputs.append({"kind": "phase", "channel": number, "cycle": cycle})
                 for codeword in channel.codewords[codeword_count:]:
@@ -249,6 +264,9 @@ class Case:
                 for start, end, channel in self.drop_windows:
                     if start <= output["cycle"] <= end and channel in (None, output["channel"]):
                         flags |= MAY_DROP
+                for start, end, channel in self.slip_windows:
+                    if start <= output["cycle"] <= end and channel == output["channel"]:
+                        flags |= MAY_SLIP
             if output["kind"] == "corr":
                 index = 0 if output["index"] is None or output["index"] in self.looped else output["index"]
                 records.append(TAG_CORR | flags | (output["channel"] << 8) | (to_unsigned(output["frequency"]) << 12)
@@ -272,27 +290,48 @@ class Case:
             finish = max(finish, decoder_free)
         return int(finish * 1.3) + 20000 + self.extra_watchdog
 
-    def lane_backlog(self):
-        """Longest wait of a pass for the filter lane, taking every second sample of a channel as a pass."""
-        counts = [0] * CHANNELS
-        lane_free = 0
-        longest = 0
-        for event in self.events:
-            if event[0] == "core_reset":
-                counts = [0] * CHANNELS
-            if event[0] != "sample":
-                continue
-            counts[event[1]] += 1
-            if counts[event[1]] % 2 == 0:
-                start = max(event[-1], lane_free)
-                lane_free = start + 64
-                longest = max(longest, start - event[-1])
-        return longest
+    def rate_excess(self):
+        """Most cycles by which the samples of all channels run ahead of the accepted rate."""
+        cycles = sorted(event[-1] for event in self.events if event[0] in ("sample", "unseen"))
+        lowest = None
+        excess = 0
+        for count, cycle in enumerate(cycles):
+            credit = ACCEPTED_SPACING * count - cycle
+            if lowest is not None:
+                excess = max(excess, credit - lowest)
+            lowest = credit if lowest is None else min(lowest, credit)
+        return excess
 
-    def write(self, backlog_limit=160):
+    def staging_peak(self):
+        """Most samples of a channel that arrive while one of its passes waits for or uses the lane.
+
+        Passes come from the model, so the extra pass of a phase move is counted.
+        """
+        later = {}
+        for cycle, channel, _ in self.arrivals:
+            later.setdefault(channel, []).append(cycle)
+        seen = {channel: 0 for channel in later}
+        lane_free = 0
+        peak = 0
+        for cycle, channel, passed in self.arrivals:
+            seen[channel] += 1
+            if not passed:
+                continue
+            lane_free = max(cycle, lane_free) + PASS_CYCLES
+            waiting = 0
+            for arrival in later[channel][seen[channel]:]:
+                if arrival > lane_free + STAGING_MARGIN:
+                    break
+                waiting += 1
+            peak = max(peak, waiting)
+        return peak
+
+    def write(self, within_limit=True):
         self.core.append(command(OP_END))
-        assert backlog_limit is None or self.lane_backlog() <= backlog_limit, "lane backlog %d" % self.lane_backlog()
         outputs = self.run_model()
+        if within_limit:
+            assert self.rate_excess() <= BURST_EXCESS, "samples %d cycles ahead" % self.rate_excess()
+            assert self.staging_peak() <= STAGING_SAMPLES, "%d samples staged" % self.staging_peak()
         records = self.expected_records(outputs)
         control_length = 16
         core_base = control_length
@@ -392,9 +431,19 @@ def check_decoded(outputs, channel, count):
     return codewords
 
 
-def check_phase_kept(outputs, channel):
-    assert not any(output["kind"] == "phase" and output["channel"] == channel for output in outputs), \
-        "channel %d changes phase at full rate" % channel
+def check_phase_moved(outputs, channel):
+    assert any(output["kind"] == "phase" and output["channel"] == channel for output in outputs), \
+        "channel %d keeps its phase" % channel
+
+
+def entry_sample(samples):
+    """Index of the sample at which a cold channel enters TENTATIVE."""
+    channel = Channel(0, Sequencer(), None, None)
+    for index, (value_i, value_q) in enumerate(samples):
+        channel.sample(value_i, value_q)
+        if channel.tracker.locked:
+            return index
+    raise AssertionError("no frame found")
 
 
 def wait_for_init(case):
@@ -403,9 +452,9 @@ def wait_for_init(case):
 
 
 # RUNS
-# A phase change at acquisition adds one pass, which a lane loaded to exactly one sample in 32 cycles never
-# catches up on. Single channels at that rate therefore start their frames on odd samples, where the phase
-# stays, and interleaved channels run at one sample in 34 cycles.
+# Every run except over_rate stays at or below one sample in 35 cycles, summed over the channels, and
+# its frames start on either sample of a symbol. A start on an even sample moves the phase at
+# acquisition, and the block must absorb the extra pass at that rate.
 def workload():
     case = Case("workload", 101)
     case.flags = 1
@@ -414,12 +463,12 @@ def workload():
     configure(case, 5, QAM64, RATE_1_2, 20)
     wait_for_init(case)
     frames = [frame(QAM64, RATE_1_2), frame(QAM64, RATE_1_2)]
-    samples, _ = channel_samples(case.rng, frames, lead_symbols=4, lead_samples=1, tail_symbols=2,
-                                 noise=noise_for(QAM64), phase=0.05)
+    samples, _ = channel_samples(case.rng, frames, lead_symbols=4, tail_symbols=2, noise=noise_for(QAM64),
+                                 phase=0.05)
     case.play({5: samples})
     outputs = case.write()
     check_decoded(outputs, 5, 2)
-    check_phase_kept(outputs, 5)
+    check_phase_moved(outputs, 5)
 
 
 def core_reset():
@@ -427,9 +476,7 @@ def core_reset():
     configure(case, 2, QAM64, RATE_2_3, 6)
     configure(case, 9, QAM64, RATE_1_2, 6, scale=7)
     wait_for_init(case)
-    case.set_spacing(34)
-    first, _ = channel_samples(case.rng, [frame(QAM64, RATE_2_3)] * 3, lead_symbols=5, lead_samples=1,
-                               noise=noise_for(QAM64))
+    first, _ = channel_samples(case.rng, [frame(QAM64, RATE_2_3)] * 3, lead_symbols=5, noise=noise_for(QAM64))
     second, _ = channel_samples(case.rng, [frame(QAM64, RATE_1_2)] * 2, lead_symbols=2,
                                 noise=noise_for(QAM64), phase=-0.1)
 
@@ -459,8 +506,7 @@ def core_reset():
     case.loss_windows.append((reset_cycle - 6000, reset_cycle, ("codeword",)))
 
     # third frame of channel 2 only, re-acquired from a cold start
-    restart = 2 * 448 + 11 - 21
-    case.set_spacing(32)
+    restart = 2 * 448 + 10 - 21
     case.play({2: first[restart:]})
     case.idle(600)
     case.host_words(readback_request(2))
@@ -475,8 +521,8 @@ def host_reset():
     configure(case, 3, QAM64, RATE_3_4, 5)
     configure(case, 11, QAM16, RATE_1_2, 4)
     wait_for_init(case)
-    main, _ = channel_samples(case.rng, [frame(QAM64, RATE_3_4)] * 2, lead_symbols=3, lead_samples=1,
-                              noise=noise_for(QAM64), phase=0.03)
+    main, _ = channel_samples(case.rng, [frame(QAM64, RATE_3_4)] * 2, lead_symbols=3, noise=noise_for(QAM64),
+                              phase=0.03)
     late, _ = channel_samples(case.rng, [frame(QAM16, RATE_1_2)], lead_symbols=6, lead_samples=1,
                               noise=noise_for(QAM16))
 
@@ -505,7 +551,6 @@ def host_reset():
     case.loss_windows.append((reset_cycle - 4000, reset_cycle + 300, ("codeword",)))
 
     # the core kept running: channel 3 goes on, channel 11 starts with its old settings
-    case.set_spacing(34)
     case.play({3: main[before:], 11: late})
     case.idle(600)
     case.host_words(readback_request(3))
@@ -513,7 +558,6 @@ def host_reset():
     outputs = case.write()
     check_decoded(outputs, 3, 2)
     check_decoded(outputs, 11, 1)
-    check_phase_kept(outputs, 3)
 
 
 def lane_rate():
@@ -527,42 +571,73 @@ def lane_rate():
     case.host_words(readback_request(7))
     outputs = case.write()
     check_decoded(outputs, 7, 1)
-    check_phase_kept(outputs, 7)
 
 
 def rate_limit():
-    case = Case("rate_limit", 505)
+    case = Case("rate_limit", 505, full_precision=False)
     configure(case, 1, QAM64, RATE_2_3, 20)
+    configure(case, 12, QAM16, RATE_1_2, 8)
     wait_for_init(case)
-    samples, _ = channel_samples(case.rng, [frame(QAM64, RATE_2_3)] * 3, lead_symbols=2, lead_samples=1,
-                                 taps=[1.0, 0.0, 0.06 + 0.04j], noise=noise_for(QAM64))
-    case.play({1: samples}, spacings=[1, 63])
-    case.set_spacing(32)
+    one, _ = channel_samples(case.rng, [frame(QAM64, RATE_2_3)] * 3, lead_symbols=2,
+                             taps=[1.0, 0.0, 0.06 + 0.04j], noise=noise_for(QAM64))
+    twelve, _ = channel_samples(case.rng, [frame(QAM16, RATE_1_2)] * 2, lead_symbols=int(case.rng.integers(2, 60)),
+                                lead_samples=int(case.rng.integers(0, 2)), noise=noise_for(QAM16), phase=0.02)
+
+    # channel 1 alone, then both in a random order with uneven gaps
+    alone = 600
+    case.play({1: one[:alone]})
+    order = [1] * (len(one) - alone) + [12] * len(twelve)
+    case.rng.shuffle(order)
+    case.play({1: one[alone:], 12: twelve}, order=order, spacings=[25, 45])
+    case.set_spacing(ACCEPTED_SPACING)
     case.idle(400)
     case.host_words(readback_request(1))
     outputs = case.write()
     check_decoded(outputs, 1, 3)
-    check_phase_kept(outputs, 1)
+    check_decoded(outputs, 12, 2)
+    check_phase_moved(outputs, 1)
 
 
-def over_rate_outputs(seed, accepted, phase):
+def over_rate_case(seed, overrun, burst):
+    """Channel 4 at 32 cycles loses the frame whose lock moves its phase, and later a burst overruns it.
+
+    overrun gives the first sample dropped after the on-time sample of the lock and how many follow it,
+    burst gives the samples taken before the staging fills and which of every eight are kept after.
+    """
     case = Case("over_rate", seed)
     configure(case, 4, QAM64, RATE_1_2, 3)
     wait_for_init(case)
-    samples, _ = channel_samples(case.rng, [frame(QAM64, RATE_1_2)] * 3, lead_symbols=3, lead_samples=1,
-                                 noise=noise_for(QAM64))
-    burst_start = 448 + 3 * 2 + 1 + 300
-    burst_length = 40
-    case.play({4: samples[:burst_start]})
+    samples, _ = channel_samples(case.rng, [frame(QAM64, RATE_1_2)] * 4, lead_symbols=3, noise=noise_for(QAM64))
+    entry = entry_sample(samples)
+    assert entry % 2 == 0, "the lock keeps the phase"
+
+    # one sample in 32 cycles until the next frame is near
+    case.set_spacing(32)
+    first_drop = entry + overrun[0]
+    case.play({4: samples[:first_drop]})
+    loss_cycle = case.cycle
+    case.lose_frame(4)
+    for value_i, value_q in samples[first_drop:first_drop + overrun[1]]:
+        case.sample(4, value_i, value_q, to_model=False)
+    second = entry - 15 * 2 + 448
+    case.play({4: samples[first_drop + overrun[1]:second - 40]})
+    case.slip_windows.append((loss_cycle, case.cycle + (40 + 448) * ACCEPTED_SPACING + 1000, 4))
+
+    # accepted rate again for the next frame
+    case.set_spacing(ACCEPTED_SPACING)
+    burst_start = second + 448 + 300
+    case.play({4: samples[second - 40:burst_start]})
 
     # four cycles apart: the lane takes one sample in eight, so the staging overflows
+    accepted, kept = burst
+    burst_length = 40
     case.set_spacing(4)
     for offset in range(burst_length):
-        kept = offset < accepted or (offset >= accepted and (offset - accepted) % 8 == phase)
+        to_model = offset < accepted or (offset - accepted) % 8 == kept
         if offset == accepted:
             case.lose_frame(4)
         value_i, value_q = samples[burst_start + offset]
-        case.sample(4, value_i, value_q, to_model=kept)
+        case.sample(4, value_i, value_q, to_model=to_model)
     case.set_spacing(40)
     case.play({4: samples[burst_start + burst_length:]})
     case.idle(300)
@@ -570,28 +645,33 @@ def over_rate_outputs(seed, accepted, phase):
 
 
 def over_rate():
+    # Which samples an overrun drops depends on the lane timing, so every choice must give the same
+    # codewords. Sequence numbers and drops are left out because the first lost frame may end before
+    # its first LLR.
     reference = None
-    for accepted in (1, 2, 3):
-        for phase in range(8):
-            case = over_rate_outputs(606, accepted, phase)
-            outputs = case.run_model()
-            summary = [(output["kind"], output.get("words"), output.get("gain"), output.get("frequency"))
-                       for output in outputs if output["kind"] != "phase"]
-            assert reference is None or summary == reference, "over_rate depends on the overrun timing"
-            reference = summary
-    case = over_rate_outputs(606, 2, 0)
-    outputs = case.write()
+    variants = [((first, count), (2, 0)) for first in range(1, 9) for count in (1, 2)]
+    variants += [((2, 1), (accepted, kept)) for accepted in (1, 2, 3) for kept in range(8)]
+    for overrun, burst in variants:
+        case = over_rate_case(606, overrun, burst)
+        outputs = case.run_model()
+        summary = [(output["kind"], output.get("gain"), output.get("frequency"),
+                    output["words"][0] & ~0xFF0000 if "words" in output else None,
+                    output["words"][2:] if "words" in output else None)
+                   for output in outputs if output["kind"] != "phase"]
+        assert reference is None or summary == reference, "over_rate depends on the overrun timing"
+        reference = summary
+    case = over_rate_case(606, (2, 1), (2, 0))
+    outputs = case.write(within_limit=False)
     codewords = check_decoded(outputs, 4, 2)
-    assert (codewords[1]["words"][1] >> 24) == 1
+    assert [output["words"][1] >> 24 for output in codewords] == [0, 1]
 
 
 def backpressure():
     case = Case("backpressure", 707, full_precision=False)
     configure(case, 6, QAM64, RATE_1_2, 2)
     wait_for_init(case)
-    samples, _ = channel_samples(case.rng, [frame(QAM64, RATE_1_2)], lead_symbols=4, lead_samples=1,
-                                 noise=noise_for(QAM64))
-    lead = 9
+    samples, _ = channel_samples(case.rng, [frame(QAM64, RATE_1_2)], lead_symbols=4, noise=noise_for(QAM64))
+    lead = 8
     body = samples[lead:]
     case.play({6: samples})
     case.idle(3000)
@@ -603,14 +683,13 @@ def backpressure():
     case.idle(2000)
     case.play({6: body})
     case.play({6: body})
-    frame_cycles = len(body) * 32
+    frame_cycles = len(body) * ACCEPTED_SPACING
     case.drop_windows.append((blocked_start + 19 * frame_cycles, released + frame_cycles, 6))
     case.minimum_drops = 1
     case.check_last_sample = False
     case.extra_watchdog = 60000
     outputs = case.write()
     check_decoded(outputs, 6, 28)
-    check_phase_kept(outputs, 6)
 
 
 def config():
@@ -618,11 +697,9 @@ def config():
     configure(case, 8, QAM64, RATE_1_2, 4)
     configure(case, 13, QAM64, RATE_1_2, 24, scale=9)
     wait_for_init(case)
-    case.set_spacing(34)
     target = [frame(QAM64, RATE_1_2), frame(QAM16, RATE_2_3, frame_pattern=0x1D4B, block_pattern=0x6A39)]
     eight, _ = channel_samples(case.rng, target, lead_symbols=14, noise=noise_for(QAM64))
-    thirteen, _ = channel_samples(case.rng, [frame(QAM64, RATE_1_2)] * 3, lead_symbols=1, lead_samples=1,
-                                  noise=noise_for(QAM64))
+    thirteen, _ = channel_samples(case.rng, [frame(QAM64, RATE_1_2)] * 3, lead_symbols=1, noise=noise_for(QAM64))
     one_frame = frame_samples(QAM64)
 
     # mid-frame settings of channel 8: the second packet wins at the next frame
@@ -676,7 +753,6 @@ def codes():
         streams[modulation], _ = channel_samples(case.rng, [frame(modulation, rate) for rate in rates],
                                                  lead_symbols=modulation + 2, noise=noise_for(modulation))
     wait_for_init(case)
-    case.set_spacing(34)
 
     # settings of the next frame sent once each frame is locked
     positions = {channel: 0 for channel in streams}
@@ -704,15 +780,14 @@ def acquisition():
     configure(case, 10, QPSK, RATE_2_3, 12)
     configure(case, 14, QAM64, RATE_3_4, 12)
     wait_for_init(case)
-    case.set_spacing(34)
 
     # a failed first block probe on channel 0, two missed probes on 10 and a single miss on 14
-    zero, _ = channel_samples(case.rng, [frame(QAM64, RATE_1_2)] * 2, lead_symbols=9, lead_samples=1,
-                              noise=noise_for(QAM64), corrupt=[(0, 1)])
+    zero, _ = channel_samples(case.rng, [frame(QAM64, RATE_1_2)] * 2, lead_symbols=9, noise=noise_for(QAM64),
+                              corrupt=[(0, 1)])
     ten, _ = channel_samples(case.rng, [frame(QPSK, RATE_2_3)], lead_symbols=3, noise=noise_for(QPSK),
                              corrupt=[(0, 2), (0, 3)])
-    fourteen, _ = channel_samples(case.rng, [frame(QAM64, RATE_3_4)] * 3, lead_symbols=13, lead_samples=1,
-                                  noise=noise_for(QAM64), phase=0.02, corrupt=[(1, 1)])
+    fourteen, _ = channel_samples(case.rng, [frame(QAM64, RATE_3_4)] * 3, lead_symbols=13, noise=noise_for(QAM64),
+                                  phase=0.02, corrupt=[(1, 1)])
     case.play({0: zero, 10: ten, 14: fourteen})
 
     # channel 10 is unlocked now, so new settings apply at once
@@ -748,14 +823,13 @@ def channels():
                                               noise=noise_for(modulation), phase=0.01 * channel)
     case.host_drain()
     wait_for_init(case)
-    case.set_spacing(34)
 
-    # round robin at 34 cycles, then the same commands again on channels 8..13 at 30 and 42 in turn
+    # round robin, then the same commands again on channels 8..13 at 29 and 41 cycles in turn
     first = len(case.core)
     case.play(streams)
     last = len(case.core)
     case.idle(2000)
-    case.replay(first, last, 8, (30, 42))
+    case.replay(first, last, 8, (29, 41))
     case.idle(300)
     outputs = case.write()
     for channel in group:
