@@ -75,3 +75,8 @@ ci-flow: place check-constraints check-floorplan test-check-floorplan signoff-ea
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(LOGS)
+
+# CONTINUOUS INTEGRATION
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

@@ -1,0 +1,67 @@
+====
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner (1.08 V, 125 C) in ``func``
+with 5% derates and the specification's uncertainty; before the clock tree the clocks are ideal.
+Area is standard cells plus SRAMs unless the row says otherwise. A dash means the stage did not
+produce the figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 9 8 9 7 8 6 17
+
+   * - Run
+     - Source
+     - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - synth-n8
+     - RTL of e558e2c, flow of d47096d
+     - synthesis
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 73,764 cells, 3.324 mm2 (1.932 mm2 SRAM)
+   * - synth-n6
+     - same, NODE_UNITS = 6
+     - synthesis
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 71,277 cells, 3.289 mm2
+   * - place-1
+     - RTL of 827fecf, first flow scripts
+     - placement
+     - -1.692
+     - -218.9
+     - ``-``
+     - ``-``
+     - ``-``
+     - core 6.64 mm2, 55.5% placed
+   * - place-2
+     - place-1 with chained repair buffers removed
+     - placement
+     - -0.975
+     - -49.7
+     - ``-``
+     - ``-``
+     - ``-``
+     - 55.5%
+   * - place-3
+     - RTL of e558e2c, flow of d47096d
+     - placement
+     - -0.302
+     - -5.16
+     - ``-``
+     - ``-``
+     - ``-``
+     - 50.0% synthesized, 55.5% placed
