@@ -73,7 +73,7 @@ module deinterleaver (
     // INDEX ARITHMETIC
     // Division by three is a multiply by 43/128, which is exact for every
     // 7-bit value and avoids a divider on the load address path.
-    function [4:0] third;
+    function automatic [4:0] third;
         input [6:0] value;
         reg   [12:0] product;
         begin
@@ -82,7 +82,7 @@ module deinterleaver (
         end
     endfunction
 
-    function [1:0] residue;
+    function automatic [1:0] residue;
         input [6:0] value;
         reg   [6:0] multiple;
         begin
@@ -91,7 +91,7 @@ module deinterleaver (
         end
     endfunction
 
-    function [2:0] lowest_set;
+    function automatic [2:0] lowest_set;
         input [7:0] bits;
         integer k;
         begin
@@ -102,14 +102,14 @@ module deinterleaver (
         end
     endfunction
 
-    function [PAGES-1:0] page_bit;
+    function automatic [PAGES-1:0] page_bit;
         input [5:0] page;
         begin
             page_bit = {{PAGES-1{1'b0}}, 1'b1} << page;
         end
     endfunction
 
-    function [PAGES-1:0] held_pages;
+    function automatic [PAGES-1:0] held_pages;
         input [STATE_BITS-1:0] state;
         reg                    partial;
         begin
@@ -124,7 +124,7 @@ module deinterleaver (
         end
     endfunction
 
-    function [6:0] add_drops;
+    function automatic [6:0] add_drops;
         input [6:0] drops;
         input [1:0] increment;
         reg   [7:0] sum;
