@@ -115,7 +115,7 @@ module eq_arrival (
     assign push_sample = a_sample;
 
     // Summed as a tree because a chain of increments is too deep for one cycle.
-    function [4:0] popcount;
+    function automatic [4:0] popcount;
         input [15:0] bits;
         reg [15:0] pairs;
         reg [11:0] nibbles;

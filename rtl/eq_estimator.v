@@ -102,7 +102,7 @@ module eq_estimator (
     end
 
     // PROBE END SEQUENCE
-    function signed [15:0] saturate_c16;
+    function automatic signed [15:0] saturate_c16;
         input signed [16:0] shifted;
         begin
             if (shifted > 17'sd32767)

@@ -162,7 +162,7 @@ module eq_filter_lane (
     reg  [15:0] rounded_i;
     reg  [15:0] rounded_q;
 
-    function [15:0] saturate26;
+    function automatic [15:0] saturate26;
         input signed [25:0] value;
         begin
             if (value > 26'sd32767)
@@ -201,7 +201,7 @@ module eq_filter_lane (
     wire signed [16:0] difference_i = $signed({chosen_i[15], chosen_i}) - $signed({rounded_i[15], rounded_i});
     wire signed [16:0] difference_q = $signed({chosen_q[15], chosen_q}) - $signed({rounded_q[15], rounded_q});
 
-    function [15:0] saturate17;
+    function automatic [15:0] saturate17;
         input signed [16:0] value;
         begin
             if (value[16] != value[15])

@@ -138,7 +138,7 @@ module eq_lms_lane (
     wire signed [16:0] new_i = {old_i[15], old_i} + {{3{step_i[13]}}, step_i};
     wire signed [16:0] new_q = {old_q[15], old_q} + {{3{step_q[13]}}, step_q};
 
-    function [15:0] saturate17;
+    function automatic [15:0] saturate17;
         input signed [16:0] value;
         begin
             if (value[16] != value[15])
