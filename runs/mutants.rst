@@ -1,0 +1,47 @@
+=======
+Mutants
+=======
+
+mutants-0 (RTL of 2836206): the tool's baseline run, with no mutant on, failed ``test=over_rate`` and
+``test=acquisition`` on the RTL as Yosys reads it, while the plain RTL bench passed:
+
+::
+
+   error run: with no mutant on, run test=over_rate of merope_rx_tb does not pass on the RTL as Yosys
+   reads it: BENCH FAIL (2 errors), after: ERROR at core cycle 34447: channel 4 codeword 1: drops 0,
+   expected 1
+
+The deinterleaver's ``add_drops`` was a static function called from two processes. Read through
+read_slang, its local variables became single module-level signals with two drivers (a latch and a
+continuous driver; Yosys ``check`` reported 17 such problems), and an aborted frame added the other
+path's increment of 0. Every event on channel 4 happened on the same cycle in both readings, only the
+drop count after the abort differed. Every RTL function is now declared ``automatic`` (83472af,
+bae5736), after which ``check`` reports no problem.
+
+mutants-1 (RTL of 263cf5d, default draw of 52 mutants, 344 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Caught
+     - Bar
+     - Survivors
+   * - all modules
+     - 27 of 30 judged (1 set aside, 1 proved equivalent)
+     - 26 of 30
+     - 3
+   * - control logic
+     - 16 of 20
+     - 14 of 20
+     - 4
+
+Survivors, each still owed a better test:
+
+- ``eq_arrival.v:363`` ``b_select[10]`` stuck at 1 in ``b_overrun && b_select[index]``
+- ``eq_scheduler.v:657`` ``stage_used[index] == 2'd1`` stuck at 1
+- ``sync_2ff.v:14`` first stage of the host FIFO's write-pointer synchronizer never reset
+- ``eq_arrival.v:183`` ``parity[13]`` inverted in the Q sign shift
+- ``eq_scheduler.v:598`` ``result_valid`` inverted (logic of ``sym_rate``)
+- ``eq_scheduler.v:576`` ``!pass_abort`` stuck at 1
+- ``sequencer.v:108`` ``payload_last`` inverted (logic of ``commit_settings``)
