@@ -106,7 +106,9 @@ module host_interface (
     assign host_in_ready = in_ready_reg;
 
     // HOST TO CORE FIFO
-    wire rx_empty;
+    wire        rx_empty;
+    wire        rx_pop;
+    wire [31:0] rx_fifo_data;
 
     async_fifo #(
         .WIDTH (32)
@@ -120,12 +122,35 @@ module host_interface (
         .read_clk     (clk),
         .read_rst_n   (rst_n),
         .read_clear   (core_clear),
-        .read_enable  (rx_valid & rx_ready),
-        .read_data    (rx_data),
+        .read_enable  (rx_pop),
+        .read_data    (rx_fifo_data),
         .read_empty   (rx_empty)
     );
 
-    assign rx_valid = core_active & ~rx_empty;
+    // RECEIVE REGISTER
+    // The sequencer parses from a register, not from the FIFO's read mux, which
+    // kept the 16-way word select and the parser in one cycle.
+    reg        rx_valid_reg;
+    reg [31:0] rx_data_reg;
+
+    assign rx_pop = core_active & ~rx_empty & (~rx_valid_reg | rx_ready);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rx_valid_reg <= 1'b0;
+            rx_data_reg <= 32'd0;
+        end else if (core_clear | ~core_active) begin
+            rx_valid_reg <= 1'b0;
+        end else if (rx_pop) begin
+            rx_valid_reg <= 1'b1;
+            rx_data_reg <= rx_fifo_data;
+        end else if (rx_ready) begin
+            rx_valid_reg <= 1'b0;
+        end
+    end
+
+    assign rx_valid = rx_valid_reg;
+    assign rx_data = rx_data_reg;
 
     // CORE TO HOST FIFO
     // Words offered while the link is down are taken and dropped so that the
