@@ -71,7 +71,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 14,
+    "seconds": 16,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -84,7 +84,8 @@
       "+test=config",
       "+test=codes",
       "+test=acquisition",
-      "+test=channels"
+      "+test=channels",
+      "+test=interference"
     ]
   },
   "spec": "doc/plan.rst",

@@ -452,9 +452,9 @@ def wait_for_init(case):
 
 
 # RUNS
-# Every run except over_rate stays at or below one sample in 35 cycles, summed over the channels, and
-# its frames start on either sample of a symbol. A start on an even sample moves the phase at
-# acquisition, and the block must absorb the extra pass at that rate.
+# Every run except over_rate and the channel 4 burst of interference stays at or below one sample in
+# 35 cycles, summed over the channels, and its frames start on either sample of a symbol. A start on
+# an even sample moves the phase at acquisition, and the block must absorb the extra pass at that rate.
 def workload():
     case = Case("workload", 101)
     case.flags = 1
@@ -840,6 +840,62 @@ def channels():
             == [output["gain"] for output in outputs if output["kind"] == "corr" and output["channel"] == channel + 8]
 
 
+def interference():
+    case = Case("interference", 1212)
+    configure(case, 10, QPSK, RATE_1_2, 3)
+    configure(case, 14, QPSK, RATE_2_3, 3)
+    wait_for_init(case)
+
+    # settings of channel 13 wait behind a third readback, so that their payload reaches the parser back to back
+    case.host_words(readback_request(2) + readback_request(3) + readback_request(4)
+                    + settings_packet(13, modulation=QPSK, rate=RATE_1_2, iterations=3, scale=2,
+                                      block_pattern=0x4B17, frame_pattern=0x29D3))
+    case.idle(3000)
+
+    # channel 13 turned by a quarter circle, so that only its Q signs find the probes
+    ten, _ = channel_samples(case.rng, [frame(QPSK, RATE_1_2)], lead_symbols=3, noise=noise_for(QPSK))
+    thirteen, _ = channel_samples(case.rng, [frame(QPSK, RATE_1_2, frame_pattern=0x29D3, block_pattern=0x4B17)] * 2,
+                                  lead_symbols=6, noise=noise_for(QPSK), phase=np.pi / 2)
+    middle = 700
+    case.play({10: ten[:middle], 13: thirteen[:middle]})
+
+    # an overrun on the idle channel 4 while 10 and 13 are locked mid-frame
+    case.idle(300)
+    case.set_spacing(4)
+    for _ in range(8):
+        case.sample(4, 0, 0, to_model=False)
+    case.set_spacing(ACCEPTED_SPACING)
+    case.idle(600)
+    case.play({10: ten[middle:], 13: thirteen[middle:]})
+    case.idle(400)
+
+    # the phase move of channel 14 queues its one-sample pass behind three passes of idle channels
+    fourteen, _ = channel_samples(case.rng, [frame(QPSK, RATE_2_3)], lead_symbols=5,
+                                  noise=noise_for(QPSK), phase=0.2)
+    entry = entry_sample(fourteen)
+    assert entry % 2 == 0, "the lock keeps the phase"
+    loads = (5, 6, 7)
+    for channel in loads:
+        case.sample(channel, 0, 0)
+    case.play({14: fourteen[:entry]})
+    case.idle(300)
+    for channel in loads:
+        case.sample(channel, 0, 0)
+    case.play({14: fourteen[entry:entry + 2]})
+    case.idle(200)
+    case.play({14: fourteen[entry + 2:]})
+    case.idle(400)
+    case.host_words(readback_request(14))
+    case.host_words(readback_request(13))
+    # the burst on channel 4 is over the accepted rate on purpose
+    outputs = case.write(within_limit=False)
+    check_decoded(outputs, 10, 1)
+    check_phase_moved(outputs, 14)
+    check_decoded(outputs, 14, 1)
+    codewords = [output for output in outputs if output["kind"] == "codeword" and output["channel"] == 13]
+    assert len(codewords) == 2 and codewords[-1]["parity_ok"], "channel 13 lost a frame or failed parity"
+
+
 RUNS = {
     "workload": workload,
     "core_reset": core_reset,
@@ -852,6 +908,7 @@ RUNS = {
     "codes": codes,
     "acquisition": acquisition,
     "channels": channels,
+    "interference": interference,
 }
 
 
