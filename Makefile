@@ -25,12 +25,13 @@ export SHIFT_SDC         := $(CURDIR)/constraints/merope_rx_shift.sdc
 export CLOCK_PERIOD_PS   := 8695
 export RTL_FILES
 export BUILD_DIR         := $(CURDIR)/$(BUILD)
+export MACROS
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-.PHONY: synth floorplan place cts route gds ci-flow check-constraints check-floorplan test-check-floorplan signoff-early clean-flow
+.PHONY: synth floorplan place cts route eco finish gds signoff ci-flow check-constraints check-floorplan test-check-floorplan signoff-early clean-flow
 
 # STAGES
 synth: $(BUILD)/synth/$(DESIGN).v
@@ -50,9 +51,40 @@ $(BUILD)/place/$(DESIGN).odb: $(BUILD)/floorplan/$(DESIGN).odb flow/place.tcl fl
 	mkdir -p $(@D) $(LOGS)
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/place.log | { grep -E '^(slack|Error|\[ERROR)' || true; }
 
-cts route gds:
-	@echo "$@: this stage is not written yet" >&2
-	@exit 1
+cts: $(BUILD)/cts/$(DESIGN).odb
+route: $(BUILD)/route/$(DESIGN).odb
+eco: $(BUILD)/eco/$(DESIGN).odb
+finish: $(BUILD)/final/$(DESIGN).odb
+gds: $(BUILD)/final/$(DESIGN).gds
+
+$(BUILD)/cts/$(DESIGN).odb: $(BUILD)/place/$(DESIGN).odb flow/cts.tcl flow/report_clocks.tcl flow/read_views.tcl flow/settings.tcl $(FUNC_SDC)
+	mkdir -p $(@D) $(LOGS)
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log | { grep -E '^(reset tree|sram lead|clocks|slack|area|Error|\[ERROR)' || true; }
+
+$(BUILD)/route/$(DESIGN).odb: $(BUILD)/cts/$(DESIGN).odb flow/route.tcl flow/read_views.tcl flow/settings.tcl $(FUNC_SDC)
+	mkdir -p $(@D) $(LOGS)
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/route.log | { grep -E '^(antenna|slack|Error|\[ERROR)|GRT-0096|DRT-0199|ANT-0002' || true; }
+
+$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/route/$(DESIGN).odb flow/eco.tcl flow/read_views.tcl flow/settings.tcl $(FUNC_SDC)
+	mkdir -p $(@D) $(LOGS)
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log | { grep -E '^(eco|slack|Error|\[ERROR)|DRT-0199|ANT-0002' || true; }
+
+$(BUILD)/final/$(DESIGN).odb: $(BUILD)/eco/$(DESIGN).odb flow/finish.tcl flow/read_views.tcl flow/settings.tcl $(FUNC_SDC)
+	mkdir -p $(@D) $(LOGS)
+	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/finish.log | { grep -E '^(slack|Error|\[ERROR)' || true; }
+
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb flow/gds.py flow/picture.py
+	klayout -b -r flow/gds.py 2>&1 | tee $(LOGS)/gds.log | { grep -E '^(gds|error)' || true; }
+	mkdir -p $(BUILD)/pictures
+	klayout -zz -r flow/picture.py 2>&1 | tee $(LOGS)/picture.log
+
+# SIGN-OFF
+# A clean checkout builds every stage through the GDS first. The wall time of the sign-off run is kept beside its folder.
+signoff: gds
+	mkdir -p build/signoff
+	/usr/bin/time -f '%e s wall time of signoff run' -o build/signoff/$(DESIGN).time \
+		signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN)
+	git log --oneline -1 >> build/signoff/$(DESIGN).time
 
 # CI CHECKS
 check-constraints: place
@@ -74,9 +106,78 @@ signoff-early: place
 ci-flow: place check-constraints check-floorplan test-check-floorplan signoff-early
 
 clean-flow:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(LOGS)
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(BUILD)/pictures $(LOGS)
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# OWN CHECKS
+# Each check takes its database as an argument and fails when it cannot read or finish it.
+OWN_BUILD       := build/own_checks
+OWN_BAD         := tests/cases/own_checks_bad.def
+OWN_TIMEOUT     := timeout 3600
+DATABASE        ?= $(BUILD)/final/$(DESIGN).odb
+CLOCK_DATABASE  ?= $(BUILD)/cts/$(DESIGN).odb
+UTILIZATION_MIN ?= 49.5
+UTILIZATION_MAX ?= 54
+FE_SKEW_MAX     ?= 0.3
+SRAM_LEAD_MIN   ?= 0.6
+SRAM_LEAD_MAX   ?= 1.0
+HOLD_CELL_LIMIT ?= 200
+
+.PHONY: own-checks scan-shift-sim four-state-sim utilization clock-report hold-cells test-own-checks
+
+own-checks: four-state-sim scan-shift-sim utilization clock-report hold-cells
+
+scan-shift-sim: $(DATABASE)
+	mkdir -p $(OWN_BUILD)
+	python3 scripts/scan_shift_sim.py $< --out $(OWN_BUILD)/scan_shift 2>&1 | tee $(OWN_BUILD)/scan_shift.log
+
+four-state-sim: $(RTL_FILES)
+	mkdir -p $(OWN_BUILD)
+	python3 scripts/four_state_sim.py --out $(OWN_BUILD)/four_state 2>&1 | tee $(OWN_BUILD)/four_state.log
+
+utilization: $(DATABASE)
+	mkdir -p $(OWN_BUILD)
+	DATABASE=$< UTILIZATION_MIN=$(UTILIZATION_MIN) UTILIZATION_MAX=$(UTILIZATION_MAX) $(OWN_TIMEOUT) \
+		$(OPENROAD) scripts/utilization.tcl 2>&1 | tee $(OWN_BUILD)/utilization.log | grep -E '^(utilization|Error|\[ERROR)'
+
+# The SRAM lead is judged at the slow corner only, where the branch was tuned.
+clock-report: $(CLOCK_DATABASE)
+	mkdir -p $(OWN_BUILD)
+	DATABASE=$< CORNER=slow FE_SKEW_MAX=$(FE_SKEW_MAX) SRAM_LEAD_MIN=$(SRAM_LEAD_MIN) SRAM_LEAD_MAX=$(SRAM_LEAD_MAX) \
+		$(OWN_TIMEOUT) $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(OWN_BUILD)/clock_report_slow.log \
+		| grep -E '^(clock report|Error|\[ERROR)'; slow=$$?; \
+	DATABASE=$< CORNER=fast FE_SKEW_MAX=$(FE_SKEW_MAX) \
+		$(OWN_TIMEOUT) $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(OWN_BUILD)/clock_report_fast.log \
+		| grep -E '^(clock report|Error|\[ERROR)'; fast=$$?; \
+	test $$slow -eq 0 -a $$fast -eq 0
+
+hold-cells: $(DATABASE)
+	mkdir -p $(OWN_BUILD)
+	DATABASE=$< HOLD_CELL_LIMIT=$(HOLD_CELL_LIMIT) $(OWN_TIMEOUT) \
+		$(OPENROAD) scripts/hold_cells.tcl 2>&1 | tee $(OWN_BUILD)/hold_cells.log | grep -E '^(hold cells|Error|\[ERROR)'
+
+# Every check must fail on its bad input, and for the expected reason.
+test-own-checks:
+	mkdir -p $(OWN_BUILD)
+	if python3 scripts/scan_shift_sim.py $(OWN_BAD) --out $(OWN_BUILD)/scan_shift_bad > $(OWN_BUILD)/scan_shift_bad.log 2>&1; then exit 1; fi
+	grep 'chain 2: .*pattern seen after 3 cycles' $(OWN_BUILD)/scan_shift_bad.log
+	if python3 scripts/four_state_sim.py --replace tests/cases/four_state_bad_fe_interface.v --out $(OWN_BUILD)/four_state_bad \
+		> $(OWN_BUILD)/four_state_bad.log 2>&1; then exit 1; fi
+	grep -m 1 'unknown fe_corr_valid' $(OWN_BUILD)/four_state_bad.log
+	if DATABASE=$(OWN_BAD) UTILIZATION_MIN=$(UTILIZATION_MIN) UTILIZATION_MAX=$(UTILIZATION_MAX) $(OWN_TIMEOUT) \
+		$(OPENROAD) scripts/utilization.tcl > $(OWN_BUILD)/utilization_bad.log 2>&1; then exit 1; fi
+	grep 'utilization: FAIL' $(OWN_BUILD)/utilization_bad.log
+	if DATABASE=$(OWN_BAD) CORNER=slow FE_SKEW_MAX=$(FE_SKEW_MAX) SRAM_LEAD_MIN=$(SRAM_LEAD_MIN) SRAM_LEAD_MAX=$(SRAM_LEAD_MAX) \
+		$(OWN_TIMEOUT) $(OPENROAD) scripts/clock_report.tcl > $(OWN_BUILD)/clock_report_bad_slow.log 2>&1; then exit 1; fi
+	grep 'clock report: FAIL chain0_reg0/CLK' $(OWN_BUILD)/clock_report_bad_slow.log
+	grep 'clock report: FAIL .*macro/A_CLK lead' $(OWN_BUILD)/clock_report_bad_slow.log
+	if DATABASE=$(OWN_BAD) CORNER=fast FE_SKEW_MAX=$(FE_SKEW_MAX) \
+		$(OWN_TIMEOUT) $(OPENROAD) scripts/clock_report.tcl > $(OWN_BUILD)/clock_report_bad_fast.log 2>&1; then exit 1; fi
+	grep 'clock report: FAIL chain0_reg0/CLK' $(OWN_BUILD)/clock_report_bad_fast.log
+	if DATABASE=$(OWN_BAD) HOLD_CELL_LIMIT=$(HOLD_CELL_LIMIT) $(OWN_TIMEOUT) \
+		$(OPENROAD) scripts/hold_cells.tcl > $(OWN_BUILD)/hold_cells_bad.log 2>&1; then exit 1; fi
+	grep 'hold cells: FAIL' $(OWN_BUILD)/hold_cells_bad.log

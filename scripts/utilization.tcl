@@ -1,0 +1,65 @@
+foreach name {DATABASE UTILIZATION_MIN UTILIZATION_MAX} {
+    if {![info exists ::env($name)]} { error "utilization: $name is not set" }
+}
+set database $::env(DATABASE)
+if {[string match *.def $database]} {
+    read_lef $::env(TECH_LEF)
+    read_lef $::env(STDCELL_LEF)
+    foreach lef $::env(MACRO_LEFS) { read_lef $lef }
+    read_def $database
+} else {
+    read_db $database
+}
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+
+proc microns {value} {
+    global dbu
+    return [expr {$value / $dbu}]
+}
+
+# CELL AREA
+# Fill, tap and end cells are physical only and leave the figure.
+set cell_area 0.0
+set sram_area 0.0
+set cell_count 0
+set sram_count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set sram_area [expr {$sram_area + $area}]
+        incr sram_count
+    } elseif {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST} || [string match sg13g2_fill_* [$master getName]]} {
+        continue
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+        incr cell_count
+    }
+}
+
+# OUTLINE
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
+set core_width [microns [$core dx]]
+set core_height [microns [$core dy]]
+if {$core_width <= 0 || $core_height <= 0} { error "utilization: the database has no core area" }
+set core_area [expr {$core_width * $core_height}]
+set utilization [expr {100.0 * ($cell_area + $sram_area) / $core_area}]
+
+puts [format "utilization: die  %9.2f x %9.2f um, %7.4f mm2, aspect %.3f" $die_width $die_height \
+    [expr {$die_width * $die_height * 1e-6}] [expr {$die_width / $die_height}]]
+puts [format "utilization: core %9.2f x %9.2f um, %7.4f mm2, aspect %.3f" $core_width $core_height \
+    [expr {$core_area * 1e-6}] [expr {$core_width / $core_height}]]
+puts [format "utilization: %d standard cells %.4f mm2, %d SRAMs %.4f mm2" $cell_count [expr {$cell_area * 1e-6}] \
+    $sram_count [expr {$sram_area * 1e-6}]]
+
+set low $::env(UTILIZATION_MIN)
+set high $::env(UTILIZATION_MAX)
+if {$utilization < $low || $utilization > $high} {
+    puts [format "utilization: FAIL %.2f%% of the core, outside %s%% to %s%%" $utilization $low $high]
+    exit 1
+}
+puts [format "utilization: PASS %.2f%% of the core, within %s%% to %s%%" $utilization $low $high]
