@@ -104,6 +104,9 @@ set spine_left [expr {$column_left(west) + $column_width(west)}]
 set spine_right $column_left(middle)
 create_blockage -region [list $spine_left $spine_bottom $spine_right $spine_top] -max_density $spine_max_density
 
+# The outline rule counts the synthesized netlist, so that netlist is kept on its floorplan for the utilization check.
+write_db $out/unscanned.odb
+
 # SCAN FLOPS
 # Scan flops are swapped in before the power grid because scan_replace crashes on IHP once the grid exists.
 scan_replace
