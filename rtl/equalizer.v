@@ -414,6 +414,8 @@ module equalizer (
     );
 
     // READBACK
+    // A request waits for the end of memory initialisation, which would otherwise
+    // hand out taps and decisions that were never written.
     eq_readback u_readback (
         .clk                 (clk),
         .rst_n               (rst_n),
@@ -422,7 +424,7 @@ module equalizer (
         .readback_ready      (readback_ready),
         .rejected_count      (rejected_count),
         .hold                (hold),
-        .lane_idle           (lane_idle),
+        .lane_idle           (lane_idle & init_done),
         .feedforward_free    (feedforward_free),
         .feedback_free       (feedback_free),
         .channel             (readback_engine_channel),

@@ -162,7 +162,7 @@ def main():
     parser.add_argument("--replace", action="append", default=[], help="a file that takes the place of rtl/<same name>")
     parser.add_argument("--out", default=os.path.join(REPO, "build", "own_checks", "four_state"))
     parser.add_argument("--cycles", type=int, default=4000, help="core cycles to run")
-    parser.add_argument("--readback-cycle", type=int, default=800,
+    parser.add_argument("--readback-cycle", type=int, default=0,
                         help="core cycles after reset before the readback request")
     parser.add_argument("--timeout", type=int, default=1200)
     options = parser.parse_args()
