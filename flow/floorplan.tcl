@@ -20,17 +20,18 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The core is sized from the synthesized netlist, so it is provisional until the RTL is frozen.
-set core_area [expr {($std_area + $macro_area) / $core_utilization}]
-set core_width [expr {0.48 * round(sqrt($core_area * $aspect_ratio) / 0.48)}]
-set core_height [expr {3.78 * round($core_width / $aspect_ratio / 3.78)}]
+# The core was sized once from the frozen base netlist. Both revisions keep it, so it is no longer taken from the
+# netlist at hand.
+set core_width $frozen_core_width
+set core_height $frozen_core_height
 set die_width [expr {$core_width + 2 * $die_margin}]
 set die_height [expr {$core_height + 2 * $die_margin}]
 initialize_floorplan -site $site_name \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $die_margin $die_margin [expr {$die_margin + $core_width}] [expr {$die_margin + $core_height}]]
-puts [format "outline: std %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-    $std_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "outline: std %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.2f%%" \
+    $std_area $macro_area $core_width $core_height $die_width $die_height \
+    [expr {100.0 * ($std_area + $macro_area) / ($core_width * $core_height)}]]
 
 # TRACKS
 # The platform's tracks miss the cell grid, so every routing layer gets the cell pitch.

@@ -8,6 +8,9 @@ set pin_layer_vertical Metal2
 # FLOORPLAN
 set core_utilization 0.50
 set aspect_ratio 1.4
+# Frozen at RTL freeze (54a799c): 1,412,882 um2 of cells and 1,931,808 um2 of SRAM fill 50.0% of this 1.4:1 core.
+set frozen_core_width 3060.48
+set frozen_core_height 2184.84
 set die_margin 10.08           ;# no power ring, the supply pins are the TopMetal1 straps
 set column_gap_min 120.0
 set tier_channel 80.0
@@ -54,3 +57,22 @@ set place_density 0.62
 set gpl_timing_driven 0
 set setup_slack_margin 0.0
 set slack_target -0.43         ;# 5% of the core period
+
+# CLOCK TREE
+set tie_max_fanout 8
+set cts_cluster_size 8         ;# the Liberty fanout limit
+set cts_cluster_diameter 60
+set cts_buffer_distance 100
+set sram_lead_target 0.8       ;# ns at slow, covers the macro input hold
+set hold_slack_margin 0.05
+
+# ROUTING
+set antenna_diode sg13g2_antennanp
+set antenna_ratio_margin 10
+set route_layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# ECO
+set eco_hold_margin 0.0
+
+# FINISH
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
