@@ -11,8 +11,8 @@ The equalizer returns per-channel gain and frequency corrections to the channeli
 
 The block is one flat module, ``merope_rx``, in IHP SG13G2. Everything runs on ``core_clk`` at 115 MHz
 (8.695 ns) except the host side of the link, which runs on ``host_clk`` at 50 MHz (20 ns) and is
-asynchronous to the core. The block contains 15 SRAM macros and about 31,000 standard cells. The cell
-count is an estimate until first synthesis (see ``runs/``).
+asynchronous to the core. The block contains 15 SRAM macros and 74,260 standard cells at synthesis,
+against an estimate of about 31,000 (see ``runs/``).
 
 Ports, packets and the behaviour seen at the ports are specified in ``interface.rst``. This note holds
 the architecture, the arithmetic that the reference model and the RTL share bit for bit, the memories,
@@ -628,15 +628,36 @@ The host link has 20 - 9 - 0.6 = 10.4 ns each way and is registered at the pins 
 Utilization and outline
 -----------------------
 
-The outline is a rectangle of 1.4:1 (width to height). At RTL freeze its area is set so that the base
-netlist, standard cells plus SRAMs, fills 50% of the core. The figures below use the cell estimate
-and stay provisional until then.
+The outline is a rectangle of 1.4:1 (width to height). At RTL freeze its area was set so that the
+base netlist, standard cells plus SRAMs, fills 50% of the core. The RTL was frozen at commit 54a799c.
+Its synthesized netlist (run freeze-synth in ``runs/``) has 74,260 cells at eight node units.
 
-- Macros 1.93 mm2 and cells about 0.56 mm2 (31,000 cells at about 18 um2, estimate) give 2.49 mm2, so
-  the core is 4.98 mm2, 2.64 mm wide and 1.89 mm high.
-- The final revision's 2,500 cells add about 0.045 mm2, which gives 50.9%. The limit of 54% would
-  allow 0.2 mm2 of cells above the base.
-- Cells and area at first synthesis and at RTL freeze are recorded in ``runs/``.
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Width (um)
+     - Height (um)
+     - Area (mm2)
+   * - Die
+     - 3080.64
+     - 2205.00
+     - 6.793
+   * - Core
+     - 3060.48
+     - 2184.84
+     - 6.687
+
+- Standard cells 1,412,882 um2 and SRAMs 1,931,808 um2 give 3.345 mm2, which is 50.0% of the core.
+- The final revision's 2,500 cells at the base netlist's mean of 19.0 um2 add 0.048 mm2, which gives
+  50.7%, below the limit of 54%. The limit would allow 0.27 mm2 of cells above the base.
+- Scan replacement, the clock trees, the reset tree and repair add about 10 points after synthesis
+  (55.5% placed, 59.9% after the clock tree in the trial runs). The 50% and 54% rules count the
+  synthesized netlist, as the utilization check does.
+
+The plan's first estimate of 31,000 cells (0.56 mm2, a core of 2.64 x 1.89 mm) was far below the
+synthesized count, because the per-channel state of sixteen channels, the decode queue and the two
+MAC lanes' pipelines are mostly flip-flops (see ``runs/synth_node_units.rst``).
 
 
 Floorplan
@@ -667,9 +688,9 @@ reaches the spine through the column gaps.
      - ``posterior1_lo``, ``posterior1_hi``, ``writeback_hi``
 
 The columns are 685 um, 784 um and 703 um wide, and with two gaps of at least 120 um they take
-2,413 of the 2,641 um. The tallest stacks are the middle north (219.8 + 2 x 191.3 + 2 x 80 = 762 um)
-and the east south (3 x 137.0 + 2 x 80 = 571 um), which leaves a spine of about 550 um in a core
-1,886 um high. Halos are at most 15 um on the pin side.
+2,413 of the 3,060 um of the frozen core. The tallest stacks are the middle north (219.8 + 2 x 191.3 + 2 x 80 = 762 um)
+and the east south (3 x 137.0 + 2 x 80 = 571 um), which leaves a spine of about 850 um in the
+frozen core, 2,185 um high. Halos are at most 15 um on the pin side.
 
 - The spine between the west and middle columns will take the final revision's estimator. Its
   placement density is held below the rest in the base revision.
@@ -728,10 +749,6 @@ arrival against its codeword's last sample.
 
 The block is flat, so there is no hierarchy for flat timing to join.
 
-Open figures, to be filled from runs:
-
-- cells and area at first synthesis and at RTL freeze,
-- the outline at RTL freeze,
-- measured cycles per iteration and decoder cycles per codeword,
-- the SRAM clock lead and the ``fe_`` register skew at each corner,
-- the count of hold cells on macro inputs.
+Measured figures, with the runs that made them, are in ``runs/``. Cycles per iteration: 516 in steady
+state and 517 from the workload's headers (rate 1/2, eight node units); decoder cycles per codeword at
+20 iterations: 10,333.

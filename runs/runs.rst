@@ -65,3 +65,12 @@ produce the figure.
      - ``-``
      - ``-``
      - 50.0% synthesized, 55.5% placed
+   * - freeze-synth
+     - RTL of 54a799c (frozen), flow of c2acee3
+     - synthesis and floorplan
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 74,260 cells, 3.345 mm2; core 3060.48 x 2184.84 um at 50.0%
