@@ -45,3 +45,17 @@ Survivors, each still owed a better test:
 - ``eq_scheduler.v:598`` ``result_valid`` inverted (logic of ``sym_rate``)
 - ``eq_scheduler.v:576`` ``!pass_abort`` stuck at 1
 - ``sequencer.v:108`` ``payload_last`` inverted (logic of ``commit_settings``)
+
+mutants-2 (RTL of 263cf5d, bench with the ``interference`` run, default draw): 29 of 30 over all
+modules and 18 of 20 in control logic. Four survivors of mutants-1 are caught. Three remain:
+
+- ``sync_2ff.v:14`` first stage never reset: during a core reset this flop follows the host's write
+  pointer, so its bit arrives one cycle early after release, while the link handshake keeps the core
+  side closed for many cycles longer. Sixteen variants of core-reset length during host traffic gave
+  identical port behaviour with and without the mutant. No test can show it at the ports.
+- ``eq_scheduler.v:598`` ``result_valid`` inverted: the rate is only taken downstream while a symbol
+  is valid, and at those cycles both versions hold the current pass's rate. No port difference.
+- ``eq_scheduler.v:576`` ``!pass_abort`` stuck at 1: it changes port behaviour only when an owed
+  abort and another channel's aborting pass meet in one cycle with the pass queue full, and even then
+  only if the page pool runs out while the pages are held. This survivor is listed as a weakness of
+  the bench: no practical directed test reaches it.
