@@ -15,37 +15,19 @@ columns above and below, the hatched spine area held at low density for the fina
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in `runs/`). The README describes
-commit `1308052` and later; each run names its own source commit.
+Figures come from the runs named in the last column (records in `runs/`); each run names its source
+commit. The RTL is frozen at commit `54a799c`, and the outline with it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow with OCV | 8.695 ns, WNS >= 0 at sign-off | -0.302 ns placed (target for placement: -0.43 ns) | place-3 |
-| Cycles per rate-1/2 iteration at 8 node units | <= 600 | 517 (516 in steady state) | bench test=workload |
-| Sustained run length | < 50,000 cycles | 44,530 | bench test=workload |
-| Cells | about 31,000 (estimate) | 73,764 at NODE_UNITS 8, 71,277 at 6 | synth-n8, synth-n6 |
-| Outline | 1.4:1, 50% at RTL freeze | 3071 x 2201 um die, 50.0% synthesized, 55.5% placed (provisional, RTL not frozen) | place-3 |
-| Hold at slow and fast | >= 0 | not measured yet (no clock tree) | |
-| Routing, DRC, LVS, antenna, IR drop (3%) | clean | not reached yet | |
-
-## State
-
-Closed:
-- specification (`doc/plan.rst`, `doc/interface.rst`), review table with rows R1 to R14
-  (`doc/design_review.rst`), integration notes;
-- bit-accurate model (`model/`) with the code design and the decoder cycle model;
-- full-size RTL of every unit and all 15 SRAMs, top-level testbench of eleven runs from the
-  specification, all passing on the RTL (`signoff run --only lock,design,bench,coverage`: PASS);
-- constraints for `func` and `shift`, flow through placement with scan, early sign-off and the
-  floorplan check.
-
-Open (each with its figure in `signoff/pending`):
-- seven surviving mutants of the default draw still need better tests (the bars pass: 27 of 30
-  caught over all modules, 16 of 20 in control logic; run mutants-1 in `runs/mutants.rst`);
-- clock tree, routing, GDS and the whole sign-off run;
-- the locked cell limit (62,000) does not state the specification's estimate of about 31,000.
-
-The design is not signed off.
+| Core clock, setup at slow with OCV | 8.695 ns, WNS >= 0 at sign-off | -0.302 ns placed (placement target -0.43 ns) | place-3 |
+| Cycles per rate-1/2 iteration at 8 node units | <= 600 | 517 from headers (516 steady state) | bench-3, test=workload |
+| Sustained run length | < 50,000 cycles | 44,530 | bench-3, test=workload |
+| Cells | about 31,000 (estimate) | 74,260 at NODE_UNITS 8 (71,277 at 6 before freeze) | freeze-synth, synth-n6 |
+| Outline | 1.4:1, 50% at RTL freeze, <= 54% with the final drop | die 3080.64 x 2205.00 um, core 3060.48 x 2184.84 um, 50.0%; final drop about 50.7% | freeze-synth |
+| Coverage | 90% lines and branches | 98.8% lines, 97.5% branches | bench-3 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | mutants-2 |
+| Hold at slow and fast, routing, DRC, LVS, antenna, IR drop (3%) | clean | whole sign-off run not finished yet | |
 
 ## Tools
 
