@@ -1,6 +1,6 @@
-=======================
+===================
 Merope-RX interface
-=======================
+===================
 
 Merope-RX sits between the channelizer and the host subsystem. Samples of sixteen channels come in on
 the ``fe_`` ports at the west edge, and gain and frequency corrections go back on the same edge. The
