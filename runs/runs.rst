@@ -74,3 +74,57 @@ produce the figure.
      - ``-``
      - ``-``
      - 74,260 cells, 3.345 mm2; core 3060.48 x 2184.84 um at 50.0%
+   * - cts-1
+     - placement of place-3
+     - clock tree
+     - -0.257 (after repair)
+     - -1.9
+     - +0.054 slow, +0.009 fast
+     - ``-``
+     - ``-``
+     - SRAM lead 0.19 to 1.35 ns per macro
+   * - cts-2
+     - cts-1 with a delay per SRAM branch
+     - clock tree
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - SRAM lead 0.751 to 0.840 ns
+   * - route-1
+     - cts-1, no repair after the tree
+     - global route
+     - -2.222
+     - -169.5
+     - -0.285 slow, -0.211 fast
+     - 0
+     - ``-``
+     - 7.58 m wire
+   * - route-2
+     - cts-1 with repair at global route
+     - detailed route
+     - -0.742 at global route
+     - -44.8
+     - -0.081 slow, -0.097 fast
+     - 0
+     - 0 router markers
+     - 7.58 m wire
+   * - signoff-1
+     - route-2, no ECO, fill and GDS
+     - whole sign-off
+     - -3.574 extracted
+     - ``-``
+     - -0.026 func fast, -1.666 shift slow
+     - 0
+     - drc: see record
+     - utilization with scan and tree 60%
+   * - gatesim-freeze
+     - synthesized netlist of 54a799c
+     - gate simulation
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 12 of 12 runs pass from three random starts and all ones
