@@ -27,7 +27,43 @@ commit. The RTL is frozen at commit `54a799c`, and the outline with it.
 | Outline | 1.4:1, 50% at RTL freeze, <= 54% with the final drop | die 3080.64 x 2205.00 um, core 3060.48 x 2184.84 um, 50.0%; final drop about 50.7% | freeze-synth |
 | Coverage | 90% lines and branches | 98.8% lines, 97.5% branches | bench-3 |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | mutants-2 |
-| Hold at slow and fast, routing, DRC, LVS, antenna, IR drop (3%) | clean | whole sign-off run not finished yet | |
+| Setup at slow, routed and extracted | WNS >= 0 | -3.574 ns, 1,873 endpoints (pre-freeze layout) | signoff-1 |
+| Hold at slow and fast | >= 0 | func -0.026 ns (3 endpoints); shift -1.666 ns on the host pointer synchronizers | signoff-1 |
+| Routing | no marker, open or short | clean | signoff-1 |
+| Antenna | clean | 33 nets | signoff-1 |
+| SRAM clock lead at slow | about 0.8 ns | 0.751 to 0.840 ns per macro | cts-2 |
+| fe\_ registers from the mean clock arrival | within 0.3 ns | -0.126 to +0.008 ns slow, -0.116 to +0.011 ns fast | cts-2 |
+| Static IR drop | 3% per rail | not judged: SRAM array supplies unconnected | signoff-1 |
+| LVS | clean | VDD open at the SRAM array supplies | signoff-1 |
+
+The whole sign-off run signoff-1 ran on the first routed layout, which was built from the RTL of
+`e558e2c` before the freeze. Its verdict is SIGNOFF FAIL. Every miss is listed in `signoff/pending`
+and recorded by class in `runs/backend_first_pass.rst`.
+
+## State
+
+Closed:
+- specification (`doc/plan.rst`, `doc/interface.rst`), review table with rows R1 to R14
+  (`doc/design_review.rst`), integration notes;
+- bit-accurate model (`model/`) with the code design and the decoder cycle model;
+- full-size RTL of every unit and all 15 SRAMs, frozen at `54a799c`; top-level testbench of twelve
+  runs written from the specification, all passing; coverage and mutants above their bars;
+- constraints for `func` and `shift`, flow through placement with scan, early sign-off and the
+  floorplan check in CI (`make ci` passes, 17 minutes on a clean clone at `2a4cf52`);
+- stage scripts through clock tree, routing, ECO, fill and GDS, and the project's own checks (scan
+  shift through all eight chains, four-state run, utilization, clock report, hold cells), each shown
+  to fail on a bad case (`make test-own-checks`).
+
+Open (each with its figure in `signoff/pending`):
+- timing after routing (setup -3.6 ns at slow in `func`), electrical limits and one clock pin slew;
+- the SRAM array supply straps, antennas, and the shift-mode hold of the host pointer synchronizers:
+  fixes are in the flow but have not been through a whole run on the frozen RTL;
+- DRC, LVS and IR drop on a layout with the array supplies connected;
+- three surviving mutants of the default draw (the bars pass); two change nothing at the ports and
+  one is reached by no practical test (`runs/mutants.rst`);
+- the locked cell limit (62,000) does not state the specification's estimate of about 31,000.
+
+The design is not signed off.
 
 ## Tools
 
