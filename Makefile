@@ -67,8 +67,9 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/cts/$(DESIGN).odb flow/route.tcl flow/rea
 	mkdir -p $(@D) $(LOGS)
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/route.log | { grep -E '^(antenna|slack|Error|\[ERROR)|GRT-0096|DRT-0199|ANT-0002' || true; }
 
-$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/route/$(DESIGN).odb flow/eco.tcl flow/read_views.tcl flow/settings.tcl $(FUNC_SDC)
+$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/route/$(DESIGN).odb flow/extract.tcl flow/eco.tcl flow/read_views.tcl flow/settings.tcl $(FUNC_SDC)
 	mkdir -p $(@D) $(LOGS)
+	EXTRACT_DB=$(CURDIR)/$< EXTRACT_SPEF=$(CURDIR)/$(@D)/route.spef $(OPENROAD) flow/extract.tcl > $(LOGS)/extract.log 2>&1
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log | { grep -E '^(eco|slack|Error|\[ERROR)|DRT-0199|ANT-0002' || true; }
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/eco/$(DESIGN).odb flow/finish.tcl flow/read_views.tcl flow/settings.tcl $(FUNC_SDC)

@@ -71,8 +71,10 @@ set antenna_diode sg13g2_antennanp
 set antenna_ratio_margin 10
 set route_layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
+set max_wire_length 500         ;# um, routed long nets came out at 2 to 3 times their estimated load
+
 # ECO
-set eco_hold_margin 0.0
+set eco_antenna_rounds 3
 
 # FINISH
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
