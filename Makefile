@@ -82,12 +82,24 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb flow/gds.py flow/pict
 	klayout -zz -r flow/picture.py 2>&1 | tee $(LOGS)/picture.log
 
 # SIGN-OFF
-# A clean checkout builds every stage through the GDS first. The wall time of the sign-off run is kept beside its folder.
-signoff: gds
+# Rebuilds every stage through the GDS, runs the sign-off command and the project's own checks, and keeps the
+# wall time of the whole target with the commit it ran on.
+.PHONY: signoff-run
+signoff:
 	mkdir -p build/signoff
-	/usr/bin/time -f '%e s wall time of signoff run' -o build/signoff/$(DESIGN).time \
-		signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN)
-	git log --oneline -1 >> build/signoff/$(DESIGN).time
+	date +%s > build/signoff/$(DESIGN).start
+	status=0; \
+	$(MAKE) gds || status=1; \
+	$(MAKE) signoff-run || status=1; \
+	$(MAKE) own-checks test-own-checks || status=1; \
+	echo "$$(( $$(date +%s) - $$(cat build/signoff/$(DESIGN).start) )) s wall time of make signoff, status $$status" \
+		> build/signoff/$(DESIGN).time; \
+	git log --oneline -1 >> build/signoff/$(DESIGN).time; \
+	cat build/signoff/$(DESIGN).time; \
+	exit $$status
+
+signoff-run:
+	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN)
 
 # CI CHECKS
 check-constraints: place
