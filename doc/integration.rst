@@ -60,15 +60,18 @@ Clocks
      - Insertion delay, fast corner
    * - ``core_clk``
      - 8.695 ns
-     - measured at the clock tree stage
-     - measured at the clock tree stage
+     - 3.97 ns
+     - 2.07 ns
    * - ``host_clk``
      - 20 ns
-     - measured at the clock tree stage
-     - measured at the clock tree stage
+     - 1.82 ns
+     - 0.95 ns
 
-The figures are the mean clock arrival at the port registers, from the clock pin. They will be
-published here once the clock tree stage has run.
+The figures are the mean clock arrival at the registers, from the clock pin, measured by the clock
+report on the clock-tree database of run cts-1 (``runs/backend_first_pass.rst``), which was built
+before the RTL freeze. The tree of the frozen design delays the ``host_clk`` root until its registers
+arrive with those of ``core_clk`` at the slow corner, so its ``host_clk`` figure will be near the
+``core_clk`` one. These figures are to be measured again on the signed-off layout.
 
 The ``fe_`` ports have 5.65 ns of external delay in each direction, which leaves 2.785 ns inside the
 block, counted from the mean arrival at the block's registers. The chip must therefore deliver the

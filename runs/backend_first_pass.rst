@@ -27,14 +27,17 @@ registers:
      - Hold cells
    * - cts-1
      - 0.19 to 1.35
-     - 3.741 / 1.938
-     - within 0.116 / 0.109
+     - 3.741 / 1.938 (flow report); 3.968 / 2.066 (own clock report)
+     - within 0.116 / 0.109 (flow report); -0.126 to +0.008 / -0.116 to +0.011 (own clock report)
      - 1,930 (25 on macro inputs)
    * - cts-2
      - 0.751 to 0.840
-     - 3.968 / 2.066
-     - -0.126 to +0.008 / -0.116 to +0.011
      - ``-``
+     - ``-``
+     - ``-``
+
+The flow's report takes the mean over all registers, the own clock report (``scripts/clock_report.tcl``)
+over the registers of each clock that it times, so the two differ by about 0.2 ns.
 
 Placement repair had strung the core reset (about 15,000 sinks) on chains of ``sg13g2_buf_1``. The
 tree stage removes them and builds a buffer tree of 2,340 ``sg13g2_buf_8`` in four levels.

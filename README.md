@@ -32,7 +32,7 @@ commit. The RTL is frozen at commit `54a799c`, and the outline with it.
 | Routing | no marker, open or short | clean | signoff-1 |
 | Antenna | clean | 33 nets | signoff-1 |
 | SRAM clock lead at slow | about 0.8 ns | 0.751 to 0.840 ns per macro | cts-2 |
-| fe\_ registers from the mean clock arrival | within 0.3 ns | -0.126 to +0.008 ns slow, -0.116 to +0.011 ns fast | cts-2 |
+| fe\_ registers from the mean clock arrival | within 0.3 ns | -0.126 to +0.008 ns slow, -0.116 to +0.011 ns fast | cts-1 |
 | Static IR drop | 3% per rail | not judged: SRAM array supplies unconnected | signoff-1 |
 | LVS | clean | VDD open at the SRAM array supplies | signoff-1 |
 
