@@ -63,7 +63,8 @@ Open (each with its figure in `signoff/pending`):
   one is reached by no practical test (`runs/mutants.rst`);
 - the locked cell limit (62,000) does not state the specification's estimate of about 31,000.
 
-The design is not signed off.
+The design is not signed off. The block is flat, so there is no hierarchy for flat timing to join:
+the sign-off timing of the block is its flat timing.
 
 ## Tools
 
