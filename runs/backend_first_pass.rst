@@ -109,5 +109,52 @@ Causes and fixes
 - Antennas: the ECO stage runs rounds of ``repair_antennas`` and detailed routing (41 diodes on the
   33 nets in a trial round).
 
-What did not run: the frozen RTL through routing and sign-off (started after this run), and the DRC
-deck's result is recorded below once the run ends.
+The run took 3,439 s of wall time (DRC alone 57 minutes) and ended with:
+
+::
+
+   SIGNOFF FAIL noeco (not signed off): 19 passed; failed: gatesim, rtl, macros, grid, antenna, ir,
+   lvs, slack, clocks, electrical, record; not applicable: frozen, rebuilt, levels, faults
+
+It ran through a scratch copy of the configuration named ``noeco`` that pointed at the routed layout
+before the ECO stage. DRC passed (kit deck, main and extra rules, 0 markers; density not checked).
+Power on the workload was 133.7 mW (61.7 mW of it in the clock network, 12.1 mW in the SRAMs). On the
+layout after the ECO stage's antenna rounds, ``--only antenna,routing`` passed both checks.
+
+.. list-table:: Worst slack by mode and corner (ns)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+   * - func
+     - slow
+     - -3.573
+     - +0.071
+   * - func
+     - typical
+     - +1.468
+     - +0.024
+   * - func
+     - fast
+     - +1.969
+     - -0.026
+   * - shift
+     - slow
+     - +18.138
+     - -1.666
+   * - shift
+     - typical
+     - +18.646
+     - -1.102
+   * - shift
+     - fast
+     - +18.911
+     - -0.807
+
+Clock figures from the same run: latency 3.539 ns (core_clk, slow), skew 0.819 ns, port skew 0.477 ns,
+worst clock slew 340 ps. Utilization with scan, trees and repair: 60.2% of the core.
+
+What did not run: the frozen RTL through routing and the whole sign-off run. ``make signoff`` was not
+run from a clean checkout in one piece; each stage was run by hand, so its wall time is not known.

@@ -117,7 +117,7 @@ produce the figure.
      - ``-``
      - -0.026 func fast, -1.666 shift slow
      - 0
-     - drc: see record
+     - 0 (DRC deck)
      - utilization with scan and tree 60%
    * - gatesim-freeze
      - synthesized netlist of 54a799c
