@@ -30,6 +30,8 @@ commit. The RTL is frozen at commit `54a799c`, and the outline with it.
 | Setup at slow, routed and extracted | WNS >= 0 | -3.574 ns, 1,873 endpoints (pre-freeze layout) | signoff-1 |
 | Hold at slow and fast | >= 0 | func -0.026 ns (3 endpoints); shift -1.666 ns on the host pointer synchronizers | signoff-1 |
 | Routing | no marker, open or short | clean | signoff-1 |
+| DRC (kit deck) | no marker | 0 markers | signoff-1 |
+| Power on the workload | reported | 133.7 mW | signoff-1 |
 | Antenna | clean | 33 nets | signoff-1 |
 | SRAM clock lead at slow | about 0.8 ns | 0.751 to 0.840 ns per macro | cts-2 |
 | fe\_ registers from the mean clock arrival | within 0.3 ns | -0.126 to +0.008 ns slow, -0.116 to +0.011 ns fast | cts-1 |
