@@ -738,10 +738,40 @@ def config():
     case.idle(500)
     case.host_words(readback_request(8))
     case.host_words(readback_request(13))
+
+    # four frames end a symbol apart, so the codeword of channel 11 waits behind three long decodes
+    leads = {0: 2, 3: 3, 6: 4, 11: 5}
+    for channel in leads:
+        configure(case, channel, QAM64, RATE_1_2, 20)
+    streams = {}
+    for channel, lead in leads.items():
+        frames = [frame(QAM64, RATE_1_2)]
+        if channel == 11:
+            frames.append(frame(QAM64, RATE_3_4))
+        streams[channel], _ = channel_samples(case.rng, frames, lead_symbols=lead, noise=noise_for(QAM64))
+    case.play({channel: samples[:200] for channel, samples in streams.items()})
+    configure(case, 11, QAM64, RATE_3_4, 9, drain=False)
+    second_frame = 2 * leads[11] + one_frame
+    case.play({channel: samples[200:second_frame] for channel, samples in streams.items()})
+    second_frame_cycle = case.cycle
+    case.play({11: streams[11][second_frame:]})
+    case.idle(300)
+
     outputs = case.write()
     eight_words = check_decoded(outputs, 8, 2)
     assert (eight_words[1]["words"][0] >> 14) & 3 == RATE_2_3
     check_decoded(outputs, 13, 2)
+    for channel in (0, 3, 6):
+        check_decoded(outputs, channel, 1)
+    waiting, following = check_decoded(outputs, 11, 2)
+    finished = sorted(output["cycle"] for output in outputs
+                      if output["kind"] == "codeword" and output["channel"] in leads)
+    assert finished.index(waiting["cycle"]) == 3, "channel 11 is not last in the decode queue"
+    # each decode ahead takes about 10,300 cycles, so two of them are a safe bound on the wait
+    assert second_frame_cycle < finished[0] + 2 * 10000, \
+        "channel 11 starts its next frame at %d, codewords at %s" % (second_frame_cycle, finished)
+    headers = [((output["words"][0] >> 14) & 3, (output["words"][0] >> 7) & 0x1F) for output in (waiting, following)]
+    assert headers == [(RATE_1_2, 20), (RATE_3_4, 9)], "channel 11 headers %s" % headers
 
 
 def codes():
