@@ -90,5 +90,12 @@ iterations.
      - ``-``
      - pass
 
+bench-4 (RTL of 54a799c, cases of 503565c): 12 of 12 runs pass, 15.5 s together. The ``config`` run
+gains the queue-wait case of review row R11: four 64-QAM channels finish within a symbol of each
+other, and the last codeword waits about 32,000 cycles in the decode queue while its channel's next
+frame runs at rate 3/4 (settings active 40 cycles after the frame ended). Its header shows rate 1/2
+and 20 iterations. A copy of the RTL that feeds the decoder the channel's current settings fails the
+run with the header ``9b00b4a4`` (rate 3/4, 9 iterations) in place of ``9b003a58``.
+
 Coverage from the sign-off command on bench-3: 98.8% of lines (2,295 of 2,323) and 97.5% of branches
 (1,073 of 1,100).
