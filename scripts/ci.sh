@@ -29,6 +29,9 @@ step function signoff run signoff/merope_rx.toml --only lock,design,bench,covera
 # FLOW THROUGH PLACEMENT, EARLY SIGN-OFF AND FLOORPLAN CHECK
 step flow make ci-flow
 
+# OWN CHECKS ON THEIR BAD CASES
+step own-check-cases make test-own-checks
+
 if [ "$failed" -gt 0 ]; then
     echo "failed steps: ${failures[*]}"
 fi
