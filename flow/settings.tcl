@@ -54,7 +54,7 @@ set lockup_latch sg13g2_dllrq_1
 
 # PLACEMENT
 set place_density 0.62
-set gpl_timing_driven 0
+set gpl_timing_driven 1          ;# untimed placement spread the equalizer staging controls (run place-4)
 set setup_slack_margin 0.0
 set slack_target -0.43         ;# 5% of the core period
 

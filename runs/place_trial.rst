@@ -51,3 +51,25 @@ the staging selects (-0.19 ns), the host FIFO read pointer into the sequencer's 
 (-0.178 ns, 34 stages), and the deinterleaver write word into ``deint_bank1`` (-0.088 ns). The reset
 net from ``u_reset_core`` (about 16,000 loads) met recovery by only 0.15 ns as a plain buffer tree.
 Hold was not judged before the clock tree. The picture ``placed.png`` shows place-3.
+
+Frozen design
+-------------
+
+place-4 placed the frozen RTL (54a799c) in the frozen outline with the same scripts. Slack fell to
+-0.523 ns (TNS -81.1 ns): the pop of the equalizer's pass queue now also frees the staging slots,
+and its select fans out through five levels of buffers to 16 x 64 flip-flops spread over the spine.
+
+::
+
+   u_equalizer.head_entry[15]/Q -> u_equalizer.u_scheduler.stage_second[10][18]/D   -0.523 ns, 22 stages
+   fanout1990, fanout1984, fanout1983, fanout1980, fanout1979 (buf_8, buf_2, buf_2, buf_1, buf_2)
+
+The signoff-1 run had shown the same family of nets 2 to 3 times heavier after routing than placement
+estimated. place-5 repeats place-4 with timing-driven global placement, which keeps those fanout
+cones together: slack +0.009 ns, TNS 0, for 5.8% more area from the repair inside placement and
+about 8 minutes of placement on 5 threads. The flow now places timing-driven.
+
+route-3 (the tree and routing scripts of d7e8baa on place-4) repairs at global route with a wire
+length limit of 500 um and slew and capacitance margins of 20%. Setup after that repair was -0.208 ns
+(5 endpoints) against -0.742 ns in route-2, and hold +0.007 ns. Its detailed routing had not ended
+when these records were written.

@@ -128,3 +128,30 @@ produce the figure.
      - ``-``
      - ``-``
      - 12 of 12 runs pass from three random starts and all ones
+   * - place-4
+     - RTL of 54a799c, frozen outline, untimed global placement
+     - placement
+     - -0.523
+     - -81.1
+     - ``-``
+     - ``-``
+     - ``-``
+     - frozen core, 50.0% synthesized
+   * - place-5
+     - place-4 with timing-driven global placement
+     - placement
+     - +0.009
+     - 0.000
+     - ``-``
+     - ``-``
+     - ``-``
+     - repair added 5.8% area during placement
+   * - route-3
+     - place-4, tree of d7e8baa, repair at global route with a 500 um wire limit
+     - global route
+     - -0.208 after repair
+     - -1.1
+     - +0.007
+     - 0
+     - ``-``
+     - ``-``
