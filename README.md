@@ -8,10 +8,11 @@ codewords and configuration packets use a 32-bit valid/ready host link. The bloc
 design (`merope_rx`) in IHP SG13G2 with 15 SRAM macros, a 115 MHz core clock and a 50 MHz
 asynchronous host clock.
 
-![Placed layout](runs/placed.png)
+![Routed layout](runs/routed.png)
 
-The picture is the placed database of run place-3 (standard cells in the horizontal spine, SRAM
-columns above and below, the hatched spine area held at low density for the final revision).
+The picture is the routed layout of run signoff-1 (standard cells in the horizontal spine, SRAM
+columns above and below, the spine area between the west and middle columns held at low density for
+the final revision). `runs/placed.png` shows the placement of run place-3.
 
 ## Targets and results
 
@@ -20,7 +21,7 @@ commit. The RTL is frozen at commit `54a799c`, and the outline with it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow with OCV | 8.695 ns, WNS >= 0 at sign-off | -0.302 ns placed (placement target -0.43 ns) | place-3 |
+| Core clock, setup at slow with OCV | 8.695 ns, WNS >= 0 at sign-off | placed +0.009 ns, TNS 0 (frozen RTL; placement target -0.43 ns) | place-5 |
 | Cycles per rate-1/2 iteration at 8 node units | <= 600 | 517 from headers (516 steady state) | bench-3, test=workload |
 | Sustained run length | < 50,000 cycles | 44,530 | bench-3, test=workload |
 | Cells | about 31,000 (estimate) | 74,260 at NODE_UNITS 8 (71,277 at 6 before freeze) | freeze-synth, synth-n6 |
