@@ -17,7 +17,8 @@ the final revision). `runs/placed.png` shows the placement of run place-3.
 ## Targets and results
 
 Figures come from the runs named in the last column (records in `runs/`); each run names its source
-commit. The RTL is frozen at commit `54a799c`, and the outline with it.
+commit. The README describes commit `c214025` and its ancestors. The RTL is frozen at commit `54a799c`,
+and the outline with it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -52,7 +53,7 @@ Closed:
 - full-size RTL of every unit and all 15 SRAMs, frozen at `54a799c`; top-level testbench of twelve
   runs written from the specification, all passing; coverage and mutants above their bars;
 - constraints for `func` and `shift`, flow through placement with scan, early sign-off and the
-  floorplan check in CI (`make ci` passes, 17 minutes on a clean clone at `2a4cf52`);
+  floorplan check in CI (`make ci` passes, 15 min 35 s on a clean clone at `c214025`);
 - stage scripts through clock tree, routing, ECO, fill and GDS, and the project's own checks (scan
   shift through all eight chains, four-state run, utilization, clock report, hold cells), each shown
   to fail on a bad case (`make test-own-checks`).
