@@ -18,7 +18,9 @@ export STDCELL_LEF       := $(STDCELL)/lef/sg13g2_stdcell.lef
 export MACRO_LEFS        := $(foreach m,$(MACROS),$(SRAM)/lef/$(m).lef)
 export SLOW_STDCELL_LIB  := $(STDCELL)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export FAST_STDCELL_LIB  := $(STDCELL)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export TYP_STDCELL_LIB   := $(STDCELL)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 export SLOW_MACRO_LIBS   := $(foreach m,$(MACROS),$(SRAM)/lib/$(m)_slow_1p08V_125C.lib)
+export TYP_MACRO_LIBS    := $(foreach m,$(MACROS),$(SRAM)/lib/$(m)_typ_1p20V_25C.lib)
 export FAST_MACRO_LIBS   := $(foreach m,$(MACROS),$(SRAM)/lib/$(m)_fast_1p32V_m55C.lib)
 export FUNC_SDC          := $(CURDIR)/constraints/merope_rx_func.sdc
 export SHIFT_SDC         := $(CURDIR)/constraints/merope_rx_shift.sdc
@@ -67,9 +69,11 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/cts/$(DESIGN).odb flow/route.tcl flow/rea
 	mkdir -p $(@D) $(LOGS)
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/route.log | { grep -E '^(antenna|slack|Error|\[ERROR)|GRT-0096|DRT-0199|ANT-0002' || true; }
 
-$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/route/$(DESIGN).odb flow/extract.tcl flow/eco.tcl flow/read_views.tcl flow/settings.tcl $(FUNC_SDC)
+$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/route/$(DESIGN).odb flow/extract.tcl flow/eco_shift.tcl flow/eco.tcl flow/read_views.tcl \
+		flow/settings.tcl $(FUNC_SDC) $(SHIFT_SDC)
 	mkdir -p $(@D) $(LOGS)
 	EXTRACT_DB=$(CURDIR)/$< EXTRACT_SPEF=$(CURDIR)/$(@D)/route.spef $(OPENROAD) flow/extract.tcl > $(LOGS)/extract.log 2>&1
+	$(OPENROAD) flow/eco_shift.tcl 2>&1 | tee $(LOGS)/eco_shift.log | { grep -E '^(eco|Error|\[ERROR)' || true; }
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log | { grep -E '^(eco|slack|Error|\[ERROR)|DRT-0199|ANT-0002' || true; }
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/eco/$(DESIGN).odb flow/finish.tcl flow/read_views.tcl flow/settings.tcl $(FUNC_SDC)

@@ -75,6 +75,13 @@ set max_wire_length 500         ;# um, routed long nets came out at 2 to 3 times
 
 # ECO
 set eco_antenna_rounds 3
+set eco_setup_margin 0.05        ;# ns, new nets are timed without wire until the next extraction
+set eco_clock_slew_max 0.13      ;# ns at the slowest corner; the sign-off limit is 0.150 ns at typical
+set eco_clock_buffer sg13g2_buf_4
+set shift_hold_margin 0.05       ;# ns, hold and removal in shift
+set shift_delay_cell sg13g2_dlygate4sd3_1
+set shift_delay_fast_ns 0.22     ;# ns, the cell's least delay at the fast corner is 0.24 (Liberty)
+set shift_delay_slow_ns 0.75     ;# ns, its delay at the slow corner with a load, 0.54 unloaded (Liberty)
 
 # FINISH
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
