@@ -69,12 +69,23 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/cts/$(DESIGN).odb flow/route.tcl flow/rea
 	mkdir -p $(@D) $(LOGS)
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/route.log | { grep -E '^(antenna|slack|Error|\[ERROR)|GRT-0096|DRT-0199|ANT-0002' || true; }
 
+# The ECO stage runs rounds on the routed database. Each round extracts its input, lists the shift-mode hold misses
+# and repairs, reroutes and mends antennas; the last round's database is the stage's.
+ECO_ROUNDS ?= 2
+
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/route/$(DESIGN).odb flow/extract.tcl flow/eco_shift.tcl flow/eco.tcl flow/read_views.tcl \
 		flow/settings.tcl $(FUNC_SDC) $(SHIFT_SDC)
-	mkdir -p $(@D) $(LOGS)
-	EXTRACT_DB=$(CURDIR)/$< EXTRACT_SPEF=$(CURDIR)/$(@D)/route.spef $(OPENROAD) flow/extract.tcl > $(LOGS)/extract.log 2>&1
-	$(OPENROAD) flow/eco_shift.tcl 2>&1 | tee $(LOGS)/eco_shift.log | { grep -E '^(eco|Error|\[ERROR)' || true; }
-	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log | { grep -E '^(eco|slack|Error|\[ERROR)|DRT-0199|ANT-0002' || true; }
+	mkdir -p $(@D)/round0 $(LOGS)
+	cp $< $(@D)/round0/$(DESIGN).odb
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+		input=$(CURDIR)/$(@D)/round$$((round - 1))/$(DESIGN).odb; dir=$(CURDIR)/$(@D)/round$$round; mkdir -p $$dir; \
+		EXTRACT_DB=$$input EXTRACT_SPEF=$$dir/route.spef $(OPENROAD) flow/extract.tcl > $(LOGS)/extract_$$round.log 2>&1 || exit 1; \
+		ECO_INPUT=$$input ECO_DIR=$$dir $(OPENROAD) flow/eco_shift.tcl 2>&1 | tee $(LOGS)/eco_shift_$$round.log \
+			| { grep -E '^(eco|Error|\[ERROR)' || true; } || exit 1; \
+		ECO_INPUT=$$input ECO_DIR=$$dir $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco_$$round.log \
+			| { grep -E '^(eco|Error|\[ERROR)|DRT-0199|ANT-0002' || true; } || exit 1; \
+	done
+	cp $(@D)/round$(ECO_ROUNDS)/$(DESIGN).odb $@
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/eco/$(DESIGN).odb flow/finish.tcl flow/read_views.tcl flow/settings.tcl $(FUNC_SDC)
 	mkdir -p $(@D) $(LOGS)

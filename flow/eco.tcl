@@ -1,8 +1,9 @@
 set ::view_corners {slow typ fast}
 source $::env(FLOW_DIR)/read_views.tcl
-set out $::env(BUILD_DIR)/eco
+# One round: ECO_INPUT is the routed database, ECO_DIR holds its extraction and this round's reports and database.
+set out $::env(ECO_DIR)
 
-read_db $::env(BUILD_DIR)/route/merope_rx.odb
+read_db $::env(ECO_INPUT)
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
@@ -12,8 +13,11 @@ set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_
 set block [ord::get_db_block]
 
 # EXTRACTED TIMING
-# The routed database is extracted in a session of its own, because extraction drops the router's patches.
-read_spef $out/route.spef
+# The routed database is extracted in a session of its own, because extraction drops the router's patches. Each
+# corner reads its own scaling of the extraction (extract.tcl).
+read_spef -corner slow $out/route_max.spef
+read_spef -corner typ $out/route.spef
+read_spef -corner fast $out/route_min.spef
 proc report_eco {tag} {
     foreach corner {slow fast} {
         puts [format "eco: %s %s setup worst %.3f total %.3f, hold worst %.3f total %.3f" $tag $corner \
@@ -111,6 +115,38 @@ dict for {net_name pins} $flagged {
     incr clock_buffers
 }
 puts "eco: $clock_buffers clock buffers for pin slew"
+
+# CLOCK FANOUT
+# The Liberty fanout limit of 8 holds on clock nets too (antenna diodes aside). A clock net over it keeps its
+# driver, which then drives one new buffer for each group of up to 8 sinks, taken in order of position.
+set fanout_buffers 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match sg13g2_antenna* [[$inst getMaster] getName]]} continue
+        set box [$inst getBBox]
+        lappend sinks [list [$box xMin] [$box yMin] [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]]
+    }
+    if {[llength $sinks] <= $clock_max_fanout} continue
+    set sinks [lsort -integer -index 0 $sinks]
+    set group_count [expr {([llength $sinks] + $clock_max_fanout - 1) / $clock_max_fanout}]
+    set group_size [expr {([llength $sinks] + $group_count - 1) / $group_count}]
+    for {set first 0} {$first < [llength $sinks]} {incr first $group_size} {
+        set group [lrange $sinks $first [expr {$first + $group_size - 1}]]
+        set x [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / [llength $group]}]]
+        set y [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]]
+        set pins [lmap sink $group {lindex $sink 2}]
+        insert_buffer -buffer_cell $eco_clock_fanout_buffer -load_pins $pins -location [list $x $y] \
+            -buffer_name clock_fanout_$fanout_buffers -net_name clock_fanout_net_$fanout_buffers
+        [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+        incr fanout_buffers
+    }
+    puts "eco: [llength $sinks] sinks of [$net getName] split over $group_count buffers"
+}
+puts "eco: $fanout_buffers clock buffers for fanout"
 
 # FUNC REPAIR
 # Slew, capacitance and long wires first, then setup, then hold, with scan_en free so that the scan paths are

@@ -1,15 +1,16 @@
 source $::env(FLOW_DIR)/read_views.tcl
-set out $::env(BUILD_DIR)/eco
+set out $::env(ECO_DIR)
 
 # SHIFT HOLD LIST
 # Timing repair runs in func, where the crossings and the resets have no hold check. In shift both clock ports carry
 # one tester clock, so the host-to-core crossings and the reset synchronizers are timed edge to edge there. This
 # session times the routed, extracted layout in shift and lists every hold and removal endpoint under the margin,
 # with its worst slack over both corners, for the ECO session to pad.
-read_db $::env(BUILD_DIR)/route/merope_rx.odb
+read_db $::env(ECO_INPUT)
 set ::clock_tree_built 1
 read_sdc $::env(SHIFT_SDC)
-read_spef $out/route.spef
+read_spef -corner slow $out/route_max.spef
+read_spef -corner fast $out/route_min.spef
 
 set worst [dict create]
 foreach corner {slow fast} {

@@ -74,10 +74,14 @@ set route_layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set max_wire_length 500         ;# um, routed long nets came out at 2 to 3 times their estimated load
 
 # ECO
+set rc_max_factor 1.12           ;# capacitance at the slow corner over the nominal extraction rules
+set rc_min_factor 0.88           ;# and at the fast corner
 set eco_antenna_rounds 3
 set eco_setup_margin 0.05        ;# ns, new nets are timed without wire until the next extraction
 set eco_clock_slew_max 0.13      ;# ns at the slowest corner; the sign-off limit is 0.150 ns at typical
 set eco_clock_buffer sg13g2_buf_4
+set eco_clock_fanout_buffer sg13g2_buf_8
+set clock_max_fanout 8            ;# the Liberty fanout limit, which binds clock nets too
 set shift_hold_margin 0.05       ;# ns, hold and removal in shift
 set shift_delay_cell sg13g2_dlygate4sd3_1
 set shift_delay_fast_ns 0.22     ;# ns, the cell's least delay at the fast corner is 0.24 (Liberty)
