@@ -71,7 +71,7 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/cts/$(DESIGN).odb flow/route.tcl flow/rea
 
 # The ECO stage runs rounds on the routed database. Each round extracts its input, lists the shift-mode hold misses
 # and repairs, reroutes and mends antennas; the last round's database is the stage's.
-ECO_ROUNDS ?= 2
+ECO_ROUNDS ?= 1
 
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/route/$(DESIGN).odb flow/extract.tcl flow/eco_shift.tcl flow/eco.tcl flow/read_views.tcl \
 		flow/settings.tcl $(FUNC_SDC) $(SHIFT_SDC)

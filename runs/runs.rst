@@ -155,3 +155,21 @@ produce the figure.
      - 0
      - ``-``
      - ``-``
+   * - route-4
+     - RTL of 54a799c, flow of a5bab4c (clean checkout, inside signoff-2)
+     - detailed route
+     - -1.270 at global route; -2.795 extracted
+     - -66.3 at global route; -382.9 extracted
+     - +0.057 slow, +0.028 fast at global route
+     - 0
+     - 0 router markers
+     - 7.10 m wire, 841,925 vias
+   * - signoff-2
+     - ``make signoff`` from a clean checkout of a5bab4c, 10,784 s
+     - whole sign-off
+     - -3.439
+     - -613.9
+     - -0.018 func fast, -0.094 shift fast
+     - 0
+     - 0 (DRC deck)
+     - utilization with scan, trees and repair 60.75%; IR drop 0.132%; 134.7 mW
