@@ -10,39 +10,46 @@ asynchronous host clock.
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed layout of run signoff-1 (standard cells in the horizontal spine, SRAM
-columns above and below, the spine area between the west and middle columns held at low density for
-the final revision). `runs/placed.png` shows the placement of run place-3.
+The picture is the routed layout of run signoff-2, the frozen RTL built by `make signoff` from a clean
+checkout (standard cells in the horizontal spine, SRAM columns above and below, the spine area between
+the west and middle columns held at low density for the final revision). `runs/placed.png` shows the
+placement of run place-3.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in `runs/`); each run names its source
-commit. The README describes commit `c214025` and its ancestors. The RTL is frozen at commit `54a799c`,
-and the outline with it.
+Figures come from the runs named in the last column (records in `runs/`, table in `runs/runs.rst`);
+each run names its source commit. The README describes commit `548fc99` and its ancestors. The RTL is
+frozen at commit `54a799c`, and the outline with it. The latest whole sign-off run is signoff-2: `make
+signoff` from a clean checkout of `a5bab4c`, 10,784 s of wall time, verdict SIGNOFF FAIL (record in
+`runs/backend_frozen.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow with OCV | 8.695 ns, WNS >= 0 at sign-off | placed +0.009 ns, TNS 0 (frozen RTL; placement target -0.43 ns) | place-5 |
-| Cycles per rate-1/2 iteration at 8 node units | <= 600 | 517 from headers (516 steady state) | bench-3, test=workload |
-| Sustained run length | < 50,000 cycles | 44,530 | bench-3, test=workload |
-| Cells | about 31,000 (estimate) | 74,260 at NODE_UNITS 8 (71,277 at 6 before freeze) | freeze-synth, synth-n6 |
-| Outline | 1.4:1, 50% at RTL freeze, <= 54% with the final drop | die 3080.64 x 2205.00 um, core 3060.48 x 2184.84 um, 50.0%; final drop about 50.7% | freeze-synth |
-| Coverage | 90% lines and branches | 98.8% lines, 97.5% branches | bench-3 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | mutants-2 |
-| Setup at slow, routed and extracted | WNS >= 0 | -3.574 ns, 1,873 endpoints (pre-freeze layout) | signoff-1 |
-| Hold at slow and fast | >= 0 | func -0.026 ns (3 endpoints); shift -1.666 ns on the host pointer synchronizers | signoff-1 |
-| Routing | no marker, open or short | clean | signoff-1 |
-| DRC (kit deck) | no marker | 0 markers | signoff-1 |
-| Power on the workload | reported | 133.7 mW | signoff-1 |
-| Antenna | clean | 33 nets | signoff-1 |
-| SRAM clock lead at slow | about 0.8 ns | 0.751 to 0.840 ns per macro | cts-2 |
-| fe\_ registers from the mean clock arrival | within 0.3 ns | -0.126 to +0.008 ns slow, -0.116 to +0.011 ns fast | cts-1 |
-| Static IR drop | 3% per rail | not judged: SRAM array supplies unconnected | signoff-1 |
-| LVS | clean | VDD open at the SRAM array supplies | signoff-1 |
+| Core clock, setup at slow with OCV, routed and extracted | 8.695 ns, WNS >= 0 at sign-off | -3.439 ns, 770 endpoints (placed +0.009 ns) | signoff-2 (place-5) |
+| Setup at typical and fast; shift at every corner | WNS >= 0 | func +1.537 and +2.037 ns; shift +17.863 ns or more | signoff-2 |
+| Hold at every corner, both modes | >= 0 | func -0.018 ns fast (1 endpoint); shift -0.094 ns fast, -0.039 ns typical on the host pointer synchronizers | signoff-2 |
+| Removal in shift | >= 0 | -0.033 ns at fast, core reset synchronizer | signoff-2 |
+| Cycles per rate-1/2 iteration at 8 node units | <= 600 | 517 from headers (516 steady state) | signoff-2 bench, bench-4 |
+| Sustained run length | < 50,000 cycles | 44,530 | signoff-2 bench, bench-4 |
+| Cells | about 31,000 (estimate) | 74,245 synthesized at NODE_UNITS 8; 105,289 placed with scan, trees and repair | signoff-2 |
+| Outline | 1.4:1, 50% at RTL freeze, <= 54% with the final drop | die 3080.64 x 2205.00 um, core 3060.48 x 2184.84 um; 50.11% synthesized (own check); final drop about 50.7% | signoff-2, freeze-synth |
+| Coverage | 90% lines and branches | 98.8% lines, 97.6% branches | signoff-2 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff-2 |
+| Routing | no overflow, no marker, open or short | 0 overflow, 0 router markers | signoff-2 (route-4) |
+| Antenna | clean | clean | signoff-2 |
+| DRC (kit deck) | no marker | 0 markers (density not checked) | signoff-2 |
+| LVS | clean | clean (SRAMs as black boxes) | signoff-2 |
+| Static IR drop | 3% per rail, sources at the assumed TopMetal2 crossings | 0.132% (1.59 mV) | signoff-2 |
+| Power on the workload | reported | 134.7 mW (clock network 61.0 mW) | signoff-2 |
+| Electrical limits | Liberty and SDC | 121 slew pins at slow, 2 SRAM output capacitance pins, one clock buffer at fanout 16 | signoff-2 |
+| Clock-pin slew | 150 ps at typical | 174 ps on 2 pins | signoff-2 |
+| SRAM clock lead at slow | about 0.8 ns | per macro mean 0.738 to 0.887 ns (own clock report) | signoff-2 |
+| fe\_ registers from the mean clock arrival | within 0.3 ns | -0.079 to -0.028 ns slow, -0.062 to -0.014 ns fast | signoff-2 |
+| Hold cells on SRAM inputs | reported | 19 (2,098 in the design) | signoff-2 |
 
-The whole sign-off run signoff-1 ran on the first routed layout, which was built from the RTL of
-`e558e2c` before the freeze. Its verdict is SIGNOFF FAIL. Every miss is listed in `signoff/pending`
-and recorded by class in `runs/backend_first_pass.rst`.
+Every miss of signoff-2 is a row of `signoff/pending` with its figure. Seven checks failed only on
+their `pending/*` item, rows left from signoff-1 under which nothing fails any more; those rows are
+removed.
 
 ## State
 
@@ -52,20 +59,28 @@ Closed:
 - bit-accurate model (`model/`) with the code design and the decoder cycle model;
 - full-size RTL of every unit and all 15 SRAMs, frozen at `54a799c`; top-level testbench of twelve
   runs written from the specification, all passing; coverage and mutants above their bars;
-- constraints for `func` and `shift`, flow through placement with scan, early sign-off and the
-  floorplan check in CI (`make ci` passes, 15 min 35 s on a clean clone at `c214025`);
-- stage scripts through clock tree, routing, ECO, fill and GDS, and the project's own checks (scan
-  shift through all eight chains, four-state run, utilization, clock report, hold cells), each shown
-  to fail on a bad case (`make test-own-checks`).
+- constraints for `func` and `shift`; the flow through placement with scan, early sign-off and the
+  floorplan check in CI (`make ci`);
+- the whole flow to GDS and `make signoff` from a clean checkout in one piece (signoff-2: 10,784 s),
+  with routing, antennas, DRC, LVS, IR drop, the SRAM supplies, equivalence, crossings and gate
+  simulation passing, and the project's own checks (scan shift through all eight chains, four-state
+  run, utilization, clock report, hold cells) passing on the routed layout and failing on their bad
+  cases (`make test-own-checks`).
 
 Open (each with its figure in `signoff/pending`):
-- timing after routing (setup -3.6 ns at slow in `func`), electrical limits and one clock pin slew;
-- the SRAM array supply straps, antennas, and the shift-mode hold of the host pointer synchronizers:
-  fixes are in the flow but have not been through a whole run on the frozen RTL;
-- DRC, LVS and IR drop on a layout with the array supplies connected;
+- setup at slow in `func` (-3.439 ns, the equalizer's error computation) and the electrical limits;
+- hold in `shift` on the host pointer synchronizers, one `func` hold endpoint at fast, removal of
+  the core reset synchronizer in `shift`, and two clock pins over the slew limit;
+- `runs/signoff.csv` is not recorded while these figures move;
 - three surviving mutants of the default draw (the bars pass); two change nothing at the ports and
   one is reached by no practical test (`runs/mutants.rst`);
 - the locked cell limit (62,000) does not state the specification's estimate of about 31,000.
+
+After signoff-2 the ECO stage repairs timing on the routed database (`flow/eco.tcl`,
+`flow/eco_shift.tcl`): shift-mode hold and removal padding, clock pins over the slew limit, clock nets
+over fanout 8, slew, capacitance, setup and hold in `func`, with the extraction scaled for each corner
+as the sign-off timing scales it. Its layout has not been through a whole sign-off run; figures of
+its runs are in `runs/backend_frozen.rst`, and the figures above are those of signoff-2.
 
 The design is not signed off. The block is flat, so there is no hierarchy for flat timing to join:
 the sign-off timing of the block is its flat timing.
@@ -88,6 +103,9 @@ that match nothing, macro placement, supply connections, `signoff run --early` o
 and `scripts/check_floorplan.py`, which is also run on a bad case that it must reject). `.ci/run`
 installs what is missing and calls it.
 
-Other targets: `make synth`, `make floorplan`, `make place` (databases in `build/flow/<stage>/`);
+Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`,
+`make finish`, `make gds` (databases in `build/flow/<stage>/`); `make signoff` rebuilds every stage,
+runs `signoff run signoff/merope_rx.toml` whole and the own checks (`make own-checks`), and writes its
+wall time and commit to `build/signoff/merope_rx.time`;
 `python3 tests/make_cases.py` regenerates the bench vectors from the model; `python3 -m model.selftest`
 and `python3 -m model.cycles` check the model and print the decoder cycles.
