@@ -224,3 +224,26 @@ route-4 the scaled slow corner reads -3.624 ns against -2.792 ns nominal and -3.
 
 The slack after repair is read with the extraction on unchanged nets and no wire on new ones, so it
 is a bound from above. ``repair_timing`` resized cells and inserted no buffer on the routed database.
+
+Detailed routing after the ECO (eco-1)
+--------------------------------------
+
+The first pass of detailed routing after eco-1's changes found 19,123 markers, and the passes went down
+to 52 by the 12th iteration and stayed there:
+
+::
+
+   19123 7498 6378 3098 1907 1370 789 418 406 277 147 123 53 52 52 52   (iterations 0 to 15)
+
+Each late iteration took about 1.8 minutes on 7 threads, so the run was stopped in its 16th iteration
+(the limit is 64) and detailed routing was run again from the database that eco-1 had saved after
+global routing, in a scratch session (not part of the flow) on 14 threads capped at 14 iterations. It
+gave the same marker counts as on 7 threads (19,123, 7,498, 6,378, 3,098 in its first four
+iterations, about 10 minutes each). @@RESUME@@
+
+The ECO's changes (about 500 new cells and 167 resized, 854 nets rerouted) disturb the routing of the
+whole die: the first pass finds more markers than half of a full route's first pass (33,052 in
+route-4), and the router needs longer than the full route to converge, if it does. The ECO stage
+therefore does not yet give a routed layout within the time of a sign-off run, and no layout after it
+has been extracted or signed off.
+

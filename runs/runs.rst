@@ -173,3 +173,21 @@ produce the figure.
      - 0
      - 0 (DRC deck)
      - utilization with scan, trees and repair 60.75%; IR drop 0.132%; 134.7 mW
+   * - eco-1
+     - route-4, ECO stage of 3ba8c02
+     - ECO repair and reroute
+     - -0.569 after repair, before rerouting (bound from above)
+     - -6.5
+     - +0.052 slow, +0.050 fast, same reading
+     - ``-``
+     - 52 router markers from the 12th iteration on, not finished
+     - 155 delay cells, 10 clock buffers, 322 repair buffers, 167 cells resized
+   * - eco-2
+     - route-4, ECO stage of 0fb8d71 (scaled extraction)
+     - ECO repair and reroute
+     - -1.186 after repair, before rerouting (bound from above)
+     - -22.7
+     - +0.059 slow, +0.050 fast, same reading
+     - ``-``
+     - 26,561 router markers after the first pass; stopped
+     - 184 delay cells, 13 clock buffers, 324 repair buffers, 277 cells resized

@@ -60,7 +60,8 @@ Closed:
 - full-size RTL of every unit and all 15 SRAMs, frozen at `54a799c`; top-level testbench of twelve
   runs written from the specification, all passing; coverage and mutants above their bars;
 - constraints for `func` and `shift`; the flow through placement with scan, early sign-off and the
-  floorplan check in CI (`make ci`);
+  floorplan check in CI (`make ci` passed on a clean clone of `87ce9cf` with an empty HOME: "ci: 4
+  passed, 0 failed" in 17 min 4 s);
 - the whole flow to GDS and `make signoff` from a clean checkout in one piece (signoff-2: 10,784 s),
   with routing, antennas, DRC, LVS, IR drop, the SRAM supplies, equivalence, crossings and gate
   simulation passing, and the project's own checks (scan shift through all eight chains, four-state
@@ -79,8 +80,11 @@ Open (each with its figure in `signoff/pending`):
 After signoff-2 the ECO stage repairs timing on the routed database (`flow/eco.tcl`,
 `flow/eco_shift.tcl`): shift-mode hold and removal padding, clock pins over the slew limit, clock nets
 over fanout 8, slew, capacitance, setup and hold in `func`, with the extraction scaled for each corner
-as the sign-off timing scales it. Its layout has not been through a whole sign-off run; figures of
-its runs are in `runs/backend_frozen.rst`, and the figures above are those of signoff-2.
+as the sign-off timing scales it. On route-4 (run eco-1) the repairs took setup at slow from -2.792 ns
+to -0.569 ns before rerouting, read with the extraction on unchanged nets and no wire on new ones;
+detailed routing after them went from 19,123 markers to 52 by its 12th iteration and stayed there, so
+no layout after the ECO stage has been extracted or signed off. The figures above are those of
+signoff-2; `runs/backend_frozen.rst` has the ECO runs.
 
 The design is not signed off. The block is flat, so there is no hierarchy for flat timing to join:
 the sign-off timing of the block is its flat timing.
