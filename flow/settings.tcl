@@ -74,6 +74,7 @@ set route_layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set max_wire_length 500         ;# um, routed long nets came out at 2 to 3 times their estimated load
 
 # ECO
+set eco_timing 0                 ;# timing repair on the routed database; its rerouting has not converged (run eco-1)
 set rc_max_factor 1.12           ;# capacitance at the slow corner over the nominal extraction rules
 set rc_min_factor 0.88           ;# and at the fast corner
 set eco_antenna_rounds 3

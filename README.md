@@ -77,8 +77,9 @@ Open (each with its figure in `signoff/pending`):
   one is reached by no practical test (`runs/mutants.rst`);
 - the locked cell limit (62,000) does not state the specification's estimate of about 31,000.
 
-After signoff-2 the ECO stage repairs timing on the routed database (`flow/eco.tcl`,
-`flow/eco_shift.tcl`): shift-mode hold and removal padding, clock pins over the slew limit, clock nets
+After signoff-2 the ECO stage gained timing repair on the routed database (`flow/eco.tcl`,
+`flow/eco_shift.tcl`; off by default, `eco_timing` in `flow/settings.tcl`, so that `make signoff` runs
+the flow of signoff-2 plus the per-corner extraction): shift-mode hold and removal padding, clock pins over the slew limit, clock nets
 over fanout 8, slew, capacitance, setup and hold in `func`, with the extraction scaled for each corner
 as the sign-off timing scales it. On route-4 (run eco-1) the repairs took setup at slow from -2.792 ns
 to -0.569 ns before rerouting, read with the extraction on unchanged nets and no wire on new ones;
