@@ -245,7 +245,7 @@ The ECO's changes (about 500 new cells and 167 resized, 854 nets rerouted) distu
 whole die: the first pass finds more markers than half of a full route's first pass (33,052 in
 route-4), and the router needs longer than the full route to converge, if it does. The ECO stage
 therefore does not yet give a routed layout within the time of a sign-off run, and no layout after it
-has been extracted or signed off. From b-commit of this record on, the timing repair is off by default
+has been extracted or signed off. From eb3d033 on, the timing repair is off by default
 (``eco_timing 0`` in ``flow/settings.tcl``) and the stage keeps the antenna rounds of a5bab4c; a trial
 of that default on route-4 (antenna rounds set to 0) read the scaled extraction and wrote the database
 unchanged in 4.5 minutes on one thread.
