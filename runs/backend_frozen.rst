@@ -239,13 +239,53 @@ Each late iteration took about 1.8 minutes on 7 threads, so the run was stopped 
 (the limit is 64) and detailed routing was run again from the database that eco-1 had saved after
 global routing, in a scratch session (not part of the flow) on 14 threads capped at 14 iterations. It
 gave the same marker counts as on 7 threads (19,123, 7,498, 6,378, 3,098 in its first four
-iterations, about 10 minutes each). @@RESUME@@
+iterations, about 10 minutes each) and ended at its cap with 52 markers and 51 nets over an antenna
+rule, after 88 minutes.
+
+That unfinished layout was extracted with ``flow/extract.tcl`` (scaled for slow and fast) and timed in
+``func`` and ``shift`` in scratch sessions, not by the sign-off command (run eco-1-routed):
+
+.. list-table:: eco-1 after detailed routing (52 markers left), own extraction and timing (ns)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup (TNS)
+     - Hold
+   * - func
+     - slow
+     - -1.875 (-234.1, 761 endpoints)
+     - +0.047
+   * - func
+     - typical
+     - +1.232
+     - +0.006
+   * - func
+     - fast
+     - +1.748
+     - -0.013
+   * - shift
+     - slow
+     - +16.977
+     - +0.047
+   * - shift
+     - typical
+     - +18.223
+     - +0.006
+   * - shift
+     - fast
+     - +18.632
+     - -0.013
+
+Against route-4 read the same way (-3.624 ns, TNS -784.9 ns at slow) the ECO roughly halves the worst
+setup slack and cuts TNS by 70%, and the shift hold misses on the pointer synchronizers are gone; the
+same number of endpoints still fail, by less.
 
 The ECO's changes (about 500 new cells and 167 resized, 854 nets rerouted) disturb the routing of the
 whole die: the first pass finds more markers than half of a full route's first pass (33,052 in
 route-4), and the router needs longer than the full route to converge, if it does. The ECO stage
-therefore does not yet give a routed layout within the time of a sign-off run, and no layout after it
-has been extracted or signed off. From eb3d033 on, the timing repair is off by default
+therefore does not yet give a clean routed layout within the time of a sign-off run, and no layout after it
+has been signed off. From eb3d033 on, the timing repair is off by default
 (``eco_timing 0`` in ``flow/settings.tcl``) and the stage keeps the antenna rounds of a5bab4c; a trial
 of that default on route-4 (antenna rounds set to 0) read the scaled extraction and wrote the database
 unchanged in 4.5 minutes on one thread.

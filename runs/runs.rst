@@ -191,3 +191,12 @@ produce the figure.
      - ``-``
      - 26,561 router markers after the first pass; stopped
      - 184 delay cells, 13 clock buffers, 324 repair buffers, 277 cells resized
+   * - eco-1-routed
+     - eco-1's global-route database, detailed route capped at 14 iterations (scratch session)
+     - own extraction and timing
+     - -1.875
+     - -234.1
+     - -0.013 func fast, -0.013 shift fast
+     - ``-``
+     - 52 router markers, 51 antenna nets
+     - 761 setup endpoints under 0 at slow

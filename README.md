@@ -83,8 +83,9 @@ the flow of signoff-2 plus the per-corner extraction): shift-mode hold and remov
 over fanout 8, slew, capacitance, setup and hold in `func`, with the extraction scaled for each corner
 as the sign-off timing scales it. On route-4 (run eco-1) the repairs took setup at slow from -2.792 ns
 to -0.569 ns before rerouting, read with the extraction on unchanged nets and no wire on new ones;
-detailed routing after them went from 19,123 markers to 52 by its 12th iteration and stayed there, so
-no layout after the ECO stage has been extracted or signed off. The figures above are those of
+detailed routing after them went from 19,123 markers to 52 by its 12th iteration and stayed there.
+That unfinished layout, extracted and timed by the flow's own scripts (not signed off), reads -1.875 ns
+at slow (TNS -234.1 ns) and -0.013 ns of hold at fast (run eco-1-routed). The figures above are those of
 signoff-2; `runs/backend_frozen.rst` has the ECO runs.
 
 The design is not signed off. The block is flat, so there is no hierarchy for flat timing to join:
