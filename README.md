@@ -18,7 +18,7 @@ placement of run place-3.
 ## Targets and results
 
 Figures come from the runs named in the last column (records in `runs/`, table in `runs/runs.rst`);
-each run names its source commit. The README describes commit `6a331b6` and its ancestors. The RTL is
+each run names its source commit. The README describes commit `7ab5f56` and its ancestors. The RTL is
 frozen at commit `54a799c`, and the outline with it. The latest whole sign-off run is signoff-2: `make
 signoff` from a clean checkout of `a5bab4c`, 10,784 s of wall time, verdict SIGNOFF FAIL (record in
 `runs/backend_frozen.rst`).
