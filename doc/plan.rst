@@ -657,7 +657,11 @@ Its synthesized netlist (run freeze-synth in ``runs/``) has 74,260 cells at eigh
 
 The plan's first estimate of 31,000 cells (0.56 mm2, a core of 2.64 x 1.89 mm) was far below the
 synthesized count, because the per-channel state of sixteen channels, the decode queue and the two
-MAC lanes' pipelines are mostly flip-flops (see ``runs/synth_node_units.rst``).
+MAC lanes' pipelines are mostly flip-flops (see ``runs/synth_node_units.rst``). The frozen netlist
+has 16,558 flip-flops, 2,002 buffers and inverters, 55,685 other cells and the 15 SRAMs. We keep eight
+node units, the planned value. Six would also meet the cycle bound of the specification (requirement
+3), which is 776 cycles per iteration at six node units against the 688 they take, but would save
+only 3% of the cells.
 
 
 Floorplan

@@ -30,9 +30,28 @@ lock state, pending and active settings of sixteen channels), the decode queue o
 the pipeline registers of the two complex MAC lanes. The decoder itself is 12,600 cells at eight node
 units and 10,700 at six, so the choice moves the total by only 3%.
 
-We keep NODE_UNITS = 8. Six would be nearer the estimate by 2,500 cells, but its 688 cycles per
-iteration miss the specification's limit of 600 on the densest code. Nothing was padded or cut.
+We keep NODE_UNITS = 8, the planned value. Both counts meet the specification's cycle bound, which
+scales with the node units (600 cycles per iteration of the densest code at eight, 776 at six), so six
+would also have served with its 688 cycles. It would save only 2,500 cells, 3% of the total, and we did
+not take it. Nothing was padded or cut.
 
-The locked cell limit of 62,000 is twice the specification's estimate, and the synthesized count
-(73,764) lies within its 1.5 times margin (93,000). The limit is listed as pending because it does
-not state the specification's figure.
+The frozen netlist (RTL 54a799c, run freeze-synth) by kind of cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+   * - Flip-flops
+     - 16,558
+   * - Buffers and inverters
+     - 2,002
+   * - Other logic (ties included)
+     - 55,685
+   * - SRAMs
+     - 15
+   * - Total
+     - 74,260
+
+The locked cell limit of 62,000 is twice the specification's estimate, and the sign-off command's
+size bar accepts up to 1.5 times it (93,000), which holds this netlist.
