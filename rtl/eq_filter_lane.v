@@ -189,27 +189,30 @@ module eq_filter_lane (
     end
 
     // DECISION AND ERROR
-    wire [15:0] sliced_i;
-    wire [15:0] sliced_q;
+    wire [15:0] chosen_i;
+    wire [15:0] chosen_q;
+    wire [15:0] slicer_error_i;
+    wire [15:0] slicer_error_q;
 
-    eq_slicer u_slicer_i (.modulation(result_modulation), .q_axis(1'b0), .value(rounded_i), .level(sliced_i));
-    eq_slicer u_slicer_q (.modulation(result_modulation), .q_axis(1'b1), .value(rounded_q), .level(sliced_q));
+    eq_slicer u_slicer_i (
+        .modulation         (result_modulation),
+        .q_axis             (1'b0),
+        .probe              (result_probe),
+        .reference_negative (result_reference_negative),
+        .value              (rounded_i),
+        .level              (chosen_i),
+        .error              (slicer_error_i)
+    );
 
-    wire [15:0] reference_i = result_reference_negative ? 16'hc000 : 16'h4000;
-    wire [15:0] chosen_i = result_probe ? reference_i : sliced_i;
-    wire [15:0] chosen_q = result_probe ? 16'd0 : sliced_q;
-    wire signed [16:0] difference_i = $signed({chosen_i[15], chosen_i}) - $signed({rounded_i[15], rounded_i});
-    wire signed [16:0] difference_q = $signed({chosen_q[15], chosen_q}) - $signed({rounded_q[15], rounded_q});
-
-    function automatic [15:0] saturate17;
-        input signed [16:0] value;
-        begin
-            if (value[16] != value[15])
-                saturate17 = value[16] ? 16'h8000 : 16'h7fff;
-            else
-                saturate17 = value[15:0];
-        end
-    endfunction
+    eq_slicer u_slicer_q (
+        .modulation         (result_modulation),
+        .q_axis             (1'b1),
+        .probe              (result_probe),
+        .reference_negative (result_reference_negative),
+        .value              (rounded_q),
+        .level              (chosen_q),
+        .error              (slicer_error_q)
+    );
 
     always @(posedge lane_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -227,8 +230,8 @@ module eq_filter_lane (
                 y_q <= rounded_q;
                 decision_i <= chosen_i;
                 decision_q <= chosen_q;
-                error_i <= saturate17(difference_i);
-                error_q <= saturate17(difference_q);
+                error_i <= slicer_error_i;
+                error_q <= slicer_error_q;
             end
         end
     end
