@@ -416,6 +416,8 @@ two sets the accepted input rate (see ``plan.rst``, input rate limit).
    * - A sample finds its channel's staging full (2 samples)
      - The sample is dropped, the channel becomes UNLOCKED and its frame is aborted. The partial
        codeword is freed and counted in the channel's drop counter.
+   * - A sample arrives while 15 passes wait in the pass queue, whatever its channel's staging holds
+     - As for a full staging. This takes input far above the accepted rate for about 1,000 cycles.
    * - A codeword needs a page and none is free
      - The codeword is dropped, its pages freed, the rest of its frame ignored and the drop counted.
        The channel stays locked, so its next frame is received normally.

@@ -59,3 +59,30 @@ modules and 18 of 20 in control logic. Four survivors of mutants-1 are caught. T
   abort and another channel's aborting pass meet in one cycle with the pass queue full, and even then
   only if the page pool runs out while the pages are held. This survivor is listed as a weakness of
   the bench: no practical directed test reaches it.
+
+mutants-3 (RTL of 2782f18, which equals the frozen RTL 54a799c; bench with the abort meeting in the
+``backpressure`` run, default draw, 311 s): 29 of 30 over all modules and 19 of 20 in control logic.
+``eq_scheduler.v:576`` ``!pass_abort`` stuck at 1 is caught by ``test=backpressure``. Channel 9 locks
+and writes its first LLRs, one page, then pauses. With the host stalled, channel 6 fills the
+decoder's two banks and the 21 queue entries, so all 64 pages are taken. With the lane idle, channel
+12 locks and overruns at once, so its abort rides its next pass; 13 idle channels, channel 6 and
+channel 12 again queue 15 passes behind that pass, and a sample of channel 9, which has no pass out,
+is dropped at the full queue. Its owed abort meets the pass abort at core cycle 416,249 (seen with a
+probe on the scheduler; the offsets follow the lane pipeline cycle by cycle). The RTL takes the owed
+abort one cycle later and frees the page, so the next frame of channel 9 takes it while the host is
+still stalled and its codeword arrives with drops 1. With the mutant the owed abort is lost, the page
+stays held, that frame finds no page and the run fails:
+
+::
+
+   ERROR at core cycle 484171: channel 9 codeword 2: drops 2, expected 1
+
+The drop at the full pass queue, with channel 9's staging empty, is not among the losses that
+``interface.rst`` lists; it needs 15 waiting passes, about 1,000 cycles over the accepted rate. The
+rate checks of ``tests/make_cases.py`` leave out only this burst. ``backpressure`` now runs 485,719
+cycles in 3.0 s (447,922 in 2.6 s before). This draw proved ``sync_2ff.v:14`` equivalent. Two
+survivors remain:
+
+- ``reset_sync.v:21`` ``scan_mode`` stuck at 1 in the core reset synchronizer, new in this draw and
+  not yet examined.
+- ``eq_scheduler.v:598`` ``result_valid`` inverted, as in mutants-2.

@@ -79,6 +79,7 @@ class Case:
         self.latency_limit = 0
         self.check_last_sample = True
         self.loss_windows = []
+        self.burst_windows = []
         self.drop_windows = []
         self.slip_windows = []
         self.extra_watchdog = 0
@@ -290,9 +291,14 @@ class Case:
             finish = max(finish, decoder_free)
         return int(finish * 1.3) + 20000 + self.extra_watchdog
 
+    def in_burst(self, cycle):
+        """True inside a window whose samples run over the accepted rate on purpose."""
+        return any(start <= cycle <= end for start, end in self.burst_windows)
+
     def rate_excess(self):
         """Most cycles by which the samples of all channels run ahead of the accepted rate."""
-        cycles = sorted(event[-1] for event in self.events if event[0] in ("sample", "unseen"))
+        cycles = sorted(event[-1] for event in self.events
+                        if event[0] in ("sample", "unseen") and not self.in_burst(event[-1]))
         lowest = None
         excess = 0
         for count, cycle in enumerate(cycles):
@@ -307,13 +313,14 @@ class Case:
 
         Passes come from the model, so the extra pass of a phase move is counted.
         """
+        arrivals = [arrival for arrival in self.arrivals if not self.in_burst(arrival[0])]
         later = {}
-        for cycle, channel, _ in self.arrivals:
+        for cycle, channel, _ in arrivals:
             later.setdefault(channel, []).append(cycle)
         seen = {channel: 0 for channel in later}
         lane_free = 0
         peak = 0
-        for cycle, channel, passed in self.arrivals:
+        for cycle, channel, passed in arrivals:
             seen[channel] += 1
             if not passed:
                 continue
@@ -452,8 +459,8 @@ def wait_for_init(case):
 
 
 # RUNS
-# Every run except over_rate and the channel 4 burst of interference stays at or below one sample in
-# 35 cycles, summed over the channels, and its frames start on either sample of a symbol. A start on
+# Every run except over_rate and the bursts of interference and backpressure stays at or below one sample
+# in 35 cycles, summed over the channels, and its frames start on either sample of a symbol. A start on
 # an even sample moves the phase at acquisition, and the block must absorb the extra pass at that rate.
 def workload():
     case = Case("workload", 101)
@@ -669,20 +676,86 @@ def over_rate():
 def backpressure():
     case = Case("backpressure", 707, full_precision=False)
     configure(case, 6, QAM64, RATE_1_2, 2)
+    configure(case, 9, QAM64, RATE_2_3, 2)
     wait_for_init(case)
     samples, _ = channel_samples(case.rng, [frame(QAM64, RATE_1_2)], lead_symbols=4, noise=noise_for(QAM64))
     lead = 8
     body = samples[lead:]
+    # channel 9 loses its first frame and decodes the next two, channel 12 only acquires
+    nine, _ = channel_samples(case.rng, [frame(QAM64, RATE_2_3)] * 3, lead_symbols=3, noise=noise_for(QAM64))
+    twelve, _ = channel_samples(case.rng, [frame(QPSK, RATE_1_2)], lead_symbols=3, noise=noise_for(QPSK))
+    nine_entry = entry_sample(nine)
+    twelve_entry = entry_sample(twelve)
     case.play({6: samples})
     case.idle(3000)
+
+    # channel 9 locks and writes the first LLRs of its frame, which take one page, then pauses
+    nine_held = nine_entry + 13
+    case.play({9: nine[:nine_held]})
+    case.play({12: twelve[:twelve_entry]})
+    case.idle(1000)
+
+    # With the host stalled the decoder holds two codewords of channel 6 and the queue 21 more, which
+    # with the page of channel 9 take all 64 pages, so the last two frames of the loop find none.
     case.ready(READY_LOW)
     blocked_start = case.cycle
     case.loop(25, lambda: case.play({6: body}))
+    case.idle(500)
+
+    # The frame abort owed by an overrun of channel 9 meets the pass of channel 12 that carries its own
+    # abort, with the pass queue full, far over the accepted rate. Cycles count from the sample that locks
+    # channel 12 (t), with the lane idle. A sample offered at c is admitted at c + 2 and an abort owed by
+    # its overrun is offered at c + 4; a pass pops at c + 5 on an idle lane, the next 64 cycles later, and
+    # its result comes 73 cycles after its pop.
+    others = [channel for channel in range(16) if channel not in (6, 9, 12)]
+    start = case.cycle
+    case.set_spacing(1)
+    # t: the pass of the locking sample pops at t + 5, so the on-time sample at t + 2 finds the staging
+    # full and channel 12 owes an abort while that pass is still out
+    case.sample(12, *twelve[twelve_entry])
+    case.sample(12, *twelve[twelve_entry + 1])
+    case.lose_frame(12)
+    case.sample(12, *twelve[twelve_entry + 2], to_model=False)
+    case.sample(12, *twelve[twelve_entry + 3], to_model=False)
+    # t + 6: the next pass of channel 12 carries that abort; it pops at t + 69 with its result at t + 142
+    case.idle(2)
+    case.sample(12, *twelve[twelve_entry + 4])
+    # t + 9 on: one pass of each idle channel and one of channel 6 queue behind it
+    case.idle(2)
+    for channel in others:
+        case.sample(channel, 0, 0, to_model=False)
+        case.sample(channel, 0, 0, to_model=False)
+    # channel 6 stopped at a frame end: its pass takes one sample if the next is on time, else two
+    six_next = 1 if (len(samples) + 25 * len(body)) % 2 == entry_sample(samples) % 2 else 2
+    for value_i, value_q in body[:six_next]:
+        case.sample(6, value_i, value_q)
+    # t + 68: channel 12 queues again once its abort pass has popped, and at t + 132 the idle channel whose
+    # pass pops at t + 133, so 15 passes wait when the sample of t + 138 is admitted
+    case.idle(start + 68 - case.cycle)
+    case.sample(12, *twelve[twelve_entry + 5])
+    case.sample(12, *twelve[twelve_entry + 6])
+    case.idle(start + 132 - case.cycle)
+    case.sample(others[0], 0, 0, to_model=False)
+    case.sample(others[0], 0, 0, to_model=False)
+    # t + 138: channel 9 has no pass out, so its overrun owes an abort at once, at t + 142
+    case.idle(start + 138 - case.cycle)
+    case.lose_frame(9)
+    case.sample(9, *nine[nine_held], to_model=False)
+    case.set_spacing(ACCEPTED_SPACING)
+    case.burst_windows.append((start, case.cycle))
+    # the queue drains, and the sample after an overrun is dropped as well
+    case.idle(1500)
+    case.sample(9, *nine[nine_held + 1], to_model=False)
+
+    # The abort freed the page of channel 9, the only free page, and the first LLR of its next frame takes
+    # it while the host is still stalled. Had the abort been lost, that codeword would find no page.
+    restart = 2 * 3 + 448 - 10
+    stalled_end = 2 * 3 + 448 + 2 * 16 + 10
+    case.play({9: nine[restart:stalled_end]})
     case.ready(READY_HIGH)
     released = case.cycle
     case.idle(2000)
-    case.play({6: body})
-    case.play({6: body})
+    case.play({6: body[six_next:] + body, 9: nine[stalled_end:]})
     frame_cycles = len(body) * ACCEPTED_SPACING
     case.drop_windows.append((blocked_start + 19 * frame_cycles, released + frame_cycles, 6))
     case.minimum_drops = 1
@@ -690,6 +763,8 @@ def backpressure():
     case.extra_watchdog = 60000
     outputs = case.write()
     check_decoded(outputs, 6, 28)
+    nine_drops = [output["words"][1] >> 24 for output in check_decoded(outputs, 9, 2)]
+    assert nine_drops == [1, 0], "channel 9 drops %s" % nine_drops
 
 
 def config():
