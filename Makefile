@@ -8,7 +8,7 @@ SRAM        := $(PDK_LIBS)/sg13g2_sram
 MACROS      := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
 
 RTL_FILES   ?= $(wildcard rtl/*.v)
-BUILD       := build/flow
+BUILD       ?= build/flow
 LOGS        := $(BUILD)/logs
 
 export NUM_THREADS NODE_UNITS
@@ -51,9 +51,9 @@ $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/synth/$(DESIGN).v flow/floorplan.tcl 
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/floorplan.log | { grep -E '^(outline|Error|\[ERROR)' || true; }
 
 $(BUILD)/place/$(DESIGN).odb: $(BUILD)/floorplan/$(DESIGN).odb flow/place.tcl flow/scan_stitch.tcl flow/clock_source.tcl flow/report_place.tcl \
-		flow/floorplan_facts.tcl flow/read_views.tcl flow/settings.tcl $(FUNC_SDC) $(SHIFT_SDC)
+		flow/floorplan_facts.tcl flow/read_views.tcl flow/rc.tcl flow/settings.tcl $(FUNC_SDC) $(SHIFT_SDC)
 	mkdir -p $(@D) $(LOGS)
-	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/place.log | { grep -E '^(slack|Error|\[ERROR)' || true; }
+	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/place.log | { grep -E '^(slack|sram|Error|\[ERROR)' || true; }
 
 cts: $(BUILD)/cts/$(DESIGN).odb
 route: $(BUILD)/route/$(DESIGN).odb
@@ -61,19 +61,22 @@ eco: $(BUILD)/eco/$(DESIGN).odb
 finish: $(BUILD)/final/$(DESIGN).odb
 gds: $(BUILD)/final/$(DESIGN).gds
 
-$(BUILD)/cts/$(DESIGN).odb: $(BUILD)/place/$(DESIGN).odb flow/cts.tcl flow/report_clocks.tcl flow/read_views.tcl flow/settings.tcl $(FUNC_SDC)
+$(BUILD)/cts/$(DESIGN).odb: $(BUILD)/place/$(DESIGN).odb flow/cts.tcl flow/clock_repair.tcl flow/report_clocks.tcl flow/read_views.tcl \
+		flow/rc.tcl flow/settings.tcl $(FUNC_SDC)
 	mkdir -p $(@D) $(LOGS)
-	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log | { grep -E '^(reset tree|sram lead|clocks|slack|area|Error|\[ERROR)' || true; }
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log | { grep -E '^(reset tree|sram lead|host clock|clock repair|clocks|slack|area|Error|\[ERROR)' || true; }
 
-$(BUILD)/route/$(DESIGN).odb: $(BUILD)/cts/$(DESIGN).odb flow/route.tcl flow/read_views.tcl flow/settings.tcl $(FUNC_SDC)
+$(BUILD)/route/$(DESIGN).odb: $(BUILD)/cts/$(DESIGN).odb flow/route.tcl flow/shift_list.tcl flow/shift_pad.tcl flow/read_views.tcl \
+		flow/rc.tcl flow/settings.tcl $(FUNC_SDC) $(SHIFT_SDC)
 	mkdir -p $(@D) $(LOGS)
-	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/route.log | { grep -E '^(antenna|slack|Error|\[ERROR)|GRT-0096|DRT-0199|ANT-0002' || true; }
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/route.log | { grep -E '^(antenna|slack|step|shift|sram|Error|\[ERROR)|GRT-0096|DRT-0199|ANT-0002' || true; }
 
 # The ECO stage runs rounds on the routed database. Each round extracts its input, lists the shift-mode hold misses
 # and repairs, reroutes and mends antennas; the last round's database is the stage's.
 ECO_ROUNDS ?= 1
 
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/route/$(DESIGN).odb flow/extract.tcl flow/eco_shift.tcl flow/eco.tcl flow/read_views.tcl \
+		flow/shift_list.tcl flow/shift_pad.tcl flow/clock_repair.tcl flow/rc.tcl \
 		flow/settings.tcl $(FUNC_SDC) $(SHIFT_SDC)
 	mkdir -p $(@D)/round0 $(LOGS)
 	cp $< $(@D)/round0/$(DESIGN).odb
@@ -81,13 +84,13 @@ $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/route/$(DESIGN).odb flow/extract.tcl flow/e
 		input=$(CURDIR)/$(@D)/round$$((round - 1))/$(DESIGN).odb; dir=$(CURDIR)/$(@D)/round$$round; mkdir -p $$dir; \
 		EXTRACT_DB=$$input EXTRACT_SPEF=$$dir/route.spef $(OPENROAD) flow/extract.tcl > $(LOGS)/extract_$$round.log 2>&1 || exit 1; \
 		ECO_INPUT=$$input ECO_DIR=$$dir $(OPENROAD) flow/eco_shift.tcl 2>&1 | tee $(LOGS)/eco_shift_$$round.log \
-			| { grep -E '^(eco|Error|\[ERROR)' || true; } || exit 1; \
+			| { grep -E '^(eco|shift|Error|\[ERROR)' || true; } || exit 1; \
 		ECO_INPUT=$$input ECO_DIR=$$dir $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco_$$round.log \
-			| { grep -E '^(eco|Error|\[ERROR)|DRT-0199|ANT-0002' || true; } || exit 1; \
+			| { grep -E '^(eco|shift|clock repair|Error|\[ERROR)|DRT-0199|ANT-0002' || true; } || exit 1; \
 	done
 	cp $(@D)/round$(ECO_ROUNDS)/$(DESIGN).odb $@
 
-$(BUILD)/final/$(DESIGN).odb: $(BUILD)/eco/$(DESIGN).odb flow/finish.tcl flow/read_views.tcl flow/settings.tcl $(FUNC_SDC)
+$(BUILD)/final/$(DESIGN).odb: $(BUILD)/eco/$(DESIGN).odb flow/finish.tcl flow/read_views.tcl flow/rc.tcl flow/settings.tcl $(FUNC_SDC)
 	mkdir -p $(@D) $(LOGS)
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/finish.log | { grep -E '^(slack|Error|\[ERROR)' || true; }
 
@@ -116,6 +119,35 @@ signoff:
 signoff-run:
 	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN)
 
+# POWER SOURCES
+# The [power] table of the sign-off configuration is generated from the floorplan; 200 um is the chip's assumed
+# TopMetal2 pitch (doc/integration.rst).
+.PHONY: power-sources
+power-sources: $(BUILD)/floorplan/$(DESIGN).odb
+	DATABASE=$< CONFIG=signoff/$(DESIGN).common.toml CHIP_PITCH=200 $(OPENROAD) scripts/power_sources.tcl
+
+# FINAL REVISION
+# The final revision is the base with the patches of eco/ applied to a copy of its sources. The copy runs the base's
+# stage scripts, settings and constraints, so it keeps the base's outline, pins and macro plan, in a build folder of
+# its own. Its testbench reads its cases from tests/cases, where the final revision's own cases lie beside the base's.
+FINAL_DIR     := build/final_rev
+FINAL_SRC     := $(FINAL_DIR)/src
+FINAL_PATCHES := $(sort $(wildcard eco/*.patch))
+FINAL_SOURCES := $(shell git ls-files rtl tb model doc tests design.json 2>/dev/null)
+
+.PHONY: final-src
+final-src: $(FINAL_DIR)/design.json
+
+$(FINAL_DIR)/design.json: $(FINAL_PATCHES) $(FINAL_SOURCES) scripts/final_design.py
+	rm -rf $(FINAL_SRC)
+	mkdir -p $(FINAL_SRC)
+	git ls-files -z rtl tb model doc tests design.json | xargs -0 cp --parents -t $(FINAL_SRC)
+	for patch in $(FINAL_PATCHES); do patch -d $(FINAL_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	python3 scripts/final_design.py $(FINAL_SRC)/design.json $(FINAL_SRC) > $@
+
+final-%: final-src
+	$(MAKE) BUILD=$(FINAL_DIR)/flow RTL_FILES="$$(ls $(FINAL_SRC)/rtl/*.v | tr '\n' ' ')" $*
+
 # CI CHECKS
 check-constraints: place
 	! grep -E '^\[WARNING STA-[0-9]+\].*(not found|no valid objects)' $(LOGS)/floorplan.log $(LOGS)/place.log
@@ -129,6 +161,7 @@ test-check-floorplan:
 	if python3 scripts/check_floorplan.py --facts tests/cases/check_floorplan_bad.json --settings flow/settings.tcl \
 		> $(BUILD)/check_floorplan_bad.out; then exit 1; fi
 	grep -q 'posterior1_lo.* has orientation R0' $(BUILD)/check_floorplan_bad.out
+	grep -q 'posterior0_hi.* input driver 986.2 um from its pin' $(BUILD)/check_floorplan_bad.out
 
 signoff-early: place
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).odb --out build/signoff-early

@@ -1,9 +1,10 @@
+set ::view_corners {slow typ fast}
 source $::env(FLOW_DIR)/read_views.tcl
 set out $::env(BUILD_DIR)/cts
 
 read_db $::env(BUILD_DIR)/place/merope_rx.odb
 read_sdc $::env(FUNC_SDC)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source $::env(FLOW_DIR)/rc.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
 
@@ -325,17 +326,24 @@ while {$host_gap > 0.1 && $host_delay_count < 16} {
 global_connect
 puts [format "host clock: %d delay cells, core_clk leads host_clk by %.3f ns at slow" $host_delay_count $host_gap]
 
+# CLOCK PINS
+estimate_parasitics -placement
+set clock_prefix cts_clock
+source $::env(FLOW_DIR)/clock_repair.tcl
+detailed_placement
+
 # REPAIR
 unset_case_analysis [get_ports scan_en]
+set_max_transition $signal_slew_max [current_design]
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_slack_margin -repair_tns 20
-repair_timing -hold -hold_margin $hold_slack_margin -max_buffer_percent 10
-repair_design
+repair_design -cap_margin $cap_margin
+repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 20
+repair_timing -hold -hold_margin $hold_slack_margin -setup_margin $cts_setup_margin -max_buffer_percent 10
 detailed_placement
 
 # Legalizing the hold buffers moves cells on critical paths, so setup gets a second pass.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_slack_margin -repair_tns 20 -skip_buffer_removal
+repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 20 -skip_buffer_removal
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

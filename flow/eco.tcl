@@ -6,7 +6,7 @@ set out $::env(ECO_DIR)
 read_db $::env(ECO_INPUT)
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source $::env(FLOW_DIR)/rc.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
 
@@ -56,101 +56,21 @@ if {$eco_timing} {
     global_route -start_incremental
 
     # SHIFT HOLD
-    # Each endpoint that eco_shift.tcl found under the margin in shift gets delay cells of its own, enough for the
-    # missing slack at the fast corner, where they are quickest. Most are crossings or reset pins, which func bounds by
-    # set_max_delay with no hold check; a pin that func times is padded only with setup room for the delay.
-    set shift_cells 0
+    set shift_worst [dict create]
     set shift_file [open $out/shift_hold.txt r]
     foreach line [split [string trim [read $shift_file]] \n] {
         if {$line eq ""} continue
         if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} { error "eco: unreadable line in shift_hold.txt: $line" }
-        lassign $line pin_name slack
-        set count [expr {int(ceil(($shift_hold_margin - $slack) / $shift_delay_fast_ns))}]
-        set pin [get_pins -quiet $pin_name]
-        if {$pin eq ""} {
-            puts "eco: shift hold at $pin_name ($slack ns) not padded: a port"
-            continue
-        }
-        # A pin that also ends a func path is padded only where setup has room for the delay at the slow corner.
-        set setup_slack [get_property $pin slack_max]
-        if {[string is double -strict $setup_slack] && $setup_slack < $count * $shift_delay_slow_ns + $eco_setup_margin} {
-            puts "eco: shift hold at $pin_name ($slack ns) not padded: func setup slack $setup_slack ns"
-            continue
-        }
-        set iterm [sta::sta_to_db_pin $pin]
-        set box [[$iterm getInst] getBBox]
-        for {set i 0} {$i < $count} {incr i} {
-            insert_buffer -buffer_cell $shift_delay_cell -load_pins $pin -location [list [ord::dbu_to_microns [$box xMin]] \
-                [ord::dbu_to_microns [$box yMin]]] -buffer_name shift_hold_$shift_cells -net_name shift_hold_net_$shift_cells
-            incr shift_cells
-        }
+        dict set shift_worst {*}$line
     }
     close $shift_file
-    puts "eco: $shift_cells delay cells for hold in shift"
+    set shift_prefix eco_shift_hold
+    set shift_setup_margin $eco_setup_margin
+    source $::env(FLOW_DIR)/shift_pad.tcl
 
-    # CLOCK PIN SLEW
-    # The sign-off limit on clock-pin slew binds at the typical corner. A sink whose slew at the slowest corner is over
-    # the ECO's limit gets a buffer of its own beside it, shared by the flagged sinks of the same net.
-    set flagged [dict create]
-    foreach pin [get_pins -hierarchical {*/CLK */A_CLK */B_CLK}] {
-        if {[get_property $pin slew_max] <= $eco_clock_slew_max} continue
-        set iterm [sta::sta_to_db_pin $pin]
-        if {$iterm eq "NULL"} { error "eco: clock pin [get_full_name $pin] is not an instance pin" }
-        set net [$iterm getNet]
-        if {$net eq "NULL"} { error "eco: clock pin [get_full_name $pin] has no net" }
-        dict lappend flagged [$net getName] $pin
-    }
-    set clock_buffers 0
-    dict for {net_name pins} $flagged {
-        set xs {}
-        set ys {}
-        foreach pin $pins {
-            set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
-            lappend xs [$box xMin]
-            lappend ys [$box yMin]
-        }
-        set x [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]]
-        set y [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-        insert_buffer -buffer_cell $eco_clock_buffer -load_pins $pins -location [list $x $y] \
-            -buffer_name clock_slew_$clock_buffers -net_name clock_slew_net_$clock_buffers
-        # The command appends a number to the names it is given, so the new net is found through a sink.
-        [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
-        puts "eco: clock buffer clock_slew_$clock_buffers for [llength $pins] sinks of $net_name"
-        incr clock_buffers
-    }
-    puts "eco: $clock_buffers clock buffers for pin slew"
-
-    # CLOCK FANOUT
-    # The Liberty fanout limit of 8 holds on clock nets too (antenna diodes aside). A clock net over it keeps its
-    # driver, which then drives one new buffer for each group of up to 8 sinks, taken in order of position.
-    set fanout_buffers 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK"} continue
-        set sinks {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set inst [$iterm getInst]
-            if {[string match sg13g2_antenna* [[$inst getMaster] getName]]} continue
-            set box [$inst getBBox]
-            lappend sinks [list [$box xMin] [$box yMin] [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]]
-        }
-        if {[llength $sinks] <= $clock_max_fanout} continue
-        set sinks [lsort -integer -index 0 $sinks]
-        set group_count [expr {([llength $sinks] + $clock_max_fanout - 1) / $clock_max_fanout}]
-        set group_size [expr {([llength $sinks] + $group_count - 1) / $group_count}]
-        for {set first 0} {$first < [llength $sinks]} {incr first $group_size} {
-            set group [lrange $sinks $first [expr {$first + $group_size - 1}]]
-            set x [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / [llength $group]}]]
-            set y [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]]
-            set pins [lmap sink $group {lindex $sink 2}]
-            insert_buffer -buffer_cell $eco_clock_fanout_buffer -load_pins $pins -location [list $x $y] \
-                -buffer_name clock_fanout_$fanout_buffers -net_name clock_fanout_net_$fanout_buffers
-            [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
-            incr fanout_buffers
-        }
-        puts "eco: [llength $sinks] sinks of [$net getName] split over $group_count buffers"
-    }
-    puts "eco: $fanout_buffers clock buffers for fanout"
+    # CLOCK PINS
+    set clock_prefix eco_clock
+    source $::env(FLOW_DIR)/clock_repair.tcl
 
     # FUNC REPAIR
     # Slew, capacitance and long wires first, then setup, then hold, with scan_en free so that the scan paths are
@@ -200,6 +120,15 @@ if {$eco_timing} {
     global_connect
     global_route -end_incremental -congestion_report_file $out/congestion_eco.rpt
     report_eco "global route"
+
+    # Patching the old wires around the new cells left 52 router markers from the 12th iteration on (eco-1), so every
+    # signal wire is removed and the router starts again from the updated guides, as in the route stage.
+    if {$eco_reroute_all} {
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+    }
     write_db $out/global_route.odb
     detailed_route -output_drc $out/route_drc.rpt -droute_end_iter 64 -verbose 1
 }

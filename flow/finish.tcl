@@ -4,7 +4,7 @@ set out $::env(BUILD_DIR)/final
 read_db $::env(BUILD_DIR)/eco/merope_rx.odb
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source $::env(FLOW_DIR)/rc.tcl
 
 # FILL
 # Plain fill cells only, because decap cells placed after routing break the Metal1 spacing rule.

@@ -54,9 +54,44 @@ foreach inst [$block getInsts] {
         if {$gap eq "" || $distance < $gap} { set gap $distance }
     }
     set gap [expr {$gap eq "" ? "null" : [microns $gap]}]
+    # Pin cells: the capture register of each read-data pin, and the driver of each input measured from the span of
+    # the macro's pins on its net, apart from ties.
+    set pin_cell_distance 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        if {[string match *_CLK [[$iterm getMTerm] getName]]} continue
+        set cells {}
+        if {[$iterm isOutputSignal]} {
+            foreach load [$net getITerms] {
+                if {$load ne $iterm && [$load isInputSignal]} { lappend cells [$load getInst] }
+            }
+        } else {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+            lappend cells [$driver getInst]
+        }
+        set span_xs {}
+        foreach pin [$net getITerms] {
+            if {[$pin getInst] ne $inst} continue
+            set pin_box [$pin getBBox]
+            lappend span_xs [$pin_box xMin] [$pin_box xMax]
+            set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        }
+        set span_low [tcl::mathfunc::min {*}$span_xs]
+        set span_high [tcl::mathfunc::max {*}$span_xs]
+        foreach cell $cells {
+            if {[string match sg13g2_antenna* [[$cell getMaster] getName]]} continue
+            set cell_box [$cell getBBox]
+            set cell_x [expr {([$cell_box xMin] + [$cell_box xMax]) / 2}]
+            set cell_y [expr {([$cell_box yMin] + [$cell_box yMax]) / 2}]
+            set distance [expr {max(0, $span_low - $cell_x, $cell_x - $span_high) + abs($cell_y - $pin_y)}]
+            if {$distance > $pin_cell_distance} { set pin_cell_distance $distance }
+        }
+    }
     lappend macro_json "{\"name\": [text_json [$inst getName]], \"master\": \"[[$inst getMaster] getName]\",\
 \"orient\": \"$orientation\", \"bbox\": [box_json $box], \"status\": \"[$inst getPlacementStatus]\",\
-\"pin_side_row_gap\": $gap}"
+\"pin_side_row_gap\": $gap, \"pin_cell_distance\": [microns $pin_cell_distance]}"
 }
 
 # PINS

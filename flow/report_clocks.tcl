@@ -61,6 +61,8 @@ foreach clock {core_clk host_clk} {
         }
         set low [tcl::mathfunc::min {*}$times]
         set high [tcl::mathfunc::max {*}$times]
+        puts [format "clocks: %s at %s, registers %s to %s ns (spread %s), mean insertion %s ns" $clock $corner \
+            [nanoseconds $low] [nanoseconds $high] [nanoseconds [expr {$high - $low}]] [nanoseconds $mean]]
         puts $report [format "%-9s %-6s %8s %8s %8s %8s %10s" $clock $corner [nanoseconds $mean] [nanoseconds $low] \
             [nanoseconds $high] [nanoseconds [expr {$high - $low}]] [expr {$clock eq "core_clk" ? [nanoseconds $fe_offset] : "-"}]]
     }

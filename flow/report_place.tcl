@@ -4,8 +4,7 @@ set out $::env(BUILD_DIR)/place
 set_case_analysis 0 [get_ports scan_en]
 set worst [worst_slack -max -corner slow]
 set total [total_negative_slack -max -corner slow]
-set verdict [expr {$worst >= $slack_target ? "meets" : "misses"}]
-puts [format "slack: worst %.3f ns, total %.3f ns at slow in func, %s the %.2f ns target" $worst $total $verdict $slack_target]
+puts [format "slack: worst %.3f ns, total %.3f ns at slow in func, margin %.2f ns" $worst $total $place_setup_margin]
 
 set summary [open $out/summary.rpt w]
 puts $summary [format "worst slack %.3f ns, total negative slack %.3f ns (slow corner, func)" $worst $total]

@@ -1,10 +1,11 @@
+set ::view_corners {slow typ fast}
 source $::env(FLOW_DIR)/read_views.tcl
 set out $::env(BUILD_DIR)/route
 
 read_db $::env(BUILD_DIR)/cts/merope_rx.odb
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source $::env(FLOW_DIR)/rc.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
 
@@ -59,23 +60,59 @@ foreach {layer adjustment} $route_layer_adjustment {
 global_route -congestion_iterations 30 -congestion_report_file $out/congestion.rpt -verbose
 
 # REPAIR AT GLOBAL ROUTE
-# Routed lengths show long nets that the placement estimate missed, so slew and timing are repaired once more
-# on the global routes. Every repair is legalized and its nets routed again before the next step.
-estimate_parasitics -global_routing
-unset_case_analysis [get_ports scan_en]
-repair_design -max_wire_length $max_wire_length -slew_margin 20 -cap_margin 20
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $out/congestion_repair_design.rpt
+# Routed lengths show long nets that the placement estimate missed. Each step is legalized and its nets routed again
+# before the next, and its slack is printed, so that a step that loses slack can be found.
+proc report_step {step} {
+    estimate_parasitics -global_routing
+    puts [format "step: %-16s setup slow %.3f total %.3f, hold slow %.3f typ %.3f fast %.3f" $step \
+        [worst_slack -max -corner slow] [total_negative_slack -max -corner slow] [worst_slack -min -corner slow] \
+        [worst_slack -min -corner typ] [worst_slack -min -corner fast]]
+}
 
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_slack_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_slack_margin -max_buffer_percent 5
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $out/congestion_repair_timing.rpt
+proc route_changes {step} {
+    global out
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $out/congestion_$step.rpt
+    global_route -start_incremental
+    report_step $step
+}
+
+set_max_transition $signal_slew_max [current_design]
+unset_case_analysis [get_ports scan_en]
+report_step "global route"
 
 # ANTENNAS
+# Diodes go in ahead of the timing repair, which then times their load.
+repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_ratio_margin
+report_step antennas
+global_route -start_incremental
+
+# LONG NETS AND SLEW
+repair_design -max_wire_length $max_wire_length -cap_margin $cap_margin
+route_changes repair_design
+
+# HOLD, THEN SETUP
+repair_timing -hold -hold_margin $hold_slack_margin -setup_margin $route_setup_margin -max_buffer_percent 5
+route_changes hold
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+route_changes setup
+
+# SHIFT HOLD AND REMOVAL
+set shift_prefix shift_hold
+set shift_setup_margin $route_setup_margin
+source $::env(FLOW_DIR)/shift_list.tcl
+set_max_transition $signal_slew_max [current_design]
+unset_case_analysis [get_ports scan_en]
+source $::env(FLOW_DIR)/shift_pad.tcl
+route_changes shift
+
+# SECOND PASS
+# Rerouting after the repairs lengthens some nets again, so setup and hold get one more pass on the final routes.
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_slack_margin -setup_margin $route_setup_margin -max_buffer_percent 2
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/congestion_final.rpt
+
 repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_ratio_margin
 check_placement -verbose
 global_connect
@@ -83,11 +120,16 @@ write_db $out/global_route.odb
 
 estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports scan_en]
-foreach corner {slow fast} {
+foreach corner {slow typ fast} {
     puts [format "slack at global route: %s setup worst %.3f total %.3f, hold worst %.3f total %.3f" $corner \
         [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
         [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
 }
+report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -fields {slew capacitance fanout} \
+    > $out/global_route_setup.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/global_route_electrical.rpt
+source $::env(FLOW_DIR)/shift_list.tcl
+if {[info exists ::env(STOP_AFTER_GLOBAL_ROUTE)]} { exit }
 
 # DETAILED ROUTE
 set_thread_count $::env(NUM_THREADS)

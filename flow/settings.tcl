@@ -5,6 +5,11 @@ set signal_layers {Metal2 Metal5}
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
 
+# TIMING
+set rc_max_factor 1.12           ;# sign-off's capacitance at the slow corner over the nominal extraction rules
+set rc_min_factor 0.88           ;# and at the fast corner
+set rc_estimate_factor 1.03      ;# extracted over estimated wire capacitance, 515 nets of route-4 (0.97 the other way)
+
 # FLOORPLAN
 set core_utilization 0.50
 set aspect_ratio 1.4
@@ -55,34 +60,38 @@ set lockup_latch sg13g2_dllrq_1
 # PLACEMENT
 set place_density 0.62
 set gpl_timing_driven 1          ;# untimed placement spread the equalizer staging controls (run place-4)
-set setup_slack_margin 0.0
-set slack_target -0.43         ;# 5% of the core period
+set place_setup_margin 0.4       ;# ns at slow, see doc/plan.rst (timing margins by stage)
+set signal_slew_max 1.5          ;# ns, flow-only limit on data nets, 60% of the library's 2.507 ns at slow
+set cap_margin 20                ;# percent below the Liberty capacitance limits
+set sram_pin_distance_max 40     ;# um from a macro pin to its capture register or input driver
+set sram_pin_buffer sg13g2_buf_4
 
 # CLOCK TREE
 set tie_max_fanout 8
 set cts_cluster_size 8         ;# the Liberty fanout limit
 set cts_cluster_diameter 60
-set cts_buffer_distance 100
+set cts_buffer_distance 200        ;# 100 gave 3.77 ns of insertion and -0.475 ns at the tree stage, 200 gave 3.47 and -0.215 (cts-a, cts-b)
 set sram_lead_target 0.8       ;# ns at slow, covers the macro input hold
+set cts_setup_margin 0.3         ;# ns at slow
 set hold_slack_margin 0.05
+set clock_slew_max 0.13          ;# ns at the slowest corner; the sign-off limit is 0.150 ns at typical
+set clock_slew_buffer sg13g2_buf_4
+set clock_fanout_buffer sg13g2_buf_8
+set clock_max_fanout 8           ;# the Liberty fanout limit, which binds clock nets too
 
 # ROUTING
 set antenna_diode sg13g2_antennanp
 set antenna_ratio_margin 10
 set route_layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
+set route_setup_margin 0.2       ;# ns at slow
 set max_wire_length 500         ;# um, routed long nets came out at 2 to 3 times their estimated load
 
 # ECO
 set eco_timing 0                 ;# timing repair on the routed database; its rerouting has not converged (run eco-1)
-set rc_max_factor 1.12           ;# capacitance at the slow corner over the nominal extraction rules
-set rc_min_factor 0.88           ;# and at the fast corner
 set eco_antenna_rounds 3
+set eco_reroute_all 1             ;# route every signal net again from the guides after an ECO (run eco-1)
 set eco_setup_margin 0.05        ;# ns, new nets are timed without wire until the next extraction
-set eco_clock_slew_max 0.13      ;# ns at the slowest corner; the sign-off limit is 0.150 ns at typical
-set eco_clock_buffer sg13g2_buf_4
-set eco_clock_fanout_buffer sg13g2_buf_8
-set clock_max_fanout 8            ;# the Liberty fanout limit, which binds clock nets too
 set shift_hold_margin 0.05       ;# ns, hold and removal in shift
 set shift_delay_cell sg13g2_dlygate4sd3_1
 set shift_delay_fast_ns 0.22     ;# ns, the cell's least delay at the fast corner is 0.24 (Liberty)

@@ -77,6 +77,12 @@ def check(facts, settings):
         gap = macro["pin_side_row_gap"]
         if gap is not None and not 0 < gap <= HALO_PIN_SIDE_MAX + GRID:
             errors.append(f"{name} keeps {gap} um free on its pin side, the halo must be above 0 and at most {HALO_PIN_SIDE_MAX}")
+        distance = macro.get("pin_cell_distance")
+        distance_max = float(settings["sram_pin_distance_max"])
+        if distance is None:
+            errors.append(f"{name} has no pin cell distance in the facts")
+        elif distance > distance_max:
+            errors.append(f"{name} has a capture register or input driver {distance:.1f} um from its pin, above {distance_max}")
     if len(facts["macros"]) != len(plan):
         errors.append(f"{len(facts['macros'])} macros placed, the plan has {len(plan)}")
 
