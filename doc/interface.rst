@@ -479,7 +479,10 @@ First cycle after a reset
 
 - After ``core_rst_n`` rises the local core reset ends at the second ``core_clk`` edge, and the
   equalizer then clears its memories for 512 cycles. A sample offered in the first cycle after
-  release, or at any time before the clearing ends, is ignored.
+  release, or at any time before the clearing ends, is ignored. Counting the ``core_clk`` edges from
+  the one after ``core_rst_n`` rises, samples up to the 512th edge are ignored and the first sample
+  taken is one at the 513th edge or later, because the ``fe_`` input registers sit ahead of the
+  clearing.
 - After ``core_rst_n`` rises, ``host_in_ready`` stays low until the host side has seen the release
   through its synchronizer. A configuration word offered meanwhile waits and is not lost.
 - After ``host_rst_n`` rises, ``host_in_ready`` stays low in the first cycle and until both domains

@@ -86,3 +86,59 @@ survivors remain:
 - ``reset_sync.v:21`` ``scan_mode`` stuck at 1 in the core reset synchronizer, new in this draw and
   not yet examined.
 - ``eq_scheduler.v:598`` ``result_valid`` inverted, as in mutants-2.
+
+mutants-4 (RTL of 71195d2, bench with samples at the end of the memory clearing in ``core_reset``,
+default draw, 733 s on two cores): 30 of 30 over all modules and 19 of 20 in control logic.
+``reset_sync.v:21`` ``scan_mode`` stuck at 1 in ``u_reset_core`` is caught by ``test=core_reset``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - mutants-3
+     - mutants-4
+     - Bar
+   * - all modules
+     - 29 of 30
+     - 30 of 30 (2 proved equivalent, 1 set aside)
+     - 26 of 30
+   * - control logic
+     - 19 of 20
+     - 19 of 20
+     - 14 of 20
+
+With the mutant the core's local reset follows ``core_rst_n`` and skips the two-flop release, so the
+equalizer ends its memory clearing two edges early. With the ``core_clk`` edges after ``core_rst_n``
+rises counted from 1, the RTL ignores every sample up to edge 512 and takes the one at edge 513. The
+case now offers samples on channel 9 at edges 511 and 512, and one more at edge 701, which is the
+channel's only sample after the reset. If either early sample is taken, channel 9 runs a pass and
+its readback carries a decision:
+
+::
+
+   readback channel 9: word 191 is 0000d2c0, expected 00000000
+   readback channel 9: word 192 is 00002d40, expected 00000000
+   ERROR at core cycle 65765: readback channel 9: 2 of 193 words differ
+
+The sign-off mutant build takes only the sample at edge 512 (the decision above is the slice of the
+sample at edge 701), while a copy of the RTL with the ``scan_mode`` pin of ``u_reset_core`` tied
+high takes both and reports ``00002d40`` and ``0000d2c0``. The bench raises ``core_rst_n`` in the
+same time step as a ``core_clk`` edge, and whether a reset that follows the pin is already released
+at that edge depends on the simulator's event order. Samples at both edges catch either order.
+Moving the pair one edge later fails on the RTL, and one edge earlier lets the mutant build pass.
+
+Note that Merope-RX interface (section First cycle after a reset) ends the local reset at the second
+edge and then clears for 512 cycles, which ends the clearing at edge 514. Read plainly, it ignores
+the sample at edge 513, which the RTL takes because the two ``fe_`` port registers sit ahead of the
+clearing check. The case only uses edges that every reading ignores. The specification should name
+the first edge that takes a sample.
+
+The same mutant in ``u_reset_host`` is not in this draw, and the specification supports no check for
+it. Over ten release phases ``host_in_ready`` first rises 12 or 13 ``host_clk`` edges after
+``host_rst_n`` rises on the RTL and 10 or 11 edges with that synchronizer's pin tied high, and every
+run still passes. The specification only keeps ``host_in_ready`` low in the first cycle and until
+both domains have seen each other's release, which both meet. For the same reason ``host_in_ready``
+after a core reset cannot show the core mutant. Over ten phases it was first seen high 147.9 to
+166.2 ns after ``core_rst_n`` rose with the mutant and 165.3 to 182.7 ns without it.
+
+``eq_scheduler.v:598`` ``result_valid`` inverted remains the one survivor, as in mutants-2.

@@ -485,11 +485,12 @@ module merope_rx_tb;
 
     // PACKET CHECK
     // Packets and corrections are matched per channel in order, since the order across channels
-    // depends on timing. Some things cannot be seen at the ports and are left to the model and the
-    // unit tests: the cycle at which the equalizer starts to take samples after a core reset, which
-    // samples an overrun drops, the page numbers and bank conflicts of the page pool, the taps between
-    // readbacks and the check messages of the decoder. Records that a reset or a full page pool may
-    // remove are marked optional, and a dropped codeword must show in the drops field of the next one.
+    // depends on timing. Some things are not judged at the ports and are left to the model and the
+    // unit tests: the first sample that the equalizer takes after a core reset (core_reset offers two
+    // only at the last edges that must take none), which samples an overrun drops, the page numbers
+    // and bank conflicts of the page pool, the taps between readbacks and the check messages of the
+    // decoder. Records that a reset or a full page pool may remove are marked optional, and a dropped
+    // codeword must show in the drops field of the next one.
     // A frame lost to an overrun right after its lock may end before or after its first LLR, so the
     // codeword after it may carry a sequence number and a drop count one higher than the model's. The
     // channel's later sequence numbers are then taken one higher as well.

@@ -41,6 +41,7 @@ MAY_SLIP = 1 << 54
 READY_HIGH, READY_LOW, READY_RANDOM = 0, 1, 2
 HOST_TO_CORE = 20.0 / 8.695
 INIT_CYCLES = 700
+LAST_IGNORED = 512        # core_clk edges after core_rst_n rises, counted from 1
 ACCEPTED_SPACING = 35     # core cycles per sample, summed over channels
 BURST_EXCESS = 70         # cycles a stream may run ahead of the accepted rate
 PASS_CYCLES = 64
@@ -504,10 +505,21 @@ def core_reset():
     case.host_jump(len(case.host))
     configure(case, 2, QAM64, RATE_2_3, 6, drain=False)
     case.idle(20)
+    release_cycle = case.cycle
     case.core_reset(1)
     case.ready(READY_HIGH)
     case.sample(2, 9000, -9000, to_model=False)
-    case.idle(INIT_CYCLES)
+
+    # two samples just before the first one taken
+    # Channel 9 has no other sample before the one at INIT_CYCLES. If either of these is taken, the
+    # channel runs a pass before its readback and leaves a decision in it.
+    case.idle(release_cycle + LAST_IGNORED - 2 - case.cycle)
+    case.set_spacing(1)
+    case.sample(9, 9000, -9000, to_model=False)
+    case.sample(9, 9000, -9000, to_model=False)
+    case.set_spacing(ACCEPTED_SPACING)
+    case.idle(release_cycle + INIT_CYCLES - case.cycle)
+    case.sample(9, -9000, 9000)
     case.loss_windows.append((flood_cycle - 1, reset_cycle, ("readback",)))
     case.loss_windows.append((reset_cycle - 1200, reset_cycle, ("corr",)))
     case.loss_windows.append((reset_cycle - 6000, reset_cycle, ("codeword",)))
