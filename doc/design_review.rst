@@ -5,7 +5,9 @@ Design review
 The architecture was reviewed before design work by readers who had no part in it and had only the
 requirements and the architecture plan. Each worked concrete cases through the plan and reported only
 faults that a case could show. R1 to R7 come from that round, R8 to R12 from a second round on
-the specification, and R13 and R14 from the model and unit runs. Every fix below is in ``plan.rst`` and ``interface.rst``.
+the specification, R13 and R14 from the model and unit runs, and R15 and R16 from the review of the
+final revision's noise estimator before its RTL. Every fix below is in ``plan.rst`` and
+``interface.rst``.
 
 Bench runs are named by their ``test=`` argument. Flow runs are named by their stage.
 
@@ -153,3 +155,66 @@ The first round also checked the following and found them sound:
 - the host link budget of 10.4 ns,
 - the Metal1 rail drop between TopMetal1 straps, below 0.1 mV,
 - macro pins on Metal2 at the bottom edge, so that R0 in the north and MX in the south face the spine.
+
+
+Final revision, noise estimator
+===============================
+
+The estimator's specification and model were worked through before any RTL, with the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R15
+     - The scale rule made one LLR step one nat (scale = 8192 D / sigma^2). Near the codes' threshold
+       it gives scales of 1 to 3, where the integer scale is coarse and the decoder's offset of 1 is a
+       whole nat. QPSK, rate 1/2, 20 iterations in the model: at sigma = 9,000 the rule gives 1 and
+       loses 7 of 30 codewords, at 9,500 it loses 19 of 30, while a scale of 2 loses 0 and 1. At the
+       workload's 64-QAM point (sigma = 300) it gave 223 against the host scale of 8, so the two scales
+       were not on one convention.
+     - high
+     - One LLR step is half a nat, scale = 16384 D / sigma^2 = 32 D / S. The sum has 19 bits with the
+       bound 524,287, and the table's group is n + m - 11. Near threshold the estimate now lands on
+       the scales that decode (2 at both QPSK points, 5 at 64-QAM and sigma = 2,800). Far above
+       threshold any noise-based scale saturates the LLRs, which costs nothing there, and the
+       specification says so.
+     - ``test=noise_scale`` near threshold, ``test=noise_table_ends``
+   * - R16
+     - The estimate reached the ports only through decoded words. BPSK entry 0 (241) and the 255 of
+       smaller sums both clip nearly every BPSK LLR to 7, so a wrong table end gives the same words.
+       A wrong bound or a sum taken from another channel is hidden the same way wherever the scale
+       saturates the LLRs, and none of the special cases could be checked from the ports.
+     - medium
+     - A readback request with header bit 0 set appends a noise word with ``complete`` and ``sum``.
+       The base ignores the bit, and with the bit at 0 the packet is that of the base.
+     - ``test=noise_channels``, ``test=noise_bound``, ``test=noise_table_ends``, and the noise word
+       in every other ``noise_`` case
+
+The following were worked and held:
+
+- A block of 16 errors (1000, -600) gives r = (8, -5), terms of 89 and S = 1,424, n = 10, t = 3. The
+  scales are 255, 252, 111 and 56 from BPSK to 64-QAM, which the model gives.
+- ``round(e >> 7) = (e[15:6] + 1) >>> 1`` for every 16-bit e. Rounding edges -64, -65, 63 and 64 give
+  0, -1, 0 and 1, and the extremes give -256 and 256, a 9-bit magnitude.
+- Every row gives 255 at S = 0 and 1 at the bound, entries stay within 7.2% of 32 D / S for the scales
+  16 to 240, and rows 2 and 3 are equal.
+- A channel's passes leave the lane at least 64 cycles apart, and a data pass raises ``sym_valid``
+  one cycle after its result. An update written at R + 4 is therefore seen by the next data symbol of
+  the channel at R + 65 or later, and no data symbol of the channel is in flight when its sum changes.
+  The lookup at T and T + 1 fits the demapper, which loads its held scale at the end of T + 1 and
+  multiplies from T + 2.
+- Core reset, host reset, the bit changed in mid-frame, lock lost in mid-probe or at a probe end, a
+  single miss, disables, frame aborts and page-pool drops each follow the specification's table in the
+  model. Frame aborts and drops do not touch the sums.
+- A trial synthesis of a sketch of the estimator with the slow-corner library (1.08 V, 125 C) gave
+  2,490 to 2,593 cells, 0.042 mm2 before scan, and a worst path of 7.30 ns against 8.19 ns with an
+  ideal clock and no wires. That path is an 18-bit ripple carry chain. With the 5% derate it leaves
+  about 0.5 ns for wires, so the adders of the accumulate stage must be fast ones. The sketch has the
+  old 18-bit sum and no noise word, which add about 60 cells.
+- The estimator adds no port, and the noise word uses the existing readback packet.

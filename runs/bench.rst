@@ -99,3 +99,179 @@ run with the header ``9b00b4a4`` (rate 3/4, 9 iterations) in place of ``9b003a58
 
 Coverage from the sign-off command on bench-3: 98.8% of lines (2,295 of 2,323) and 97.5% of branches
 (1,073 of 1,100).
+
+
+Final revision
+==============
+
+The final revision's bench keeps the base's twelve runs and adds the noise estimator's directed cases
+to them, so that the bench stays at twelve runs. A run may name several case files
+(``+test=codes,noise_table_ends``). They run in order, each after a reset of both domains, and each is
+judged on its own records. The base cases are unchanged and keep the Scale source bit clear, and their
+case files are the same bytes as before. Every ``noise_`` case sets the bit and reads the probe-block
+sums through the noise word of the readback packet, so the base revision fails all of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - What the added case covers
+   * - ``workload``
+     - Nothing added, so the FIGURE lines stay those of the base
+   * - ``core_reset,noise_core_reset``
+     - Core reset alone in the middle of a block probe. Settings are offered during the reset and a
+       sample comes in the first cycle after it. The channel in the probe reads back a zero sum, locks
+       again and takes the host scale for block 0. A QPSK channel whose bit was set before the reset
+       is not set again and keeps its host scale, where a surviving bit gives other words.
+   * - ``host_reset,noise_host_reset``
+     - Host reset alone in the middle of a block probe, with a settings packet that would clear the
+       bit cut short. A readback of an idle channel is offered through the reset and taken in the first
+       cycle, and its sum is kept. The block in progress finishes with its full sum, and the bit keeps
+       its value into the next frame.
+   * - ``lane_rate,noise_bound``
+     - A probe that drives the sum half as far again over its bound, reached by the twelfth probe
+       symbol. The noise word is 0xFFFFF and the block decodes with scale 1. The next frame starts afresh.
+   * - ``rate_limit,noise_readback``
+     - A readback asked for in the middle of a block probe while the channel goes on at the accepted
+       rate. The noise word may show the sum before or after the next probe pass, taps and decisions
+       are not compared, and the channel must keep its frames.
+   * - ``over_rate,noise_lock_loss``
+     - Lock lost to an overrun in the middle of a block probe. The partial sum reads back unfinished,
+       and block 0 of the frame entered next takes the host scale of 3 and not the estimate of 255.
+   * - ``config,noise_scale``
+     - Review row R15 near the threshold of 64-QAM at rate 1/2. The source is set in the middle of the
+       first frame and cleared in the middle of the second, so only the second frame takes the estimate,
+       which decodes where the host scale of 2 does not.
+   * - ``codes,noise_table_ends``
+     - Every row of the scale table, with sums below the table, at entry 0, at entry 63 and above the
+       table, each read back at its probe end (15 blocks over seven frames of one channel).
+   * - ``channels,noise_channels``
+     - Four interleaved channels at different noise, two modulations and two rates. Each noise word is
+       the channel's own sum.
+   * - ``backpressure``, ``acquisition``, ``interference``
+     - Nothing added
+
+Where a case checks the scale through the decoded words, the words must depend on it. ``noise_scale``,
+``noise_channels`` and the QPSK channel of ``noise_core_reset`` take Gaussian noise near the codes'
+threshold (``noise_channels`` decodes with two iterations). The other cases use streams at the exact
+symbol levels, with the I sign of 6 to 10% of the data symbols inverted and one decoder iteration. A Q
+offset on the probe symbols, whose sign alternates against the reference, sets each sum, and the
+generator searches the offset until the model's sum lies in the wanted range. Without noise the taps
+stay at unity until an offset moves them, and both samples of a symbol are equal, so the overrun of
+``noise_lock_loss`` gives the same outputs whichever samples it drops. The generator checks that with 24
+choices of the dropped samples, as for ``over_rate``. For each checked block it also plays the model
+again with a wrong scale (1 for the small sums, 255 for the large ones, another channel's sum, the
+source taken at once, the source kept through the core reset, the cut packet applied) and fails unless
+the words change.
+
+bench-5 (base RTL of 358e6df with the base's twelve runs, cases and bench of this change): 12 of 12
+runs pass, 14.1 s together, against 15.4 s for the bench before this change. Every log line other than
+the ``$finish`` line is the same as before. Run times move by up to half with the machine's load.
+
+bench-6 (final revision RTL before its first commit, the runs above): 11 of 12 runs pass, 19.8 s
+together. The workload prints ``FIGURE cycles 44530`` and ``FIGURE iteration_cycles 517`` as before.
+``noise_readback`` fails:
+
+::
+
+   ERROR at core cycle 33335 of noise_readback: fe_corr channel 5: gain 15298 freq 0, expected gain 0 freq 0
+   ERROR at core cycle 41175 of noise_readback: fe_corr channel 5: gain 0 freq 31, expected gain 0 freq 0
+   ERROR at core cycle 50336 of noise_readback: channel 5 codeword 2: drops 1, expected 0
+   open: codeword of channel 5, header 950230d8
+
+The readback itself matches, with the noise word before or after one more pass. Channel 5 then loses
+its second frame and enters the third afresh (gain 15298 is a single probe pass). The base RTL does the
+same with a readback whose bit 0 is clear, so the cause is in the equalizer that both revisions share.
+A channel that takes samples at the accepted rate while its own readback packet leaves drops its frame,
+whereas the interface specification (Conflicting requests) lets samples arrive during the packet and
+only makes the words inexact. ``noise_host_reset`` first showed this when its readback waited behind
+another one. It now waits until that packet has left, because its noise word must be exact.
+
+The cycles of a run with two cases count both.
+
+.. list-table:: Run times, bench-6
+   :header-rows: 1
+
+   * - Run
+     - Cycles
+     - Seconds
+   * - workload
+     - 44,530
+     - 0.33
+   * - core_reset,noise_core_reset
+     - 177,895
+     - 1.08
+   * - host_reset,noise_host_reset
+     - 122,869
+     - 0.85
+   * - lane_rate,noise_bound
+     - 68,125
+     - 0.45
+   * - rate_limit,noise_readback
+     - 84,447 (watchdog)
+     - 1.41
+   * - over_rate,noise_lock_loss
+     - 120,029
+     - 0.81
+   * - backpressure
+     - 485,719
+     - 3.32
+   * - config,noise_scale
+     - 261,830
+     - 1.65
+   * - codes,noise_table_ends
+     - 804,935
+     - 5.30
+   * - acquisition
+     - 168,203
+     - 1.10
+   * - channels,noise_channels
+     - 342,609
+     - 2.15
+   * - interference
+     - 198,470
+     - 1.38
+
+To show that the new checks fail, we wrote each case again from a model with one deliberate fault and
+ran it on the final RTL, which passes the true case. Each run failed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Fault in the expected outputs
+     - First failing line
+   * - Source taken at once (``noise_scale``)
+     - ``codeword channel 11: 16 of 26 words differ`` at cycle 28780
+   * - Host scale only (``noise_scale``)
+     - ``codeword channel 11: 23 of 26 words differ`` at cycle 44461
+   * - Each channel with the next one's sum (``noise_channels``)
+     - ``codeword channel 1: 21 of 26 words differ``, and channels 10, 6 and 15
+   * - Table ends wrapped round (``noise_table_ends``)
+     - ``codeword channel 12: 10 of 26 words differ``, five frames
+   * - Entries 0 and 63 one step off (``noise_table_ends``)
+     - ``codeword channel 12: 19 of 26 words differ``, the four frames with entry 63
+   * - Sum wraps at 2^19 (``noise_bound``)
+     - ``noise word complete 1 sum 524287, expected complete 1 sum 405083``
+   * - Partial sum finished at the loss (``noise_lock_loss``)
+     - ``noise word complete 0 sum 0, expected complete 1 sum 0``, then block 0 words
+   * - Cut packet applied (``noise_host_reset``)
+     - ``codeword channel 3: word 0 is 930230d8, expected 93023098``
+   * - Sums cleared by the host reset (``noise_host_reset``)
+     - ``readback channel 14: noise word complete 1 sum 2216, expected complete 1 sum 0``
+   * - Source kept through the core reset (``noise_core_reset``)
+     - ``codeword channel 2: 23 of 26 words differ``
+   * - Sums kept through the core reset (``noise_core_reset``)
+     - ``readback channel 9: noise word complete 0 sum 0, expected complete 0 sum 703``
+   * - Complete bit set in every noise word (``noise_readback``)
+     - ``readback channel 5: noise word 004d1, expected 803b0 or 804d1``
+
+The following are not checked:
+
+- A table end one step off at entry 0 (255 against 254, 241 against 240) gives the same words, and so
+  does any BPSK scale of 2 or more at these levels. Those values rest on the noise word and the model.
+- A single missed probe, lock lost at a probe end, a disable at a frame start and an update that meets
+  another channel's lookup in one cycle have no directed case.
+- A readback during the 512 cycles in which the equalizer clears its memories after a core reset is left
+  out, because the specification does not say what it shows.
