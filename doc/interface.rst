@@ -346,9 +346,12 @@ Readback packets
    * - 129 to 192
      - The channel's last 32 decisions, oldest first, two words each, I then Q
 
-Each value word is ``{16'b0, value[15:0]}``. A readback starts when the channel has no pass in flight
-and shows all updates applied so far. The update of the channel's last pass is still pending and is
-not included.
+Each value word is ``{16'b0, value[15:0]}``. A readback of a channel that takes no sample after the
+request starts when the channel has no pass in flight and shows all updates applied so far. The update
+of the channel's last pass is still pending and is not included. A channel that takes a sample after
+the request, or whose staging is full, keeps running its passes, so that no frame is lost. Its
+readback then starts at once, and each tap and decision entry may come from before or after any of
+those passes (see Conflicting requests).
 
 Packets leave whole. The arbiter alternates between codeword and readback packets when both wait, and
 a readback packet does not interleave with a codeword packet.

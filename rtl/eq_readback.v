@@ -10,6 +10,8 @@ module eq_readback (
 
     output wire        hold,               // keeps passes of the channel from starting
     input  wire        lane_idle,
+    input  wire        staging_full,       // of the channel under readback
+    input  wire        sample_taken,
     input  wire        feedforward_free,
     input  wire        feedback_free,
     output wire [3:0]  channel,
@@ -37,25 +39,33 @@ module eq_readback (
     reg [1:0]  state;
     reg [3:0]  channel_reg;
     reg [6:0]  read_entry;                 // 0..31 feedforward, 32..63 feedback, 64..95 decisions
-    reg [4:0]  pass_base;                  // pass number of the channel, settled before the first read
+    reg [4:0]  pass_base;                  // ring position of the oldest decision
     reg [31:0] staged_copy;
+    reg        running_on;                 // the channel took a sample during the packet
+    reg        staging_full_copy;
 
     wire reading = state == RUN && read_entry != 7'd96;
 
     assign readback_ready = state == IDLE;
     assign channel = channel_reg;
-    assign hold = state == WAIT || reading;
+
+    // A held pass must never sit on a full staging, because the next sample would
+    // overrun it and lose the frame. Once the channel takes a sample the packet
+    // cannot be exact anyway, so its passes run and the reads share the ports.
+    assign hold = (state == WAIT || reading) && !running_on && !staging_full_copy;
 
     // CHANNEL STATE COPIES
-    // Both are copied every cycle. No pass of the channel runs from the WAIT state
-    // on, so they are stable long before the first read.
+    // Both are copied every cycle. They are stable during the reads unless the
+    // channel runs on, and then each read still finds a whole pass.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pass_base <= 5'd0;
             staged_copy <= 32'd0;
+            staging_full_copy <= 1'b0;
         end else begin
             pass_base <= pass_number;
             staged_copy <= staged_decision;
+            staging_full_copy <= staging_full;
         end
     end
 
@@ -148,7 +158,13 @@ module eq_readback (
             rb_valid <= 1'b0;
             rb_data <= 32'd0;
             rb_last <= 1'b0;
+            running_on <= 1'b0;
         end else begin
+            if (state == IDLE)
+                running_on <= 1'b0;
+            else if (sample_taken)
+                running_on <= 1'b1;
+
             case (state)
                 IDLE: begin
                     if (readback_valid) begin
@@ -157,7 +173,7 @@ module eq_readback (
                     end
                 end
                 WAIT: begin
-                    if (lane_idle) begin
+                    if (lane_idle || running_on) begin
                         rb_valid <= 1'b1;
                         rb_data <= {1'b1, 3'd2, channel_reg, rejected_count, 8'd192, 8'd0};
                         rb_last <= 1'b0;

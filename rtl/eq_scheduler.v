@@ -85,6 +85,8 @@ module eq_scheduler (
     // READBACK
     input  wire        hold,               // applies to the readback channel only
     output wire        lane_idle,          // readback channel out of the lanes
+    output wire        readback_staging_full,
+    output wire        readback_sample_taken,
     output wire        feedforward_free,   // port free for a readback read this cycle
     output wire        feedback_free,
     input  wire [3:0]  readback_channel,
@@ -628,7 +630,13 @@ module eq_scheduler (
     end
 
     assign lane_idle = !readback_filter && !readback_lms && drain == 5'd0;
-    assign readback_pass_number = pass_number[readback_channel];
+    assign readback_staging_full = stage_used[readback_channel] == 2'd2;
+    assign readback_sample_taken = push_select[readback_channel];
+
+    // A pass of the channel under readback counts from its pop, but it writes the
+    // decision of the pass before only in its cycle 33. Until then the ring is read
+    // as before the pass, because its newest slot still holds an old decision.
+    assign readback_pass_number = pass_number[readback_channel] - {4'd0, readback_filter && !filter_feedback};
     assign readback_staged_decision = stage_decision[readback_channel];
 
     // PER-CHANNEL UPDATES

@@ -244,6 +244,8 @@ module equalizer (
     wire        probe_end;
     wire        hold;
     wire        lane_idle;
+    wire        readback_staging_full;
+    wire        readback_sample_taken;
     wire        feedforward_free;
     wire        feedback_free;
     wire [3:0]  readback_engine_channel;
@@ -325,6 +327,8 @@ module equalizer (
         .probe_end                 (probe_end),
         .hold                      (hold),
         .lane_idle                 (lane_idle),
+        .readback_staging_full     (readback_staging_full),
+        .readback_sample_taken     (readback_sample_taken),
         .feedforward_free          (feedforward_free),
         .feedback_free             (feedback_free),
         .readback_channel          (readback_engine_channel),
@@ -425,6 +429,8 @@ module equalizer (
         .rejected_count      (rejected_count),
         .hold                (hold),
         .lane_idle           (lane_idle & init_done),
+        .staging_full        (readback_staging_full),
+        .sample_taken        (readback_sample_taken),
         .feedforward_free    (feedforward_free),
         .feedback_free       (feedback_free),
         .channel             (readback_engine_channel),

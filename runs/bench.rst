@@ -101,6 +101,61 @@ Coverage from the sign-off command on bench-3: 98.8% of lines (2,295 of 2,323) a
 (1,073 of 1,100).
 
 
+
+bench-7 (RTL of 496d485 and its readback fix, cases of the same change): 12 of 12 runs pass, 16 s
+together. The ``rate_limit`` run gains a readback of channel 1 in the middle of its block 1 probe,
+while the channel goes on alone at one sample per 35 cycles. On the RTL of 496d485 the channel loses
+its first frame and locks again at the next one:
+
+::
+
+   ERROR at core cycle 17559: fe_corr channel 1: gain 15248 freq 0, expected gain -64 freq -35
+   ERROR at core cycle 64107: channel 1 codeword 1: drops 1, expected 0
+
+The readback held every pass of its channel from the request to its last read, several hundred
+cycles at host speed, and the two staging slots overran at the third sample. Holding only until the
+lanes have drained is not enough either. A copy of the RTL that releases the channel at the first read
+fails the run with the same lines, because the last LMS writes and the drain timer keep the held pass
+about 40 cycles past the next sample.
+
+The fix is in ``eq_readback`` and ``eq_scheduler``:
+
+- A pass is never held while its channel's staging is full, and no pass is held once the channel has
+  taken a sample after the request.
+- Such a readback starts at that sample and shares the memory ports with the channel's passes. A
+  readback of a channel that takes no sample still waits for the drained lanes and stays exact.
+- The pass number that locates the decision ring for the readback is held back by one while the
+  channel's own pass is in its first 32 cycles, since that pass writes its ring slot only in cycle
+  33. Without this the 31st decision could come from a slot the pass had not yet written.
+
+The bench marks a readback of a channel that keeps receiving, and each tap and decision entry, with
+I and Q together, must then equal the model's entry in some state of the channel from 250 cycles
+before the request to 3,000 cycles after it. Every other readback is still compared exactly. A copy
+of the fixed RTL without the held-back pass number fails with
+``readback channel 1: word 189 is 00004600, expected 00004000``, and a single 16-bit word check would
+miss it because a 64-QAM decision word has only eight levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``rate_limit``
+     - Other runs
+   * - 496d485
+     - fail, channel 1 drops its first frame
+     - pass
+   * - 496d485 with the fix
+     - pass
+     - pass
+
+Sign-off on the fix gives 98.9% of lines (2,332 of 2,358), 97.7% of branches (1,082 of 1,107), and
+30 of 30 mutants caught with 19 of 20 in control logic. The survivor is unchanged (``result_valid``
+in ``eq_scheduler``).
+
+Two things stay unchecked. A pass that takes one sample and is queued at the request is still held
+to the last read if the channel takes no further sample, and meanwhile it stops the whole pass queue.
+No case builds that state. The final revision's own readback case was not run on this RTL.
+
 Final revision
 ==============
 

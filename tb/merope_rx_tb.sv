@@ -41,6 +41,7 @@ module merope_rx_tb;
     localparam logic [3:0] TAG_PACKET = 4'd1;
     localparam logic [3:0] TAG_WORD   = 4'd2;
     localparam logic [3:0] TAG_CORR   = 4'd3;
+    localparam logic [3:0] TAG_OTHER  = 4'd4;      // another readback entry, I and Q in bits 35:4, entry in 43:36
 
     // DUT PORTS
     logic        core_clk = 1'b0;
@@ -171,6 +172,32 @@ module merope_rx_tb;
         return word[35:4];
     endfunction
 
+    // A readback of a channel that receives samples during the packet is marked in meta bit 6. Its taps
+    // and decisions may then show the channel before or after an update, so an entry also passes when
+    // it matches one of the other entries listed behind the packet. I and Q of an entry are read from
+    // one memory word and must agree. The header is exact.
+    function automatic bit readback_word_ok(input int record, input int length, input int w);
+        logic [63:0] word;
+        logic [31:0] entry;
+        int first;
+        if (receive_words[w] == expect_data(record + 1 + w))
+            return 1'b1;
+        if (w == 0 || !expect_word(record) [6])
+            return 1'b0;
+        first = w - (w - 1) % 2;
+        if (receive_words[first] [31:16] != 16'd0 || receive_words[first + 1] [31:16] != 16'd0)
+            return 1'b0;
+        entry = {receive_words[first] [15:0], receive_words[first + 1] [15:0]};
+        for (int r = record + 1 + length; r < expect_count; r++) begin
+            word = expect_word(r);
+            if (word[3:0] != TAG_OTHER)
+                break;
+            if (int'(word[43:36]) == (first - 1) / 2 && word[35:4] == entry)
+                return 1'b1;
+        end
+        return 1'b0;
+    endfunction
+
     // CLOCKS AND CASE FILE
     initial begin
         int previous [0:KEYS-1];
@@ -236,7 +263,7 @@ module merope_rx_tb;
                 if (!record_optional(index))
                     record_required_left++;
                 index++;
-                while (index < expect_count && expect_word(index) [3:0] == TAG_WORD) begin
+                while (index < expect_count && expect_word(index) [3:0] inside {TAG_WORD, TAG_OTHER}) begin
                     record_next[index] = -1;
                     index++;
                 end
@@ -527,7 +554,7 @@ module merope_rx_tb;
             if (readback) begin
                 same = 1'b1;
                 for (int w = 0; w < receive_length; w++)
-                    if (receive_words[w] != expect_data(record + 1 + w))
+                    if (!readback_word_ok(record, receive_length, w))
                         same = 1'b0;
             end else begin
                 expected_sequence = expected[23:16] + 8'(sequence_slip[header[27:24]]);
@@ -564,7 +591,8 @@ module merope_rx_tb;
                 if (receive_words[1][31] != 1'b0 || int'(receive_words[1][30:24]) != drops)
                     report_error($sformatf("channel %0d codeword %0d: drops %0d, expected %0d",
                                            header[27:24], header[23:16], receive_words[1][30:24], drops));
-            end else if (receive_words[w] != expected) begin
+            end else if (readback ? !readback_word_ok(record, receive_length, w)
+                                  : receive_words[w] != expected) begin
                 mismatches++;
                 if (mismatches <= 4)
                     $display("%s channel %0d: word %0d is %h, expected %h", readback ? "readback" : "codeword",

@@ -8,7 +8,7 @@ REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, REPO)
 
 from model import ldpc_decoder, transmitter
-from model.acquisition import PROBE_SYMBOLS, probe_reference
+from model.acquisition import BLOCK_SYMBOLS, PROBE_SYMBOLS, probe_reference
 from model.system import (CHANNELS, DEFAULT_SETTINGS, Channel, Sequencer, blocks_per_frame,
                           readback_request, settings_packet)
 
@@ -34,8 +34,10 @@ OP_REPLAY = 13
 TAG_PACKET = 1
 TAG_WORD = 2
 TAG_CORR = 3
+TAG_OTHER = 4
 MAY_LOSE = 1 << 4
 MAY_DROP = 1 << 5
+RAN_ON = 1 << 6
 MAY_SLIP = 1 << 54
 
 READY_HIGH, READY_LOW, READY_RANDOM = 0, 1, 2
@@ -47,6 +49,8 @@ BURST_EXCESS = 70         # cycles a stream may run ahead of the accepted rate
 PASS_CYCLES = 64
 STAGING_SAMPLES = 2
 STAGING_MARGIN = 8        # pipeline between the lane and the staging release
+RAN_ON_LEAD = 250         # cycles of passes that may still be in flight at a readback request
+RAN_ON_CYCLES = 3000      # cycles within which a readback packet of a running channel ends
 BPSK, QPSK, QAM16, QAM64 = 0, 1, 2, 3
 RATE_1_2, RATE_2_3, RATE_3_4 = 0, 1, 2
 
@@ -86,6 +90,7 @@ class Case:
         self.extra_watchdog = 0
         self.looped = set()
         self.arrivals = []
+        self.ran_on = set()
         self.set_spacing(ACCEPTED_SPACING)
 
     # STIMULUS
@@ -212,6 +217,7 @@ class Case:
         channels = [Channel(number, sequencer, None, None) for number in range(CHANNELS)]
         outputs = []
         self.arrivals = []
+        states = {number: [] for number, _ in self.ran_on}
         for event in self.events:
             kind = event[0]
             if kind == "sample":
@@ -224,6 +230,8 @@ class Case:
                 channel.sample(value_i, value_q)
                 passed = channel.count != count and (count & 1) == channel.tracker.phase
                 self.arrivals.append((cycle, number, passed))
+                if passed and number in states:
+                    states[number].append((cycle, channel.readback()))
                 if channel.tracker.phase != phase:
                     outputs.append({"kind": "phase", "channel": number, "cycle": cycle})
                 for codeword in channel.codewords[codeword_count:]:
@@ -251,6 +259,19 @@ class Case:
                 sequencer.header = None
             elif kind == "lose":
                 channels[event[1]].lose_frame()
+
+        # A readback of a channel that runs on may show each tap and decision as in any state of the
+        # channel near the packet. I and Q of one entry come from one memory word, so they go together.
+        for output in outputs:
+            if output["kind"] == "readback" and (output["channel"], output["cycle"]) in self.ran_on:
+                start = output["cycle"] - RAN_ON_LEAD
+                end = output["cycle"] + RAN_ON_CYCLES
+                entries = {(entry, (words[1 + 2 * entry] << 16) | words[2 + 2 * entry])
+                           for cycle, words in states[output["channel"]] if start <= cycle <= end
+                           for entry in range(96)}
+                words = output["words"]
+                output["others"] = sorted(entry for entry in entries
+                                          if entry[1] != (words[1 + 2 * entry[0]] << 16) | words[2 + 2 * entry[0]])
         return outputs
 
     def expected_records(self, outputs):
@@ -277,8 +298,11 @@ class Case:
             meta = TAG_PACKET | flags
             if output["kind"] == "codeword" and self.check_last_sample and output["index"] is not None:
                 meta |= (output["index"] << 6) | (self.latency_limit << 30)
+            if "others" in output:
+                meta |= RAN_ON
             records.append(meta)
             records += [TAG_WORD | ((word & 0xFFFFFFFF) << 4) for word in output["words"]]
+            records += [TAG_OTHER | (value << 4) | (entry << 36) for entry, value in output.get("others", [])]
         return records
 
     def watchdog(self, outputs):
@@ -603,8 +627,14 @@ def rate_limit():
                                 lead_samples=int(case.rng.integers(0, 2)), noise=noise_for(QAM16), phase=0.02)
 
     # channel 1 alone, then both in a random order with uneven gaps
+    # Channel 1 is read back in the middle of its block 1 probe and keeps its samples coming at the accepted
+    # rate, so it must keep all its frames.
     alone = 600
-    case.play({1: one[:alone]})
+    asked = 2 * (2 + BLOCK_SYMBOLS + 8)
+    case.play({1: one[:asked]})
+    case.ran_on.add((1, case.cycle))
+    case.host_words(readback_request(1), drain=False)
+    case.play({1: one[asked:alone]})
     order = [1] * (len(one) - alone) + [12] * len(twelve)
     case.rng.shuffle(order)
     case.play({1: one[alone:], 12: twelve}, order=order, spacings=[25, 45])
