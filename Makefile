@@ -66,9 +66,11 @@ $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/place/$(DESIGN).odb flow/cts.tcl flow/clock
 	mkdir -p $(@D) $(LOGS)
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log | { grep -E '^(reset tree|sram lead|host clock|clock repair|clocks|slack|area|Error|\[ERROR)' || true; }
 
-$(BUILD)/route/$(DESIGN).odb: $(BUILD)/cts/$(DESIGN).odb flow/route.tcl flow/shift_list.tcl flow/shift_pad.tcl flow/read_views.tcl \
+$(BUILD)/route/$(DESIGN).odb: $(BUILD)/cts/$(DESIGN).odb flow/route.tcl flow/route_shift.tcl flow/shift_list.tcl flow/shift_read.tcl \
+		flow/shift_pad.tcl flow/read_views.tcl \
 		flow/rc.tcl flow/settings.tcl $(FUNC_SDC) $(SHIFT_SDC)
 	mkdir -p $(@D) $(LOGS)
+	$(OPENROAD) flow/route_shift.tcl 2>&1 | tee $(LOGS)/route_shift.log | { grep -E '^(shift|Error|\[ERROR)' || true; }
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/route.log | { grep -E '^(antenna|slack|step|shift|sram|Error|\[ERROR)|GRT-0096|DRT-0199|ANT-0002' || true; }
 
 # The ECO stage runs rounds on the routed database. Each round extracts its input, lists the shift-mode hold misses
@@ -76,7 +78,7 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/cts/$(DESIGN).odb flow/route.tcl flow/shi
 ECO_ROUNDS ?= 1
 
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/route/$(DESIGN).odb flow/extract.tcl flow/eco_shift.tcl flow/eco.tcl flow/read_views.tcl \
-		flow/shift_list.tcl flow/shift_pad.tcl flow/clock_repair.tcl flow/rc.tcl \
+		flow/shift_list.tcl flow/shift_read.tcl flow/shift_pad.tcl flow/clock_repair.tcl flow/rc.tcl \
 		flow/settings.tcl $(FUNC_SDC) $(SHIFT_SDC)
 	mkdir -p $(@D)/round0 $(LOGS)
 	cp $< $(@D)/round0/$(DESIGN).odb

@@ -625,6 +625,31 @@ therefore has a register within about 100 um of the west edge and no logic on ei
 
 The host link has 20 - 9 - 0.6 = 10.4 ns each way and is registered at the pins as well.
 
+Timing margins by stage
+-----------------------
+
+Sign-off extracts the routed layout with the kit's nominal rules and times the slow corner with the
+capacitance times 1.12 and the fast corner with it times 0.88. Every stage of the flow estimates each
+corner the same way (``flow/rc.tcl``): the platform's layer values times those factors and times 1.03,
+the ratio of extracted to estimated wire capacitance over 515 nets of route-4.
+
+Each stage repairs setup at slow to a positive margin, which covers what the next stages take away:
+
+================ ========== ===============================================================
+Stage            Margin     Movement measured to the next stage (runs cts-b, route-d)
+================ ========== ===============================================================
+Placement        0.4 ns     -0.28 ns to the tree (clock skew and OCV on the tree)
+Clock tree       0.3 ns     -0.61 ns to the global routes (detours the estimate misses)
+Global route     0.2 ns     extraction after detailed routing
+================ ========== ===============================================================
+
+The flow also holds data nets to a transition of 1.5 ns at slow (60% of the library's 2.507 ns) and
+keeps 20% below the Liberty capacitance limits, because the 121 slew misses of signoff-2 were long
+nets on weak drivers whose routed load came out above the estimate. Clock pins are buffered above
+0.13 ns at slow, which keeps them under the specification's 150 ps at typical. Hold is repaired to
+0.05 ns in ``func`` and, for the crossings and reset synchronizers that only ``shift`` times edge to
+edge, to 0.05 ns in ``shift`` at every corner before global routing.
+
 Utilization and outline
 -----------------------
 

@@ -32,8 +32,6 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_c
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/routed_electrical.rpt
 
 # TIMING REPAIR
-# Off by default (eco_timing in settings.tcl): after eco-1's changes detailed routing stayed at 52 markers from its
-# 12th iteration on, so the stage keeps only the antenna rounds until the rerouting converges.
 if {$eco_timing} {
     # SNAPSHOT
     # Cells that the repairs do not touch stay locked where they are, and only nets whose pins change or move are
@@ -56,14 +54,7 @@ if {$eco_timing} {
     global_route -start_incremental
 
     # SHIFT HOLD
-    set shift_worst [dict create]
-    set shift_file [open $out/shift_hold.txt r]
-    foreach line [split [string trim [read $shift_file]] \n] {
-        if {$line eq ""} continue
-        if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} { error "eco: unreadable line in shift_hold.txt: $line" }
-        dict set shift_worst {*}$line
-    }
-    close $shift_file
+    source $::env(FLOW_DIR)/shift_read.tcl
     set shift_prefix eco_shift_hold
     set shift_setup_margin $eco_setup_margin
     source $::env(FLOW_DIR)/shift_pad.tcl
@@ -76,7 +67,7 @@ if {$eco_timing} {
     # Slew, capacitance and long wires first, then setup, then hold, with scan_en free so that the scan paths are
     # repaired too. New nets are timed without wire until the next extraction, so the margins stay.
     unset_case_analysis [get_ports scan_en]
-    repair_design -max_wire_length $max_wire_length -slew_margin 10 -cap_margin 10
+    repair_design -cap_margin $cap_margin
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_pin_swap
     repair_timing -hold -hold_margin $hold_slack_margin -max_buffer_percent 2
     set_case_analysis 0 [get_ports scan_en]

@@ -8,7 +8,10 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -
 set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
 
 # GLOBAL PLACEMENT
-set placement_args [list -density $place_density]
+# Cells are spread with a site of padding on each side and legalized without it, so that the repairs of later stages
+# find room beside the cells they change. Without it, legalizing the repair at global route moved cells up to 104 um
+# and took the worst slack from +0.121 to -1.499 ns (run route-d).
+set placement_args [list -density $place_density -pad_left $place_padding -pad_right $place_padding]
 if {$gpl_timing_driven} { lappend placement_args -timing_driven }
 global_placement {*}$placement_args
 

@@ -13,6 +13,18 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
+# SHIFT HOLD AND REMOVAL
+# route_shift.tcl listed the shift-mode hold and removal misses of the tree stage's database. They are padded before
+# global routing, so that its repairs see the delay cells.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+source $::env(FLOW_DIR)/shift_read.tcl
+set shift_prefix shift_hold
+set shift_setup_margin $route_setup_margin
+source $::env(FLOW_DIR)/shift_pad.tcl
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+
 # MACRO PIN DIODES
 # The SRAM abstracts carry no antenna data, so check_antennas cannot protect nets that cross a macro edge. A diode
 # goes beside every macro input on a logic net and beside every gate that a macro output drives.
@@ -71,9 +83,9 @@ proc report_step {step} {
 
 proc route_changes {step} {
     global out
+    global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $out/congestion_$step.rpt
-    global_route -start_incremental
     report_step $step
 }
 
@@ -81,39 +93,27 @@ set_max_transition $signal_slew_max [current_design]
 unset_case_analysis [get_ports scan_en]
 report_step "global route"
 
-# ANTENNAS
-# Diodes go in ahead of the timing repair, which then times their load.
-repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_ratio_margin
-report_step antennas
-global_route -start_incremental
-
-# LONG NETS AND SLEW
-repair_design -max_wire_length $max_wire_length -cap_margin $cap_margin
+# SLEW AND CAPACITANCE
+# No wire length limit: with the global routes' own parasitics it only added buffers, and took the worst slack from
+# -0.828 to -2.431 ns at slow (run route-b2, against -0.827 without it in route-d).
+repair_design -cap_margin $cap_margin
 route_changes repair_design
 
-# HOLD, THEN SETUP
-repair_timing -hold -hold_margin $hold_slack_margin -setup_margin $route_setup_margin -max_buffer_percent 5
-route_changes hold
+# SETUP, THEN HOLD
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 route_changes setup
-
-# SHIFT HOLD AND REMOVAL
-set shift_prefix shift_hold
-set shift_setup_margin $route_setup_margin
-source $::env(FLOW_DIR)/shift_list.tcl
-set_max_transition $signal_slew_max [current_design]
-unset_case_analysis [get_ports scan_en]
-source $::env(FLOW_DIR)/shift_pad.tcl
-route_changes shift
+repair_timing -hold -hold_margin $hold_slack_margin -setup_margin $route_setup_margin -max_buffer_percent 5
+route_changes hold
 
 # SECOND PASS
 # Rerouting after the repairs lengthens some nets again, so setup and hold get one more pass on the final routes.
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_slack_margin -setup_margin $route_setup_margin -max_buffer_percent 2
-detailed_placement
-global_route -end_incremental -congestion_report_file $out/congestion_final.rpt
+route_changes final
 
-repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_ratio_margin
+# ANTENNAS
+# Diodes placed from the global routes cost 1.0 ns of setup at slow for 266 estimated violations (run route-b1),
+# so antennas are mended only after detailed routing, on the real wires, by the ECO stage's rounds.
 check_placement -verbose
 global_connect
 write_db $out/global_route.odb
@@ -128,7 +128,6 @@ foreach corner {slow typ fast} {
 report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -fields {slew capacitance fanout} \
     > $out/global_route_setup.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/global_route_electrical.rpt
-source $::env(FLOW_DIR)/shift_list.tcl
 if {[info exists ::env(STOP_AFTER_GLOBAL_ROUTE)]} { exit }
 
 # DETAILED ROUTE

@@ -59,6 +59,7 @@ set lockup_latch sg13g2_dllrq_1
 
 # PLACEMENT
 set place_density 0.62
+set place_padding 1              ;# sites on each side of every cell in global placement only
 set gpl_timing_driven 1          ;# untimed placement spread the equalizer staging controls (run place-4)
 set place_setup_margin 0.4       ;# ns at slow, see doc/plan.rst (timing margins by stage)
 set signal_slew_max 1.5          ;# ns, flow-only limit on data nets, 60% of the library's 2.507 ns at slow
@@ -85,10 +86,9 @@ set antenna_ratio_margin 10
 set route_layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 set route_setup_margin 0.2       ;# ns at slow
-set max_wire_length 500         ;# um, routed long nets came out at 2 to 3 times their estimated load
 
 # ECO
-set eco_timing 0                 ;# timing repair on the routed database; its rerouting has not converged (run eco-1)
+set eco_timing 1                 ;# timing repair on the routed database, rerouted from the guides
 set eco_antenna_rounds 3
 set eco_reroute_all 1             ;# route every signal net again from the guides after an ECO (run eco-1)
 set eco_setup_margin 0.05        ;# ns, new nets are timed without wire until the next extraction

@@ -1,7 +1,8 @@
 # SHIFT HOLD LIST
 # Timing repair runs in func, where the crossings and the resets have no hold check. In shift both clock ports carry
 # one tester clock, so the host-to-core crossings and the reset synchronizers are timed edge to edge there. Every hold
-# and removal endpoint under the margin at any corner is listed with its worst slack.
+# and removal endpoint under the margin at any corner is listed with its worst slack. The session must read no other
+# SDC, since read_sdc adds to the constraints already read.
 read_sdc $::env(SHIFT_SDC)
 set shift_worst [dict create]
 foreach corner $::view_corners {
@@ -15,4 +16,7 @@ foreach corner $::view_corners {
         [total_negative_slack -min -corner $corner]]
 }
 puts "shift: [dict size $shift_worst] endpoints under $shift_hold_margin ns"
-read_sdc $::env(FUNC_SDC)
+
+set file [open $out/shift_hold.txt w]
+dict for {pin slack} $shift_worst { puts $file [format "%s %.4f" $pin $slack] }
+close $file

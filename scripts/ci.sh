@@ -29,6 +29,10 @@ step function signoff run signoff/merope_rx.toml --only lock,design,bench,covera
 # FLOW THROUGH PLACEMENT, EARLY SIGN-OFF AND FLOORPLAN CHECK
 step flow make ci-flow
 
+# FINAL REVISION: FUNCTION AND EARLY SIGN-OFF ON ITS SYNTHESIZED NETLIST
+step final-function bash -c "make final-src && signoff run signoff/merope_rx_final.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-final"
+step final-early bash -c "make final-synth && signoff run signoff/merope_rx_final.toml --early build/final_rev/flow/synth/merope_rx.v --out build/signoff-early-final"
+
 # OWN CHECKS ON THEIR BAD CASES
 step own-check-cases make test-own-checks
 
