@@ -128,6 +128,12 @@ signoff-run:
 power-sources: $(BUILD)/floorplan/$(DESIGN).odb
 	DATABASE=$< CONFIG=signoff/$(DESIGN).common.toml CHIP_PITCH=200 $(OPENROAD) scripts/power_sources.tcl
 
+# PIN TABLE
+# doc/pins.rst is generated from the floorplan; the pins are the same in both revisions.
+.PHONY: pin-table
+pin-table: $(BUILD)/floorplan/$(DESIGN).odb
+	DATABASE=$< DATABASE_NAME="the floorplan of the base revision" PIN_TABLE=doc/pins.rst $(OPENROAD) scripts/pin_table.tcl
+
 # FINAL REVISION
 # The final revision is the base with the patches of eco/ applied to a copy of its sources. The copy runs the base's
 # stage scripts, settings and constraints, so it keeps the base's outline, pins and macro plan, in a build folder of
