@@ -1,6 +1,8 @@
 DESIGN      := merope_rx
 NUM_THREADS ?= 8
 NODE_UNITS  ?= 8
+SIGNOFF_CONFIG ?= $(DESIGN)
+RTL_DIR     ?= rtl
 
 PDK_LIBS    := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 STDCELL     := $(PDK_LIBS)/sg13g2_stdcell
@@ -102,8 +104,8 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb flow/gds.py flow/pict
 	klayout -zz -r flow/picture.py 2>&1 | tee $(LOGS)/picture.log
 
 # SIGN-OFF
-# Rebuilds every stage through the GDS, runs the sign-off command and the project's own checks, and keeps the
-# wall time of the whole target with the commit it ran on.
+# Rebuilds every stage of both revisions through the GDS, runs each revision's sign-off configuration with
+# --record and the project's own checks on each, and keeps the wall time of the whole target with its commit.
 .PHONY: signoff-run
 signoff:
 	mkdir -p build/signoff
@@ -112,6 +114,9 @@ signoff:
 	$(MAKE) gds || status=1; \
 	$(MAKE) signoff-run || status=1; \
 	$(MAKE) own-checks test-own-checks || status=1; \
+	$(MAKE) final-gds || status=1; \
+	$(MAKE) final-signoff-run || status=1; \
+	$(MAKE) final-own-checks || status=1; \
 	echo "$$(( $$(date +%s) - $$(cat build/signoff/$(DESIGN).start) )) s wall time of make signoff, status $$status" \
 		> build/signoff/$(DESIGN).time; \
 	git log --oneline -1 >> build/signoff/$(DESIGN).time; \
@@ -119,7 +124,7 @@ signoff:
 	exit $$status
 
 signoff-run:
-	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN)
+	signoff run signoff/$(SIGNOFF_CONFIG).toml --record --out build/signoff/$(SIGNOFF_CONFIG)
 
 # POWER SOURCES
 # The [power] table of the sign-off configuration is generated from the floorplan; 200 um is the chip's assumed
@@ -154,7 +159,8 @@ $(FINAL_DIR)/design.json: $(FINAL_PATCHES) $(FINAL_SOURCES) scripts/final_design
 	python3 scripts/final_design.py $(FINAL_SRC)/design.json $(FINAL_SRC) > $@
 
 final-%: final-src
-	$(MAKE) BUILD=$(FINAL_DIR)/flow RTL_FILES="$$(ls $(FINAL_SRC)/rtl/*.v | tr '\n' ' ')" $*
+	$(MAKE) BUILD=$(FINAL_DIR)/flow RTL_DIR=$(FINAL_SRC)/rtl RTL_FILES="$$(ls $(FINAL_SRC)/rtl/*.v | tr '\n' ' ')" \
+		SIGNOFF_CONFIG=merope_rx_final OWN_BUILD=build/own_checks_final $*
 
 # CI CHECKS
 check-constraints: place
@@ -186,7 +192,7 @@ ci:
 
 # OWN CHECKS
 # Each check takes its database as an argument and fails when it cannot read or finish it.
-OWN_BUILD       := build/own_checks
+OWN_BUILD       ?= build/own_checks
 OWN_BAD         := tests/cases/own_checks_bad.def
 OWN_TIMEOUT     := timeout 3600
 DATABASE        ?= $(BUILD)/final/$(DESIGN).odb
@@ -208,7 +214,7 @@ scan-shift-sim: $(DATABASE)
 
 four-state-sim: $(RTL_FILES)
 	mkdir -p $(OWN_BUILD)
-	python3 scripts/four_state_sim.py --out $(OWN_BUILD)/four_state 2>&1 | tee $(OWN_BUILD)/four_state.log
+	python3 scripts/four_state_sim.py --rtl $(RTL_DIR) --out $(OWN_BUILD)/four_state 2>&1 | tee $(OWN_BUILD)/four_state.log
 
 # The outline rule is judged on the synthesized netlist (standard cells plus SRAMs over the core); the routed
 # database's utilization, with scan, tree and repair cells, is reported by the sign-off run.

@@ -159,6 +159,7 @@ def fail(message):
 
 def main():
     parser = argparse.ArgumentParser(description="four-state RTL simulation of the outputs after reset")
+    parser.add_argument("--rtl", default=os.path.join(REPO, "rtl"), help="folder of the RTL")
     parser.add_argument("--replace", action="append", default=[], help="a file that takes the place of rtl/<same name>")
     parser.add_argument("--out", default=os.path.join(REPO, "build", "own_checks", "four_state"))
     parser.add_argument("--cycles", type=int, default=4000, help="core cycles to run")
@@ -170,7 +171,7 @@ def main():
     os.makedirs(options.out, exist_ok=True)
 
     # SOURCES
-    sources = {os.path.basename(path): path for path in sorted(glob.glob(os.path.join(REPO, "rtl", "*.v")))}
+    sources = {os.path.basename(path): path for path in sorted(glob.glob(os.path.join(args.rtl, "*.v")))}
     if "merope_rx.v" not in sources:
         fail("no rtl/merope_rx.v")
     for path in options.replace:
