@@ -64,7 +64,7 @@ set gpl_timing_driven 1          ;# untimed placement spread the equalizer stagi
 set place_setup_margin 0.4       ;# ns at slow, see doc/plan.rst (timing margins by stage)
 set signal_slew_max 1.5          ;# ns, flow-only limit on data nets, 60% of the library's 2.507 ns at slow
 set cap_margin 20                ;# percent below the Liberty capacitance limits
-set sram_pin_distance_max 40     ;# um from a macro pin to its capture register or input driver
+set sram_pin_distance_max 60     ;# um from a macro pin to its capture register or input driver, about 12 fF of wire at slow against the 64 fF pin limit
 set sram_pin_buffer sg13g2_buf_4
 
 # CLOCK TREE
