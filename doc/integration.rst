@@ -5,12 +5,11 @@ Integration notes
 Merope-RX is delivered as one flat hard block, ``merope_rx``, placed between the channelizer on its
 west side and the host subsystem on its east side. Two revisions share the outline, the pins and the
 macro placement: the base revision (``merope_rx``) and the final revision (``merope_rx_final``), which
-adds the noise-variance estimator. The hand-off views of each are GDS, LEF, Liberty, the netlist, SPEF
-and SDC, together with the pin definition.
+adds the noise-variance estimator. The hand-off views of each are listed under Views.
 
-The outline is a rectangle of 1.4:1, about 2.64 x 1.89 mm. It is provisional until RTL freeze, when it
-is set from the synthesized base netlist at 50% utilization. The frozen outline will be recorded in
-``runs/`` and in the LEF.
+The die is 3080.64 x 2205.00 um (6.793 mm2) and the core 3060.48 x 2184.84 um, frozen with the RTL. The
+``[frozen]`` table of ``signoff/merope_rx_final.toml`` holds the final revision's outline and every
+pin's name, layer and position to the base's routed database.
 
 
 Pins
@@ -43,8 +42,10 @@ Pins
      -
 
 The ``fe_`` pins lie within the height of the logic spine, in the middle of the west edge, and the
-south pins in the gaps between the macro columns. Pin layers and positions are those of the delivered
-LEF and are identical in both revisions. Port functions are in ``interface.rst``.
+south pins in the gaps between the macro columns. Signal pins are on Metal2 (south) and Metal3 (west
+and east), and the supply pins are the TopMetal1 straps. Every pin with its layer, edge and centre is
+in ``pins.rst``, generated from the floorplan (``make pin-table``). Port functions are in
+``interface.rst``.
 
 
 Clocks
@@ -60,18 +61,19 @@ Clocks
      - Insertion delay, fast corner
    * - ``core_clk``
      - 8.695 ns
-     - 3.97 ns
-     - 2.07 ns
+     - 3.48 ns (registers 3.26 to 3.79 ns)
+     - 1.73 ns (registers 1.62 to 1.96 ns)
    * - ``host_clk``
      - 20 ns
-     - 1.82 ns
-     - 0.95 ns
+     - 3.44 ns (registers 3.28 to 3.58 ns)
+     - 1.56 ns (registers 1.48 to 1.64 ns)
 
-The figures are the mean clock arrival at the registers, from the clock pin, measured by the clock
-report on the clock-tree database of run cts-1 (``runs/backend_first_pass.rst``), which was built
-before the RTL freeze. The tree of the frozen design delays the ``host_clk`` root until its registers
-arrive with those of ``core_clk`` at the slow corner, so its ``host_clk`` figure will be near the
-``core_clk`` one. These figures are to be measured again on the signed-off layout.
+The figures are the mean clock arrival at the registers from the clock pin, with the spread of the
+registers, read by the tree stage's clock report on the base revision (run cts-8, flow of 4f3d558) with
+the wire capacitance that sign-off extracts at each corner. The SRAM clock pins lead the registers at
+their pins by 0.46 to 0.91 ns at slow, and the ``host_clk`` root is delayed until its registers arrive
+with those of ``core_clk`` at slow (within 0.04 ns). The figures of the final revision are measured on
+its own tree and are not yet recorded.
 
 The ``fe_`` ports have 5.65 ns of external delay in each direction, which leaves 2.785 ns inside the
 block, counted from the mean arrival at the block's registers. The chip must therefore deliver the
@@ -96,7 +98,9 @@ block is its share, from the crossings down to the cells. The chip must keep its
 crossings within the rest of the 3%. A coarser chip grid than 200 um raises the block's share, and the
 analysis must then be repeated with the real pitch.
 
-The measured share of each rail will be recorded in ``runs/`` at sign-off.
+The block's own share on the base revision's layout of signoff-2 was 0.132% (1.59 mV) of the supply
+on the workload, against the 3% per rail. The sources are the 850 crossings of the assumed TopMetal2
+straps, generated from the floorplan's straps by ``make power-sources``.
 
 
 Reset sequencing
@@ -106,9 +110,9 @@ Reset sequencing
 and each is released through two flops of its own clock, so the clock must run for release to take
 effect. They may be released in either order.
 
-- After a core reset all channels return to its default settings, and the block needs 512 core
-  cycles to clear its equalizer memories before it takes samples. The host must send its settings
-  again.
+- After a core reset all channels return to their default settings, and the block needs 512 core
+  cycles to clear its equalizer memories before it takes samples (the first sample taken is one at the
+  513th ``core_clk`` edge after release). The host must send its settings again.
 - A host reset alone loses only the packets on the link. The settings, the lock of each channel and
   the decoding in progress survive. Codewords finished during the host reset are discarded and show as
   a gap in the sequence numbers.
@@ -127,3 +131,23 @@ demapper. It needs no new pins. Bit 17 of the first payload word of a channel-se
 the LLR scale source, 0 for the host-written scale and 1 for the estimated scale. The base revision
 stores the bit and ignores it, so host software can be written for both revisions alike. Writing 0
 keeps the host-written scale in both revisions.
+
+The two revisions differ only in that unit and in the readback: a readback request with bit 0 of its
+header set appends a noise word to the packet in the final revision (length 193 in the header), and
+the base ignores the bit. Its synthesized netlist has 76,913 standard cells against 75,016 for the base
+and fills 50.73% of the core with the SRAMs (own utilization check, run final-fp-1 on the patch of
+83b2620), against the limit of 54%. The estimator is placed in the spine between the west and middle
+columns, which the base holds at a placement density of 45% for it.
+
+
+Scan and test
+=============
+
+Eight scan chains of 2,070 flops each (16,560 flops in all, from the floorplan facts of the base's
+place-8) run from ``scan_in[7:0]`` to ``scan_out[7:0]``. One chain passes from ``host_clk`` to
+``core_clk`` through a lockup latch. In ``shift`` both clock ports carry the tester clock at 25 MHz,
+``scan_mode`` = 1 holds the SRAM enables off and takes the reset synchronizers out of the path, and
+``scan_en`` = 1 shifts. The own scan shift simulation passes a pattern through every chain.
+
+The SRAMs' BIST and test pins are tied off in their wrappers, and A_DLY and B_DLY are tied to 1 as
+the datasheet asks.
