@@ -99,6 +99,37 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb flow/gds.py flow/pict
 	mkdir -p $(BUILD)/pictures
 	klayout -zz -r flow/picture.py 2>&1 | tee $(LOGS)/picture.log
 
+# VIEWS
+# The timing models are written from a copy of the func constraints without set_driving_cell, because
+# write_timing_model counts the clock port's driving cell into every arc. Each corner gets a session of its own.
+VIEWS := $(BUILD)/views
+
+.PHONY: views
+views: $(VIEWS)/manifest.txt
+
+$(VIEWS)/manifest.txt: $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).gds flow/views_layout.tcl flow/views_timing.tcl \
+		flow/views_sdc.tcl flow/extract.tcl flow/read_views.tcl flow/settings.tcl scripts/views_manifest.py $(FUNC_SDC) $(SHIFT_SDC)
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS) $(LOGS)
+	cp $(BUILD)/final/$(DESIGN).gds $(VIEWS)/
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $(VIEWS)/$(DESIGN)_func_model.sdc
+	! grep -q set_driving_cell $(VIEWS)/$(DESIGN)_func_model.sdc
+	$(OPENROAD) flow/views_layout.tcl 2>&1 | tee $(LOGS)/views_layout.log | { grep -E '^(views|Error|\[ERROR)' || true; }
+	EXTRACT_DB=$(CURDIR)/$< EXTRACT_SPEF=$(CURDIR)/$(VIEWS)/$(DESIGN).spef $(OPENROAD) flow/extract.tcl \
+		> $(LOGS)/views_extract.log 2>&1
+	mv $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN)_typ.spef
+	mv $(VIEWS)/$(DESIGN)_max.spef $(VIEWS)/$(DESIGN)_slow.spef
+	mv $(VIEWS)/$(DESIGN)_min.spef $(VIEWS)/$(DESIGN)_fast.spef
+	for corner in slow typ fast; do \
+		VIEW_CORNER=$$corner $(OPENROAD) flow/views_timing.tcl 2>&1 | tee $(LOGS)/views_$$corner.log \
+			| { grep -E '^(views|Error|\[ERROR)' || true; } || exit 1; \
+	done
+	for mode in func shift; do \
+		VIEW_MODE=$$mode $(OPENROAD) flow/views_sdc.tcl 2>&1 | tee $(LOGS)/views_$$mode.log \
+			| { grep -E '^(views|Error|\[ERROR)' || true; } || exit 1; \
+	done
+	python3 scripts/views_manifest.py $(VIEWS)
+
 # SIGN-OFF
 # Rebuilds every stage through the GDS, runs the sign-off command and the project's own checks, and keeps the
 # wall time of the whole target with the commit it ran on.
@@ -169,7 +200,8 @@ signoff-early: place
 ci-flow: place check-constraints check-floorplan test-check-floorplan signoff-early
 
 clean-flow:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(BUILD)/pictures $(LOGS)
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(BUILD)/pictures \
+		$(VIEWS) $(LOGS)
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci

@@ -127,3 +127,62 @@ demapper. It needs no new pins. Bit 17 of the first payload word of a channel-se
 the LLR scale source, 0 for the host-written scale and 1 for the estimated scale. The base revision
 stores the bit and ignores it, so host software can be written for both revisions alike. Writing 0
 keeps the host-written scale in both revisions.
+
+
+Views
+=====
+
+The views of a revision are written from its filled, routed database by ``make views`` into
+``build/flow/views/``, and by ``make final-views`` into ``build/final_rev/flow/views/``. Both
+revisions use the same file names and the top cell ``merope_rx``. The Liberty models and the SPEF
+are given at three corners: slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C,
+with the SRAMs' -55 C view).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - File
+     - Content
+     - Produced by
+   * - ``merope_rx.gds``
+     - Layout with the standard cells and the SRAMs
+     - Copy of the flow's GDS (``flow/gds.py``)
+   * - ``merope_rx.lef``
+     - Abstract with the signal pins on Metal2 and Metal3, ``VDD`` and ``VSS`` on the TopMetal1
+       straps, and Metal1 to TopMetal1 obstructed over the extent of the block's shapes, which
+       leaves open only the empty die margin along the north edge
+     - ``write_abstract_lef -bloat_occupied_layers``
+   * - ``merope_rx.v``
+     - Routed netlist without fill cells, antenna diodes and supply ports
+     - ``write_verilog -remove_cells``
+   * - ``merope_rx_physical.v``
+     - Routed netlist with every cell and its supply connections, for LVS
+     - ``write_verilog -include_pwr_gnd``
+   * - ``merope_rx_typ.spef``, ``merope_rx_slow.spef``, ``merope_rx_fast.spef``
+     - Parasitics of the routed block
+     - ``flow/extract.tcl``, one extraction with the nominal rules, the capacitance scaled by 1.12
+       for slow and 0.88 for fast
+   * - ``merope_rx_slow.lib``, ``merope_rx_typ.lib``, ``merope_rx_fast.lib``
+     - Timing models of the ``func`` mode
+     - ``write_timing_model`` with the corner's SPEF and ``merope_rx_func_model.sdc``
+   * - ``merope_rx_func_model.sdc``
+     - The ``func`` constraints that the models were written with
+     - ``constraints/merope_rx_func.sdc`` without its ``set_driving_cell`` line
+   * - ``merope_rx_func.sdc``, ``merope_rx_shift.sdc``
+     - Constraints of each mode as applied to the routed block
+     - ``write_sdc`` after the mode's SDC is read with the SPEF of all three corners
+   * - ``manifest.txt``
+     - Size in bytes and SHA-256 checksum of every other file
+     - ``scripts/views_manifest.py``, run last
+
+Each Liberty model is written in an OpenROAD session that loads only its own corner. With several
+corners loaded, the fast model takes the slow corner's clock-to-output, which hides hold misses at
+the chip level. The model SDC leaves out the driving cell, because ``write_timing_model`` adds the
+clock port's driving cell to every arc. The clock-to-output then comes out late, and hold at the
+chip looks better than it is. The models hold ``scan_en`` and ``scan_mode`` at 0, so the ``shift``
+mode is not modelled.
+
+The port budgets of the mode SDCs refer to the clock pin of the register nearest the mean clock
+arrival. Those constraints can therefore be read only with the routed netlist, in flat timing, and
+not with the Liberty models.
