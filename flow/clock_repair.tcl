@@ -2,7 +2,7 @@
 # The sign-off limit on clock-pin slew binds at the typical corner. A sink whose slew at the slowest corner is over
 # the limit gets a buffer of its own beside it, shared by the flagged sinks of the same net.
 set flagged [dict create]
-foreach pin [get_pins -hierarchical {*/CLK */A_CLK */B_CLK}] {
+foreach pin [get_pins -hierarchical {*/CLK */A_CLK */B_CLK */GATE */GATE_N}] {
     if {[get_property $pin slew_max] <= $clock_slew_max} continue
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL"} { error "clock repair: clock pin [get_full_name $pin] is not an instance pin" }

@@ -113,10 +113,12 @@ if {$eco_timing} {
     report_eco "global route"
 
     # Patching the old wires around the new cells left 52 router markers from the 12th iteration on (eco-1), so every
-    # signal wire is removed and the router starts again from the updated guides, as in the route stage.
+    # data wire is removed and the router starts again from the updated guides, as in the route stage. Clock wires
+    # that the ECO did not touch stay, because rerouting them moved the deinterleaver's capture clocks and left
+    # 44 scan-input hold misses at slow (eco-8).
     if {$eco_reroute_all} {
         foreach net [$block getNets] {
-            if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+            if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
             if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
         }
     }

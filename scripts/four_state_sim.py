@@ -171,7 +171,7 @@ def main():
     os.makedirs(options.out, exist_ok=True)
 
     # SOURCES
-    sources = {os.path.basename(path): path for path in sorted(glob.glob(os.path.join(args.rtl, "*.v")))}
+    sources = {os.path.basename(path): path for path in sorted(glob.glob(os.path.join(options.rtl, "*.v")))}
     if "merope_rx.v" not in sources:
         fail("no rtl/merope_rx.v")
     for path in options.replace:
