@@ -655,6 +655,10 @@ Utilization and outline
 
 The outline is a rectangle of 1.4:1 (width to height). At RTL freeze its area was set so that the
 base netlist, standard cells plus SRAMs, fills 50% of the core. The RTL was frozen at commit 54a799c.
+The outline stays, while the RTL has changed twice since: the equalizer's error computation at f3588c2
+(signoff-2's worst path, 22 cell stages from ``u_filter_lane.rounded_q`` to ``error_q``, now 15 to 17)
+and the readback of a channel that keeps receiving at 2f27ffa (bench-7). The base RTL of record is
+2f27ffa, whose netlist has 75,031 cells (50.06% of the core, place-8).
 Its synthesized netlist (run freeze-synth in ``runs/``) has 74,260 cells at eight node units.
 
 .. list-table::
