@@ -100,6 +100,41 @@ Runs
        -0.049 (hold +0.128 / +0.094 / +0.048 ns at slow / typical / fast), second pass +0.108 ns,
        TNS 0. Overflow 0 on every layer.
 
+   * - route-7 (detailed)
+     - route-7's global routes
+     - 0 router markers after 17 min 21 s; 379 antenna nets, left to the ECO rounds.
+   * - eco-7
+     - route-7, ECO stage of 46a159d: extraction, shift list, repair, every signal net routed again
+       from the guides, antenna rounds
+     - Extracted before the ECO: +0.022 ns at slow, TNS 0, hold -0.034 ns slow (1 endpoint) and
+       -0.049 ns fast (TNS -0.293 ns); shift -0.049 ns at fast, 103 endpoints under 0.05 ns. The ECO
+       added 103 delay cells and 6 clock-pin buffers and changed 116 nets; at its global route +0.084
+       ns, hold +0.116 / +0.051 ns. Detailed routing from the guides: 30,185 markers in the first
+       pass, 0 at the end. Antenna rounds: 375, 21, 4 and 3 nets; 3 are left.
+   * - place-8, cts-8, route-8
+     - RTL of 2f27ffa (readback fix), flow of 4f3d558
+     - Placement +0.339 ns; tree +0.204 ns, insertion 3.479 ns slow and 1.732 ns fast, register
+       spread 0.532 / 0.342 ns; global route +0.087 ns, TNS 0, one hold endpoint left at -0.063 /
+       -0.070 / -0.103 ns (slow / typical / fast); detailed routing 0 markers in 20 min 46 s, 411
+       antenna nets.
+   * - eco-8
+     - route-8, ECO stage of 46a159d
+     - Extracted before the ECO: +0.033 ns at slow, hold +0.014 ns slow and -0.032 ns fast; shift
+       -0.032 ns at fast, 234 endpoints under 0.05 ns. 234 delay cells; at the ECO's global route
+       +0.125 ns, hold +0.071 / +0.050 ns. Detailed routing from the guides: 0 markers. Antenna
+       rounds from 414 nets.
+
+Correlation of the stages on the same design (slow corner, worst setup slack, ns):
+
+================================ ========= =========
+Reading                          route-7   route-8
+================================ ========= =========
+Placement (after repair)         +0.312    +0.339
+Clock tree (after repair)        +0.206    +0.204
+Global route (after repair)      +0.108    +0.087
+Routed, own extraction           +0.022    +0.033
+================================ ========= =========
+
 Findings from these runs:
 
 - Lost slack at global route (route-4: -0.172 ns after repair, -1.270 ns at the end of the stage)
@@ -112,3 +147,75 @@ Findings from these runs:
 - OpenSTA's ``read_sdc`` adds to the constraints already read, so a session that reads the shift
   SDC after the func SDC times a mix of both. Shift hold and removal are listed in a session of
   their own after the tree (``flow/route_shift.tcl``) and padded before global routing.
+
+Whole sign-off run signoff-3
+----------------------------
+
+``signoff run signoff/merope_rx.toml --record`` on eco-8 after fill and GDS (the layout of 2f27ffa's
+RTL, stages of 4f3d558, ECO stage of 46a159d), not a ``make signoff`` from a clean checkout. It took
+3,514 s, 3,501 of them in DRC. The record failed only on the old ``merope_rx:record`` pending row
+(``runs/signoff.csv`` was written), and antenna and slack on misses that the pending list did not yet
+hold. Verdict:
+
+::
+
+   SIGNOFF FAIL merope_rx (not signed off): 25 passed; failed: antenna, slack, record; open: clocks, electrical; not applicable: frozen, rebuilt, levels, faults
+
+======================================== ======================== ==========================
+Check                                    signoff-2                signoff-3
+======================================== ======================== ==========================
+Setup, func slow                         -3.439 ns, 770 endpoints +0.182 ns
+Hold, func (slow / typical / fast)       +0.017 / +0.067 / -0.018 -0.285 / -0.125 / -0.049
+Hold, shift (slow / typical / fast)      +0.032 / -0.039 / -0.094 -0.285 / -0.125 / -0.049
+Removal, shift fast                      -0.033 ns                met
+Slew at slow                             121 pins, worst 3.054 ns 73 pins, worst 3.14 ns
+SRAM ``A_DOUT`` load, ``A_WEN`` slew     82.7 fF, 0.634 ns        within limits
+Clock fanout                             16 on one buffer         within 8
+Clock-pin slew at typical                2 pins, 174 ps           4 pins, 232.71 ps (a latch gate)
+Antenna                                  clean                    2 nets
+DRC, LVS, routing, IR drop               pass, 0.132%             pass, 0.105% VDD
+Power on the workload                    134.7 mW                 134.9 mW
+======================================== ======================== ==========================
+
+The remaining hold misses are all scan inputs (``SCD``) of the deinterleaver's capture registers.
+Before the ECO they held with +0.238 ns at slow on the same path. The ECO removed every signal wire,
+clock nets included, and routed them again from its guides, which moved the gated capture clocks
+0.47 ns later and the launching clocks 0.43 ns earlier. From 4d50973 the ECO keeps the clock wires it
+does not touch. The slew misses are long nets that gained diodes in the antenna rounds after the last
+slew repair, and the clock-pin miss is the lockup latch's ``GATE_N``, which the clock-pin repair did
+not look at before 4d50973. Neither fix has been run yet.
+
+Findings and outcomes
+---------------------
+
+1. Correlation: every stage estimates each corner with sign-off's RC (``flow/rc.tcl``). Global route
+   read +0.087 ns and the routed layout +0.033 ns with the flow's own extraction (route-8); sign-off
+   met setup on the same design after its ECO.
+2. Margins: 0.4 / 0.3 / 0.2 ns at placement, tree and global route, derived in ``doc/plan.rst``
+   (Timing margins by stage).
+3. Error computation: restructured in the RTL (f3588c2); the deepest paths of the frozen netlist are
+   listed above. Coverage 98.9% lines and 97.7% branches, mutants 30 of 30 and 19 of 20 on 2f27ffa.
+4. Lost slack: antenna diodes from the global routes, a wire length limit, and legalizing repair
+   cells in full rows; each removed at its cause (route-b1, route-b2, route-d, place-7).
+5. Slew: a 1.5 ns flow limit and 20% capacitance margin from placement on. 73 pins remain, all
+   from the late antenna diodes.
+6. SRAM pins: capture registers and drivers at the pin edge, held within 60 um by the floorplan check;
+   the pin limits pass in signoff-3.
+7. Clock tree: fanout 8 everywhere and clock pins over 0.13 ns at slow buffered in the tree stage;
+   insertion 3.48 ns at slow (3.39 in signoff-2), register spread 0.53 ns apart from the SRAM lead
+   of 0.46 to 0.91 ns. Buffers every 200 um instead of 100 um cut 0.30 ns of insertion; level
+   balancing changed nothing (cts-6c).
+8. Shift: hold and removal are listed after the tree in a session of their own and padded before
+   global routing, and again from the extraction in the ECO stage; removal in shift now passes.
+9. ECO: the routed database comes to the ECO within its margins (+0.033 ns), the ECO is a few
+   hundred delay cells and buffers, and routing every signal net again from the guides converges
+   (0 markers) where patching did not (eco-1). Rerouting the clock nets is what broke hold.
+10. Node units: the record and the plan give the cycle bound at six node units (776) and the count
+    by kind.
+11. ``lock_cells`` left the pending list.
+12. ``scripts/power_sources.tcl`` writes the 850 source points (``make power-sources``).
+13. The ``!pass_abort`` survivor is caught by ``test=backpressure`` (mutants-3); the reset
+    synchronizer survivor by ``test=core_reset`` (mutants-4).
+
+Not run: ``make signoff`` from a clean checkout at the commits of this pass, and the flow after
+4d50973.

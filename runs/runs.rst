@@ -200,3 +200,156 @@ produce the figure.
      - ``-``
      - 52 router markers, 51 antenna nets
      - 761 setup endpoints under 0 at slow
+   * - place-6
+     - RTL of f3588c2, flow of 27da36d in progress (sign-off RC, margins, SRAM pin cells)
+     - placement
+     - +0.067
+     - 0.0
+     - ``-``
+     - ``-``
+     - ``-``
+     - 1,504 cells moved to SRAM pin edges; 56% placed
+   * - cts-6a
+     - place-6, buffers every 100 um
+     - clock tree
+     - -0.475
+     - -1.3
+     - +0.133 slow, +0.050 fast
+     - ``-``
+     - ``-``
+     - insertion 3.765 ns slow, register spread 0.560 ns
+   * - cts-6b
+     - place-6, buffers every 200 um
+     - clock tree
+     - -0.215
+     - -0.7
+     - +0.103 slow, +0.050 fast
+     - ``-``
+     - ``-``
+     - insertion 3.465 ns slow, spread 0.492 ns
+   * - cts-6c
+     - cts-6b with -balance_levels
+     - clock tree
+     - -0.215
+     - -0.7
+     - +0.103 slow, +0.050 fast
+     - ``-``
+     - ``-``
+     - identical to cts-6b
+   * - route-b1
+     - cts-6b, antennas before the timing repair
+     - global route (stopped)
+     - -1.030 after 377 diodes, 194 jumpers
+     - -30.5
+     - ``-``
+     - 0
+     - ``-``
+     - stopped by EST-0104
+   * - route-b2
+     - cts-6b, 500 um wire limit, antennas
+     - global route (stopped)
+     - -3.420
+     - -71.3
+     - ``-``
+     - 0
+     - ``-``
+     - repair_design alone -2.431
+   * - route-d
+     - cts-6b, no wire limit, no antenna repair
+     - global route (stopped)
+     - -1.499 after setup repair (+0.121 before legalizing)
+     - -10.1
+     - ``-``
+     - 0
+     - ``-``
+     - legalizing moved cells up to 104.5 um
+   * - place-7
+     - RTL of 496d485, global placement padded one site each side
+     - placement
+     - +0.312
+     - 0.0
+     - ``-``
+     - ``-``
+     - ``-``
+     - movable area 2.09 mm2 padded
+   * - cts-7
+     - place-7
+     - clock tree
+     - +0.206
+     - 0.0
+     - +0.127 slow, +0.050 fast
+     - ``-``
+     - ``-``
+     - insertion 3.447 ns slow, spread 0.562 ns
+   * - route-7
+     - cts-7, flow of 4f3d558
+     - global route
+     - +0.108
+     - 0.0
+     - +0.128 slow, +0.094 typ, +0.048 fast
+     - 0
+     - ``-``
+     - 19 shift delay cells before global route
+   * - eco-7
+     - route-7, ECO stage of 46a159d
+     - ECO, routed again from the guides
+     - +0.084 at the ECO's global route (+0.022 extracted before)
+     - 0.0
+     - +0.116 slow, +0.051 fast
+     - 0
+     - 0 router markers
+     - 103 shift delay cells, 6 clock buffers; 3 antenna nets left
+   * - place-8
+     - RTL of 2f27ffa, flow of 4f3d558
+     - placement
+     - +0.339
+     - 0.0
+     - ``-``
+     - ``-``
+     - ``-``
+     - 75,031 cells synthesized, 50.06%
+   * - cts-8
+     - place-8
+     - clock tree
+     - +0.204
+     - 0.0
+     - +0.103 slow, +0.050 fast
+     - ``-``
+     - ``-``
+     - insertion 3.479 ns slow, 1.732 ns fast
+   * - route-8
+     - cts-8
+     - global and detailed route
+     - +0.087 global route, +0.033 extracted
+     - 0.0
+     - -0.063 slow, -0.103 fast (1 endpoint) at global route
+     - 0
+     - 0 router markers
+     - 15 shift delay cells; 411 antenna nets
+   * - eco-8
+     - route-8, ECO stage of 46a159d
+     - ECO, routed again from the guides
+     - +0.125 at the ECO's global route
+     - 0.0
+     - +0.071 slow, +0.050 fast at its global route
+     - 0
+     - 0 router markers
+     - 234 shift delay cells, 11 clock buffers, 8 hold buffers; 2 antenna nets left
+   * - signoff-3
+     - eco-8 through fill and GDS (46a159d), configuration of 3ba19b9
+     - whole sign-off run
+     - +0.182
+     - 0.0
+     - -0.285 slow, -0.125 typ, -0.049 fast (scan inputs)
+     - 0
+     - 0 (kit deck)
+     - 73 slew pins, 4 clock pins, 2 antenna nets
+   * - final-route-1
+     - final revision, patch of 83b2620, flow of 46a159d
+     - global route
+     - +0.142
+     - 0.0
+     - +0.099 slow, +0.024 fast
+     - 0
+     - ``-``
+     - estimator placed at x 1547 to 1892 um, east of the held spine
