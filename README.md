@@ -118,7 +118,8 @@ match nothing, macro placement, supply connections, `signoff run --early` on the
 `scripts/check_floorplan.py`, which is also run on a bad case that it must reject); the final
 revision's `lock,design,bench,coverage,mutants` on its patched copy and `signoff run --early` on its
 synthesized netlist; and the own checks on their bad cases. `.ci/run` installs what is missing and
-calls it.
+calls it. On a clean clone of 4d50973 with an empty HOME it printed "ci: 6 passed, 0 failed" after
+21 min 19 s on a loaded machine (function 438 s, flow 687 s, final revision 19 s and 131 s).
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`,
 `make finish`, `make gds` (databases in `build/flow/<stage>/`), and the same with a `final-` prefix
