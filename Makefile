@@ -55,7 +55,7 @@ $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/synth/$(DESIGN).v flow/floorplan.tcl 
 $(BUILD)/place/$(DESIGN).odb: $(BUILD)/floorplan/$(DESIGN).odb flow/place.tcl flow/scan_stitch.tcl flow/clock_source.tcl flow/report_place.tcl \
 		flow/floorplan_facts.tcl flow/read_views.tcl flow/rc.tcl flow/settings.tcl $(FUNC_SDC) $(SHIFT_SDC)
 	mkdir -p $(@D) $(LOGS)
-	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/place.log | { grep -E '^(slack|sram|Error|\[ERROR)' || true; }
+	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/place.log | { grep -E '^(slack|sram|estimator|Error|\[ERROR)' || true; }
 
 cts: $(BUILD)/cts/$(DESIGN).odb
 route: $(BUILD)/route/$(DESIGN).odb
@@ -137,22 +137,10 @@ $(VIEWS)/manifest.txt: $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).gds
 # SIGN-OFF
 # Rebuilds every stage of both revisions through the GDS, runs each revision's sign-off configuration with
 # --record and the project's own checks on each, and keeps the wall time of the whole target with its commit.
+# The two revisions' chains run side by side (scripts/signoff_all.sh).
 .PHONY: signoff-run
 signoff:
-	mkdir -p build/signoff
-	date +%s > build/signoff/$(DESIGN).start
-	status=0; \
-	$(MAKE) gds || status=1; \
-	$(MAKE) signoff-run || status=1; \
-	$(MAKE) own-checks test-own-checks || status=1; \
-	$(MAKE) final-gds || status=1; \
-	$(MAKE) final-signoff-run || status=1; \
-	$(MAKE) final-own-checks || status=1; \
-	echo "$$(( $$(date +%s) - $$(cat build/signoff/$(DESIGN).start) )) s wall time of make signoff, status $$status" \
-		> build/signoff/$(DESIGN).time; \
-	git log --oneline -1 >> build/signoff/$(DESIGN).time; \
-	cat build/signoff/$(DESIGN).time; \
-	exit $$status
+	MAKE="$(MAKE)" bash scripts/signoff_all.sh
 
 signoff-run:
 	signoff run signoff/$(SIGNOFF_CONFIG).toml --record --out build/signoff/$(SIGNOFF_CONFIG)

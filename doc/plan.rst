@@ -725,8 +725,13 @@ The columns are 685 um, 784 um and 703 um wide, and with two gaps of at least 12
 and the east south (3 x 137.0 + 2 x 80 = 571 um), which leaves a spine of about 850 um in the
 frozen core, 2,185 um high. Halos are at most 15 um on the pin side.
 
-- The spine between the west and middle columns will take the final revision's estimator. Its
-  placement density is held below the rest in the base revision.
+- The spine between the west and middle columns will take the final revision's estimator. The
+  floorplan puts a partial placement blockage (45% density) on it. Global placement honours the
+  density, but legalization treats the blockage as a full one, so the base's spine holds no cells
+  after placement (0 cells, place stage of signoff-3). In the final revision the blockage is replaced
+  by a fence of the same box (an exclusive region, flow/place.tcl) for the estimator: its named
+  cells and the unnamed logic that only feeds them or only they feed. Unfenced, it landed east of
+  the spine, at x 1,547 to 1,892 um (run final-route-1).
 - ``fe_`` pins are placed on the west edge within the spine's height, host pins on the east edge and
   the south pins in the column gaps. One pin script, which finds ports by name, serves both revisions.
 

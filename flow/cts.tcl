@@ -336,7 +336,9 @@ detailed_placement
 unset_case_analysis [get_ports scan_en]
 set_max_transition $signal_slew_max [current_design]
 estimate_parasitics -placement
-repair_design -cap_margin $cap_margin
+foreach port $electrical_free_ports { unset_case_analysis [get_ports $port] }
+repair_design -cap_margin $cap_margin -slew_margin $slew_margin
+foreach port $electrical_free_ports { set_case_analysis 0 [get_ports $port] }
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 20
 repair_timing -hold -hold_margin $hold_slack_margin -setup_margin $cts_setup_margin -max_buffer_percent 10
 detailed_placement

@@ -8,7 +8,8 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 source $::env(FLOW_DIR)/rc.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
-set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
+set eco_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set_dont_use [get_lib_cells $eco_dont_use]
 
 set block [ord::get_db_block]
 
@@ -67,7 +68,52 @@ if {$eco_timing} {
     # Slew, capacitance and long wires first, then setup, then hold, with scan_en free so that the scan paths are
     # repaired too. New nets are timed without wire until the next extraction, so the margins stay.
     unset_case_analysis [get_ports scan_en]
-    repair_design -cap_margin $cap_margin
+    foreach port $electrical_free_ports { unset_case_analysis [get_ports $port] }
+    repair_design -cap_margin $cap_margin -slew_margin $slew_margin
+
+    # On the extracted routes repair_design changes nothing (EST-0027: it judges the nets by wire load and finds
+    # them met; five SRAM A_BM pins stayed at 0.64-0.72 ns against 0.595 in eco-8). So the driver of each pin still
+    # over its slew or capacitance limit is sized up to the next drive strength of its kind, in up to three rounds.
+    set sized 0
+    for {set round 0} {$round < 3} {incr round} {
+        with_output_to_variable electrical { report_check_types -max_slew -max_capacitance -violators }
+        set drivers [dict create]
+        foreach line [split $electrical \n] {
+            if {![string match *VIOLATED* $line]} continue
+            # A macro's bus pin is found by its name as printed, a flattened register's by its escaped name.
+            set name [lindex $line 0]
+            set pin ""
+            foreach candidate [concat [get_pins -quiet $name] [get_pins -quiet [string map {[ \\[ ] \\]} $name]]] {
+                if {[get_full_name $candidate] eq $name} { set pin $candidate; break }
+            }
+            if {$pin eq ""} continue
+            set net [[sta::sta_to_db_pin $pin] getNet]
+            if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+            set driver [$net getFirstOutput]
+            if {$driver ne "NULL"} { dict set drivers [[$driver getInst] getName] 1 }
+        }
+        set round_sized 0
+        foreach name [dict keys $drivers] {
+            set inst [$block findInst $name]
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(.*)_([0-9]+)$} $master -> kind drive]} continue
+            set next ""
+            foreach cell [get_lib_cells -quiet ${kind}_*] {
+                set cell_name [get_name $cell]
+                if {[regexp "^${kind}_(\[0-9\]+)\$" $cell_name -> other] && $other > $drive
+                    && $cell_name ni $eco_dont_use && ($next eq "" || $other < [lindex $next 1])} {
+                    set next [list $cell_name $other]
+                }
+            }
+            if {$next eq ""} continue
+            $inst swapMaster [[ord::get_db] findMaster [lindex $next 0]]
+            incr round_sized
+        }
+        puts "eco: electrical round $round: [dict size $drivers] drivers of violating pins, $round_sized sized up"
+        incr sized $round_sized
+        if {!$round_sized} break
+    }
+    foreach port $electrical_free_ports { set_case_analysis 0 [get_ports $port] }
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_pin_swap
     repair_timing -hold -hold_margin $hold_slack_margin -max_buffer_percent 2
     set_case_analysis 0 [get_ports scan_en]

@@ -7,6 +7,105 @@ source $::env(FLOW_DIR)/rc.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
 
+# ESTIMATOR FENCE
+# The final revision's noise-variance estimator goes in the spine between the west and middle columns, which the
+# floorplan holds for it (doc/plan.rst). Without a fence it landed east of the spine, at x 1547-1892 um (run
+# final-route-1). Its named cells seed a group. An unnamed logic cell joins when every load of its output is in the
+# group (logic that only feeds the estimator) or every driver of its inputs is (logic that only the estimator
+# feeds), until no cell changes; cells that also serve other units stay out. The group is fenced to the spine's
+# box. The base has no such cells and no fence.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set members [dict create]
+foreach inst [$block getInsts] {
+    if {[string match $estimator_pattern [$inst getName]]} { dict set members [$inst getName] 1 }
+}
+proc estimator_joins {inst} {
+    upvar members members
+    set loads_inside 1
+    set drivers_inside 1
+    set seen 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        set seen 1
+        if {[llength [$net getBTerms]]} { return 0 }
+        if {[$iterm isOutputSignal]} {
+            foreach load [$net getITerms] {
+                if {$load ne $iterm && ![dict exists $members [[$load getInst] getName]]} { set loads_inside 0; break }
+            }
+        } else {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![dict exists $members [[$driver getInst] getName]]} { set drivers_inside 0 }
+        }
+        if {!$loads_inside && !$drivers_inside} { return 0 }
+    }
+    return $seen
+}
+if {[dict size $members]} {
+    set named [dict size $members]
+    set candidates [dict create]
+    foreach inst [$block getInsts] {
+        if {[regexp {^_[0-9]+_$} [$inst getName]]} { dict set candidates [$inst getName] $inst }
+    }
+    set check [dict keys $candidates]
+    while {[llength $check]} {
+        set next [dict create]
+        foreach name $check {
+            if {[dict exists $members $name]} continue
+            set inst [dict get $candidates $name]
+            if {![estimator_joins $inst]} continue
+            dict set members $name 1
+            # Its neighbours are looked at again in the next pass.
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+                foreach other [$net getITerms] {
+                    set other_name [[$other getInst] getName]
+                    if {[dict exists $candidates $other_name] && ![dict exists $members $other_name]} {
+                        dict set next $other_name 1
+                    }
+                }
+            }
+        }
+        set check [dict keys $next]
+    }
+    # The spine's partial blockage goes: legalization treats it as a full one, which pushed every fenced cell out
+    # of the spine and left the base's spine empty (0 cells after placement in signoff-3), and check_placement
+    # reported the fenced cells as not placed in rows (DPL-0004). The fence's box is the blockage's, snapped
+    # inward to the sites and rows; being exclusive, it keeps every other cell out, as the blockage did.
+    set spine NULL
+    foreach blockage [$block getBlockages] {
+        if {[$blockage getMaxDensity] == $spine_max_density} { set spine $blockage }
+    }
+    if {$spine eq "NULL"} { error "estimator fence: the spine's blockage is not in the floorplan" }
+    set spine_box [$spine getBBox]
+    set row [lindex [$block getRows] 0]
+    set site_x [[$row getSite] getWidth]
+    set site_y [[$row getSite] getHeight]
+    set origin_x [[$row getBBox] xMin]
+    set origin_y [[$row getBBox] yMin]
+    set fence_x0 [expr {$origin_x + int(ceil(([$spine_box xMin] - $origin_x) / double($site_x))) * $site_x}]
+    set fence_x1 [expr {$origin_x + int(floor(([$spine_box xMax] - $origin_x) / double($site_x))) * $site_x}]
+    set fence_y0 [expr {$origin_y + int(ceil(([$spine_box yMin] - $origin_y) / double($site_y))) * $site_y}]
+    set fence_y1 [expr {$origin_y + int(floor(([$spine_box yMax] - $origin_y) / double($site_y))) * $site_y}]
+    odb::dbBlockage_destroy $spine
+    set region [odb::dbRegion_create $block estimator_spine]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region $fence_x0 $fence_y0 $fence_x1 $fence_y1
+    set group [odb::dbGroup_create $region estimator]
+    set area 0.0
+    foreach name [dict keys $members] {
+        set inst [$block findInst $name]
+        $group addInst $inst
+        set master [$inst getMaster]
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+    puts [format "estimator fence: %d cells (%d named), %.0f um2 in x %.2f-%.2f um, y %.2f-%.2f um" \
+        [dict size $members] $named $area [ord::dbu_to_microns $fence_x0] [ord::dbu_to_microns $fence_x1] \
+        [ord::dbu_to_microns $fence_y0] [ord::dbu_to_microns $fence_y1]]
+}
+
 # GLOBAL PLACEMENT
 # Cells are spread with a site of padding on each side and legalized without it, so that the repairs of later stages
 # find room beside the cells they change. Without it, legalizing the repair at global route moved cells up to 104 um
@@ -91,11 +190,14 @@ close $report
 
 # REPAIR
 # scan_en is freed for repair so that the shift paths from Q to SCD stay visible to it.
+# scan_mode is freed too while ports are buffered and nets repaired, since both skip a net held constant.
 unset_case_analysis [get_ports scan_en]
+foreach port $electrical_free_ports { unset_case_analysis [get_ports $port] }
 estimate_parasitics -placement
 buffer_ports
 set_max_transition $signal_slew_max [current_design]
-repair_design -cap_margin $cap_margin
+repair_design -cap_margin $cap_margin -slew_margin $slew_margin
+foreach port $electrical_free_ports { set_case_analysis 0 [get_ports $port] }
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $place_setup_margin -repair_tns 20
@@ -119,6 +221,27 @@ if {[llength $chained]} {
 }
 detailed_placement
 check_placement -verbose
+if {[dict size $members]} {
+    set xs {}
+    set ys {}
+    set inside 0
+    set present 0
+    foreach name [dict keys $members] {
+        # A member that repair removed (a buffer) is not counted.
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        incr present
+        lassign [$inst getLocation] x y
+        lappend xs $x
+        lappend ys $y
+        if {$x >= $fence_x0 && $x <= $fence_x1 && $y >= $fence_y0 && $y <= $fence_y1} { incr inside }
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    puts [format "estimator landed: %d of %d cells in the spine, x %.2f-%.2f um, y %.2f-%.2f um" $inside \
+        $present [ord::dbu_to_microns [lindex $xs 0]] [ord::dbu_to_microns [lindex $xs end]] \
+        [ord::dbu_to_microns [lindex $ys 0]] [ord::dbu_to_microns [lindex $ys end]]]
+}
 estimate_parasitics -placement
 global_connect
 

@@ -96,7 +96,9 @@ report_step "global route"
 # SLEW AND CAPACITANCE
 # No wire length limit: with the global routes' own parasitics it only added buffers, and took the worst slack from
 # -0.828 to -2.431 ns at slow (run route-b2, against -0.827 without it in route-d).
-repair_design -cap_margin $cap_margin
+foreach port $electrical_free_ports { unset_case_analysis [get_ports $port] }
+repair_design -cap_margin $cap_margin -slew_margin $slew_margin
+foreach port $electrical_free_ports { set_case_analysis 0 [get_ports $port] }
 route_changes repair_design
 
 # SETUP, THEN HOLD

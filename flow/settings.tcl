@@ -64,6 +64,11 @@ set gpl_timing_driven 1          ;# untimed placement spread the equalizer stagi
 set place_setup_margin 0.4       ;# ns at slow, see doc/plan.rst (timing margins by stage)
 set signal_slew_max 1.5          ;# ns, flow-only limit on data nets, 60% of the library's 2.507 ns at slow
 set cap_margin 20                ;# percent below the Liberty capacitance limits
+set slew_margin 20               ;# percent below every slew limit, the SRAM pins' 0.595 ns at slow too: A_BM pins
+                                 ;# placed within it reached 0.70 ns once routed (run signoff-3)
+set electrical_free_ports {scan_mode} ;# held by case analysis in func, freed for buffer_ports and repair_design,
+                                 ;# which skip a constant net: scan_mode's 116 loads unbuffered reached 3.14 ns (run signoff-3)
+set estimator_pattern u_noise.*  ;# the final revision's estimator, fenced to the spine (doc/plan.rst)
 set sram_pin_distance_max 60     ;# um from a macro pin to its capture register or input driver, about 12 fF of wire at slow against the 64 fF pin limit
 set sram_pin_buffer sg13g2_buf_4
 
@@ -89,7 +94,7 @@ set route_setup_margin 0.2       ;# ns at slow
 
 # ECO
 set eco_timing 1                 ;# timing repair on the routed database, rerouted from the guides
-set eco_antenna_rounds 3
+set eco_antenna_rounds 5          ;# three left 2 nets (run signoff-3); the loop ends at none
 set eco_reroute_all 1             ;# route every signal net again from the guides after an ECO (run eco-1)
 set eco_setup_margin 0.05        ;# ns, new nets are timed without wire until the next extraction
 set shift_hold_margin 0.05       ;# ns, hold and removal in shift
