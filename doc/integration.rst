@@ -141,7 +141,7 @@ columns, which the base holds at a placement density of 45% for it.
 
 
 Scan and test
-======
+=============
 
 Eight scan chains of 2,070 flops each (16,560 flops in all, from the floorplan facts of the base's
 place-8) run from ``scan_in[7:0]`` to ``scan_out[7:0]``. One chain passes from ``host_clk`` to
@@ -151,7 +151,7 @@ place-8) run from ``scan_in[7:0]`` to ``scan_out[7:0]``. One chain passes from `
 
 The SRAMs' BIST and test pins are tied off in their wrappers, and A_DLY and B_DLY are tied to 1 as
 the datasheet asks.
-=======
+
 
 Views
 =====

@@ -16,12 +16,13 @@ set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_
 # box. The base has no such cells and no fence.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set members [dict create]
+set estimator_fenced 0
+set estimator_members [dict create]
 foreach inst [$block getInsts] {
-    if {[string match $estimator_pattern [$inst getName]]} { dict set members [$inst getName] 1 }
+    if {[string match $estimator_pattern [$inst getName]]} { dict set estimator_members [$inst getName] 1 }
 }
 proc estimator_joins {inst} {
-    upvar members members
+    upvar estimator_members estimator_members
     set loads_inside 1
     set drivers_inside 1
     set seen 0
@@ -32,37 +33,37 @@ proc estimator_joins {inst} {
         if {[llength [$net getBTerms]]} { return 0 }
         if {[$iterm isOutputSignal]} {
             foreach load [$net getITerms] {
-                if {$load ne $iterm && ![dict exists $members [[$load getInst] getName]]} { set loads_inside 0; break }
+                if {$load ne $iterm && ![dict exists $estimator_members [[$load getInst] getName]]} { set loads_inside 0; break }
             }
         } else {
             set driver [$net getFirstOutput]
-            if {$driver eq "NULL" || ![dict exists $members [[$driver getInst] getName]]} { set drivers_inside 0 }
+            if {$driver eq "NULL" || ![dict exists $estimator_members [[$driver getInst] getName]]} { set drivers_inside 0 }
         }
         if {!$loads_inside && !$drivers_inside} { return 0 }
     }
     return $seen
 }
-if {[dict size $members]} {
-    set named [dict size $members]
-    set candidates [dict create]
+if {[dict size $estimator_members]} {
+    set named [dict size $estimator_members]
+    set estimator_candidates [dict create]
     foreach inst [$block getInsts] {
-        if {[regexp {^_[0-9]+_$} [$inst getName]]} { dict set candidates [$inst getName] $inst }
+        if {[regexp {^_[0-9]+_$} [$inst getName]]} { dict set estimator_candidates [$inst getName] $inst }
     }
-    set check [dict keys $candidates]
+    set check [dict keys $estimator_candidates]
     while {[llength $check]} {
         set next [dict create]
         foreach name $check {
-            if {[dict exists $members $name]} continue
-            set inst [dict get $candidates $name]
+            if {[dict exists $estimator_members $name]} continue
+            set inst [dict get $estimator_candidates $name]
             if {![estimator_joins $inst]} continue
-            dict set members $name 1
+            dict set estimator_members $name 1
             # Its neighbours are looked at again in the next pass.
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
                 if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
                 foreach other [$net getITerms] {
                     set other_name [[$other getInst] getName]
-                    if {[dict exists $candidates $other_name] && ![dict exists $members $other_name]} {
+                    if {[dict exists $estimator_candidates $other_name] && ![dict exists $estimator_members $other_name]} {
                         dict set next $other_name 1
                     }
                 }
@@ -90,19 +91,20 @@ if {[dict size $members]} {
     set fence_y0 [expr {$origin_y + int(ceil(([$spine_box yMin] - $origin_y) / double($site_y))) * $site_y}]
     set fence_y1 [expr {$origin_y + int(floor(([$spine_box yMax] - $origin_y) / double($site_y))) * $site_y}]
     odb::dbBlockage_destroy $spine
+    set estimator_fenced 1
     set region [odb::dbRegion_create $block estimator_spine]
     $region setRegionType EXCLUSIVE
     odb::dbBox_create $region $fence_x0 $fence_y0 $fence_x1 $fence_y1
     set group [odb::dbGroup_create $region estimator]
     set area 0.0
-    foreach name [dict keys $members] {
+    foreach name [dict keys $estimator_members] {
         set inst [$block findInst $name]
         $group addInst $inst
         set master [$inst getMaster]
         set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     }
     puts [format "estimator fence: %d cells (%d named), %.0f um2 in x %.2f-%.2f um, y %.2f-%.2f um" \
-        [dict size $members] $named $area [ord::dbu_to_microns $fence_x0] [ord::dbu_to_microns $fence_x1] \
+        [dict size $estimator_members] $named $area [ord::dbu_to_microns $fence_x0] [ord::dbu_to_microns $fence_x1] \
         [ord::dbu_to_microns $fence_y0] [ord::dbu_to_microns $fence_y1]]
 }
 
@@ -221,13 +223,13 @@ if {[llength $chained]} {
 }
 detailed_placement
 check_placement -verbose
-if {[dict size $members]} {
+if {$estimator_fenced} {
     set xs {}
     set ys {}
     set inside 0
     set present 0
-    foreach name [dict keys $members] {
-        # A member that repair removed (a buffer) is not counted.
+    foreach name [dict keys $estimator_members] {
+        # A member that the repairs removed (an unbuffering) is not counted.
         set inst [$block findInst $name]
         if {$inst eq "NULL"} continue
         incr present

@@ -219,3 +219,61 @@ Findings and outcomes
 
 Not run: ``make signoff`` from a clean checkout at the commits of this pass, and the flow after
 4d50973.
+
+
+==========================
+Closure of the base, pass 2
+==========================
+
+This pass reads signoff-3's misses to their causes, fixes them in the stage scripts (ca4a3e2) and
+runs ``make signoff`` for both revisions from a clean checkout of that commit (run release-1,
+below).
+
+Causes found in signoff-3
+-------------------------
+
+- Slew: 68 of the 73 pins over 2.507 ns at slow are on one net, ``scan_mode``, driven straight from
+  its port to 28 logic pins and 88 antenna diodes (``ANTENNA_44`` to ``ANTENNA_131``, added by the
+  ECO's antenna rounds because the unbuffered net spans the die). The func constraints hold
+  ``scan_mode`` at 0 by case analysis, and ``buffer_ports`` and ``repair_design`` skip a net held
+  constant, so no stage buffered it, while sign-off's slew and capacitance report lists it (its port
+  at 1.34 pF against 1.20). The flow's own report on the routed database lists it too. Fix:
+  ``scan_mode`` is freed from case analysis for the port buffering and the electrical repair of the
+  placement, tree, global-route and ECO stages (``electrical_free_ports`` in ``flow/settings.tcl``).
+- Slew: the other 5 are SRAM ``A_BM`` pins of ``deint_bank0`` (0.61 to 0.70 ns against the macro's
+  0.595 ns at slow), each driven by a ``nor2_1``. They were over the limit already on the routed
+  database before the ECO (0.63 to 0.72 ns, eco-8), and the ECO's ``repair_design`` changed nothing:
+  on the extracted routes it reports ``EST-0027`` (no estimated parasitics, wire load models) and
+  found the nets met. Fixes: a 20% slew margin under every limit from placement on (these pins met
+  0.595 ns at placement and not once routed), and in the ECO the driver of every pin still
+  over its slew or capacitance limit is sized up to the next drive of its kind, in up to three
+  rounds. Tried on signoff-3's routed database with its extraction (slow corner only, not routed
+  afterwards): 7 drivers sized up (the four ``nor2_1``, two ``buf_1``, one scan flop), and every
+  violation left was on ``scan_mode``.
+- Antenna: the two nets left after three rounds (ratios 214.43 and 291.62 on Metal2) are ordinary
+  logic nets; the rounds went 414, 16, 3, 2 nets. Up to five rounds now, ending when none is left.
+- Hold and clock-pin slew: the fixes of 4d50973 (the ECO keeps the clock wires it does not touch;
+  the clock-pin repair looks at latch gates) run for the first time in release-1.
+
+The spine
+---------
+
+The floorplan's partial blockage on the spine (45% density) is honoured by global placement, but
+legalization treats it as a full blockage: the base's placed database of signoff-3 has no cell in
+the spine. In the final revision the estimator was therefore legalized out of the spine, east of it
+(x 1,547 to 1,892 um, final-route-1). A first fence test kept the blockage and an exclusive region
+of the same box: global placement put the fenced cells inside, and ``check_placement`` then failed
+every one of them (``DPL-0004``, placed in rows); with the blockage removed and the region kept,
+legalization kept all of them inside and the check passed (scratch session on the test's
+global-placement database). ``flow/place.tcl`` now replaces the blockage by the fence in the final
+revision only. Fence members: the 454 cells named ``u_noise.*`` and the unnamed logic that only
+feeds them or only they feed, 1,523 cells and 38,634 um2 in all (run final-place-2, a placement
+of the final revision's synthesized netlist with this flow; it stopped after legalization on a
+fault in the landing report, fixed before ca4a3e2).
+
+Placement with the new electrical repair
+----------------------------------------
+
+place-9 (base, flow of ca4a3e2 before the landing report fix, which does not touch the base): worst
+slack +0.195 ns at slow against +0.339 ns for place-8, TNS 0, 284 slew violations found by the
+last electrical repair (113 on place-8) and 3,299 buffers inserted (3,163).
