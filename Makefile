@@ -73,7 +73,7 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/cts/$(DESIGN).odb flow/route.tcl flow/rou
 		flow/rc.tcl flow/settings.tcl $(FUNC_SDC) $(SHIFT_SDC)
 	mkdir -p $(@D) $(LOGS)
 	$(OPENROAD) flow/route_shift.tcl 2>&1 | tee $(LOGS)/route_shift.log | { grep -E '^(shift|Error|\[ERROR)' || true; }
-	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/route.log | { grep -E '^(antenna|slack|step|shift|sram|Error|\[ERROR)|GRT-0096|DRT-0199|ANT-0002' || true; }
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/route.log | { grep -E '^(antenna|slack|step|shift|sram|route|Error|\[ERROR)|GRT-0096|DRT-0199|ANT-0002' || true; }
 
 # The ECO stage runs rounds on the routed database. Each round extracts its input, lists the shift-mode hold misses
 # and repairs, reroutes and mends antennas; the last round's database is the stage's.

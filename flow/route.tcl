@@ -69,7 +69,25 @@ check_placement -verbose
 foreach {layer adjustment} $route_layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations 30 -congestion_report_file $out/congestion.rpt -verbose
+# A first pass that ends with overflow is run again with the derating of route_layer_adjustment_retry. The base
+# routes on the first pass; the final revision overflowed by 29 at the mouths of the channel between check_even and
+# deint_bank0 (run release-1), where the bank's wires pass beside check_even to the spine.
+# The report is written only when there is congestion.
+file delete -force $out/congestion.rpt $out/congestion_retry.rpt
+global_route -congestion_iterations 30 -congestion_report_file $out/congestion.rpt -verbose -allow_congestion
+set overflow 0
+if {[file exists $out/congestion.rpt]} {
+    set congestion [open $out/congestion.rpt]
+    set overflow [regexp -all {violation type} [read $congestion]]
+    close $congestion
+}
+if {$overflow} {
+    puts "route: $overflow congested edges after the first global route, routing again with less derating"
+    foreach {layer adjustment} $route_layer_adjustment_retry {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -congestion_iterations 30 -congestion_report_file $out/congestion_retry.rpt -verbose
+}
 
 # REPAIR AT GLOBAL ROUTE
 # Routed lengths show long nets that the placement estimate missed. Each step is legalized and its nets routed again

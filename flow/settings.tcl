@@ -89,6 +89,7 @@ set clock_max_fanout 8           ;# the Liberty fanout limit, which binds clock 
 set antenna_diode sg13g2_antennanp
 set antenna_ratio_margin 10
 set route_layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_layer_adjustment_retry {Metal2 0.55 Metal3 0.4 Metal4 0.1 Metal5 0.1} ;# after a first pass with overflow
 
 set route_setup_margin 0.2       ;# ns at slow
 

@@ -268,8 +268,14 @@ legalization kept all of them inside and the check passed (scratch session on th
 global-placement database). ``flow/place.tcl`` now replaces the blockage by the fence in the final
 revision only. Fence members: the 454 cells named ``u_noise.*`` and the unnamed logic that only
 feeds them or only they feed, 1,523 cells and 38,634 um2 in all (run final-place-2, a placement
-of the final revision's synthesized netlist with this flow; it stopped after legalization on a
-fault in the landing report, fixed before ca4a3e2).
+of the final revision's synthesized netlist with this flow; legalization and ``check_placement``
+passed, and the run then stopped in the landing report).
+
+The landing report read the fence's member list under the name ``members``, which the scan
+stitching reuses for its chains. That stopped final-place-2 and, since the report ran whenever the
+list was not empty, the placement of both revisions in the first release attempt (release-0, ca4a3e2,
+``TypeError in method 'dbu_to_microns'`` after 25 minutes). From fc474a7 the fence's variables carry
+their own names and the report runs only when a fence was made.
 
 Placement with the new electrical repair
 ----------------------------------------

@@ -353,3 +353,30 @@ produce the figure.
      - 0
      - ``-``
      - estimator placed at x 1547 to 1892 um, east of the held spine
+   * - place-9
+     - RTL of 2f27ffa, flow of ca4a3e2 (scan_mode freed for the electrical repair, 20% slew margin)
+     - placement
+     - +0.195
+     - 0.0
+     - ``-``
+     - ``-``
+     - ``-``
+     - 3,299 buffers in the last electrical repair (place-8: 3,163)
+   * - final-place-2
+     - final revision, flow of ca4a3e2 with the estimator fence
+     - placement
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 1,523 cells fenced to the spine, legalized and checked; stopped in the landing report
+   * - release-0
+     - clean clone of ca4a3e2, ``make signoff``
+     - placement of both revisions
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - stopped after 25 minutes by the landing report's variable name (fixed in fc474a7)
