@@ -136,8 +136,9 @@ The two revisions differ only in that unit and in the readback: a readback reque
 header set appends a noise word to the packet in the final revision (length 193 in the header), and
 the base ignores the bit. Its synthesized netlist has 76,913 standard cells against 75,016 for the base
 and fills 50.73% of the core with the SRAMs (own utilization check, run final-fp-1 on the patch of
-83b2620), against the limit of 54%. The estimator is placed in the spine between the west and middle
-columns, which the base holds at a placement density of 45% for it.
+83b2620), against the limit of 54%. The estimator is fenced to the spine between the west and middle
+columns, which the base leaves empty: all 1,523 of its fenced cells landed there, at x 922.56 to
+1,135.68 um and y 574.56 to 1,398.60 um (placement of run release-1).
 
 
 Scan and test
