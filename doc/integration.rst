@@ -53,27 +53,46 @@ Clocks
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 16 34 34
+   :widths: 14 12 12 31 31
 
-   * - Clock
+   * - Revision
+     - Clock
      - Period
      - Insertion delay, slow corner
      - Insertion delay, fast corner
-   * - ``core_clk``
+   * - Base
+     - ``core_clk``
      - 8.695 ns
-     - 3.48 ns (registers 3.26 to 3.79 ns)
-     - 1.73 ns (registers 1.62 to 1.96 ns)
-   * - ``host_clk``
+     - 3.546 ns (registers 3.319 to 3.871 ns)
+     - 1.909 ns (registers 1.784 to 2.181 ns)
+   * - Base
+     - ``host_clk``
      - 20 ns
-     - 3.44 ns (registers 3.28 to 3.58 ns)
-     - 1.56 ns (registers 1.48 to 1.64 ns)
+     - 3.523 ns (registers 3.358 to 3.840 ns)
+     - 1.697 ns (registers 1.610 to 1.847 ns)
+   * - Final
+     - ``core_clk``
+     - 8.695 ns
+     - 3.481 ns (registers 3.207 to 3.840 ns)
+     - 1.891 ns (registers 1.735 to 2.289 ns)
+   * - Final
+     - ``host_clk``
+     - 20 ns
+     - 3.547 ns (registers 3.488 to 3.822 ns)
+     - 1.661 ns (registers 1.601 to 1.837 ns)
 
 The figures are the mean clock arrival at the registers from the clock pin, with the spread of the
-registers, read by the tree stage's clock report on the base revision (run cts-8, flow of 4f3d558) with
-the wire capacitance that sign-off extracts at each corner. The SRAM clock pins lead the registers at
-their pins by 0.46 to 0.91 ns at slow, and the ``host_clk`` root is delayed until its registers arrive
-with those of ``core_clk`` at slow (within 0.04 ns). The figures of the final revision are measured on
-its own tree and are not yet recorded.
+registers, read by the own clock report (``scripts/clock_report.tcl``) on the routed and extracted
+database: the base's of run release-1 (clean clone of fc474a7), the final revision's of run final-k.
+At the typical corner sign-off reads a clock arrival of 1.913 ns for ``core_clk`` and 1.947 ns for
+``host_clk`` at the registers its port budgets refer to (base, release-1; 2.973 and 3.098 ns at slow,
+1.326 and 1.315 ns at fast). The SRAM clock pins lead the registers at their pins by a mean of 0.589
+to 0.912 ns at slow (base, release-1), and the ``host_clk`` root is delayed until its registers arrive
+with those of ``core_clk`` at slow (within 0.05 ns at the tree stage).
+
+Port budgets as met in sign-off (base, release-1): the ``fe_corr_*`` outputs have +2.010 ns of setup
+slack at slow and +0.146 ns of hold slack at fast against their 5.65 ns external delay; the inputs
+are timed within the block's setup and hold figures (worst setup +0.341 ns, an internal path).
 
 The ``fe_`` ports have 5.65 ns of external delay in each direction, which leaves 2.785 ns inside the
 block, counted from the mean arrival at the block's registers. The chip must therefore deliver the
@@ -98,8 +117,8 @@ block is its share, from the crossings down to the cells. The chip must keep its
 crossings within the rest of the 3%. A coarser chip grid than 200 um raises the block's share, and the
 analysis must then be repeated with the real pitch.
 
-The block's own share on the base revision's layout of signoff-2 was 0.132% (1.59 mV) of the supply
-on the workload, against the 3% per rail. The sources are the 850 crossings of the assumed TopMetal2
+The block's own share on the base revision's layout of release-1 was 0.105% (1.26 mV) of the supply
+on the workload, against the 3% per rail; on the final revision's layout of run final-k, 0.123% (1.47 mV). The sources are the 850 crossings of the assumed TopMetal2
 straps, generated from the floorplan's straps by ``make power-sources``.
 
 
@@ -144,8 +163,7 @@ columns, which the base leaves empty: all 1,523 of its fenced cells landed there
 Scan and test
 =============
 
-Eight scan chains of 2,070 flops each (16,560 flops in all, from the floorplan facts of the base's
-place-8) run from ``scan_in[7:0]`` to ``scan_out[7:0]``. One chain passes from ``host_clk`` to
+Eight scan chains of 2,070 flops each (16,560 flops in all, base, release-1; in the final revision 17,052 flops, 2,131 or 2,132 a chain, run final-k) run from ``scan_in[7:0]`` to ``scan_out[7:0]``. One chain passes from ``host_clk`` to
 ``core_clk`` through a lockup latch. In ``shift`` both clock ports carry the tester clock at 25 MHz,
 ``scan_mode`` = 1 holds the SRAM enables off and takes the reset synchronizers out of the path, and
 ``scan_en`` = 1 shifts. The own scan shift simulation passes a pattern through every chain.

@@ -283,3 +283,111 @@ Placement with the new electrical repair
 place-9 (base, flow of ca4a3e2 before the landing report fix, which does not touch the base): worst
 slack +0.195 ns at slow against +0.339 ns for place-8, TNS 0, 284 slew violations found by the
 last electrical repair (113 on place-8) and 3,299 buffers inserted (3,163).
+
+Release run release-1
+---------------------
+
+``make signoff`` on a clean clone of fc474a7 (build folder empty), both revisions side by side
+(``scripts/signoff_all.sh``): 12,800 s of wall time, status 1, then ``make views`` for the base.
+``runs/signoff.csv`` is the file that this run's ``--record`` wrote (both revisions' rows).
+
+Base revision: the stages ran through the GDS. Placement +0.195 ns, tree +0.115 ns, global route
++0.147 ns (hold -0.038 / -0.052 / -0.088 ns left to the ECO), detailed routing 0 markers; the
+routed database extracted before the ECO read +0.001 ns at slow. The ECO added 103 shift delay
+cells, 9 clock-pin buffers, 7 hold buffers, sized up 4 drivers, rerouted every signal net from the
+guides to 0 markers, and ran five antenna rounds (411, 17, 1, 1, 1 nets; one left). Verdict:
+
+::
+
+   SIGNOFF FAIL merope_rx (not signed off): 26 passed; failed: antenna, slack, clocks; not applicable: frozen, rebuilt, levels, faults, record
+
+======================================== ========================== ==========================
+Check                                    signoff-3                  release-1
+======================================== ========================== ==========================
+Setup, func slow / typical / fast        +0.182 / +1.602 / +2.022   +0.341 / +1.566 / +2.002
+Setup, shift slow                        +18.064                    +17.484
+Hold, func slow / typical / fast         -0.285 / -0.125 / -0.049   -0.211 / -0.088 / -0.031
+Hold, shift slow / typical / fast        -0.285 / -0.125 / -0.049   -0.210 / -0.088 / -0.031
+Electrical (slew, capacitance, fanout)   73 slew pins               pass, 19 of 19 items
+Clock-pin slew at typical                4 pins, 232.71 ps          7 pins, 261.69 ps
+Antenna                                  2 nets                     1 net, ratio 202.89
+DRC, LVS, routing, IR drop               pass, 0.105%               pass, 0.105% (1.26 mV)
+Power on the workload                    134.9 mW                   134.9 mW
+======================================== ========================== ==========================
+
+Worst setup path at slow (sign-off's ``setup.rpt``): ``ld_word[3]`` to
+``u_deinterleaver.deint_bank1.macro/A_ADDR[5]``, arrival 11.1186 ns, required 11.4598 ns, slack
++0.3411 ns. Worst hold path at slow, capture side (sign-off's ``hold.rpt``)::
+
+   339.0345  0.5445  0.4449  2.7329 ^ eco_clock_slew_251121/X (sg13g2_buf_4)
+    16.8221  0.1312  0.5223  3.2552 ^ u_deinterleaver.g_capture[2].u_clock_gate.cell/GCLK (sg13g2_slgcp_1)
+                             3.8265 ^ u_deinterleaver.g_capture[2].value[43]$_DFF_PN0_/CLK
+                    -0.2560  3.5788   library hold time
+                            -3.3683   data arrival time (u_decoder.u_loader.buffer[43] Q to SCD)
+                            -0.2105   slack (VIOLATED)
+
+Causes of the misses, read from the routed database:
+
+- Hold: the ECO's clock-pin repair put one ``buf_4`` (``eco_clock_slew_251121``) at the centroid of
+  the flagged sinks of ``delaynet_5_core_clk``: the clock gates of ``g_capture[0]``,
+  ``g_capture[2]`` and the write clock gate, up to 580 um apart. Its 339 fF load gives 0.54 ns of
+  slew and about 0.5 ns more capture latency on those gates, and the scan inputs behind them miss
+  hold. The ECO timed the new net without wire, so its own figures showed hold met (+0.089 ns at
+  slow at its global route). The reported worst paths are all behind this buffer. Fix (4950955): a
+  clock-pin buffer serves only sinks within the cluster diameter of each other; on release-1's
+  routed database the repair then makes 14 buffers where it made 9 (scratch session, not routed).
+- Clock-pin slew: the same cause; ``u_deinterleaver.g_queue[0]`` registers up to 190 um apart behind
+  one ECO buffer (261.69 ps at typical). Same fix.
+- Antenna: ``u_equalizer.u_scheduler.lt_error[52]`` at the input of the hold cell ``hold49566``
+  (x 913 um), at the west edge of the spine's blockage; each round added a diode, legalized 68 to
+  87 um north of the gate, and the ratio stayed at 202.89. Not fixed.
+- Own checks: scan shift, four-state run and utilization (50.15%) pass; the clock report fails on
+  ``writeback_hi``'s SRAM lead, 0.589 ns mean at slow against its band of 0.6 to 1.0 ns, and make
+  stopped there, so the hold-cell report and the bad-case runs of the own checks did not run in
+  this release run.
+
+Final revision: its first global route ended with 29 overflowed edges at the mouths of the channel
+between ``check_even`` and ``deint_bank0`` (``GRT-0116``), so the chain had no routed database: its
+sign-off run passed lock, design, size, bench (16 of 16), coverage (98.9% lines, 97.8% branches)
+and mutants (30 of 30, 19 of 20) and failed every layout check. ``make final-views`` was stopped by
+hand, since it was building the same failed route again. From a61fe8c a first global route with
+overflow is run again with less derating (``route_layer_adjustment_retry``).
+
+Final revision, continued (run final-k): a61fe8c's route stage from release-1's final tree database
+(placement and tree as in release-1, not a clean checkout), then ECO, GDS and the final sign-off
+configuration against release-1's base database. Figures in the README and below.
+
+Run final-k (final revision, not a clean checkout)
+--------------------------------------------------
+
+Route stage of a61fe8c on release-1's tree database of the final revision: the first global route
+again ended with 29 overflowed edges, the second pass with less derating had none; global route
++0.043 ns at slow (hold +0.113 / +0.079 / +0.050 ns); detailed routing 0 markers. Extracted before
+the ECO -0.385 ns at slow; the ECO (146 nets rerouted, three antenna rounds from 363 nets to none)
+brought the flow's own extraction to +0.437 ns. ``signoff run signoff/merope_rx_final.toml`` against
+release-1's base database was killed by the out-of-memory killer after 963 s (the sign-off process at
+13 GB, with release-1's sign-off and views running beside it). The checks that printed before it:
+
+- pass: lock, design, size, bench (16 of 16), structure, placement, antenna, crossings, grid,
+  parasitics, electrical, corners, slack (42 of 42), macros, frozen (pins, pin_order and outline
+  identical to the base), exceptions, constrained, sdc, gatesim, coverage, power, mutants, routing,
+  equiv;
+- fail: clocks, 5 clock pins over 150 ps at typical (173.19 ps at
+  ``u_deinterleaver.g_queue[0].value[6]/CLK``), the same ECO buffer fault as the base's;
+- not run: drc, lvs, ir, rtl, and the verdict and record.
+
+Worst paths read from its timing reports (ns): setup func +0.401 slow, +1.611 typical, +2.017 fast;
+shift +17.427, +18.162, +18.590; hold func +0.172, +0.131, +0.073; shift +0.224, +0.139, +0.073.
+LVS, IR drop and the RTL comparison then ran alone (``signoff run --only lvs,ir,rtl``, run
+final-k-only, 1,047 s): LVS clean (SRAMs as black boxes), IR drop 0.123% (1.47 mV), RTL comparison
+pass; its verdict "SIGNOFF PARTIAL merope_rx_final (not signed off): 3 passed; not run: ..." lists the
+rest as not run. DRC was not run on the final revision's layout.
+
+Own checks on final-k's database: scan shift through 8 chains of 2,131 and 2,132 flops (17,052),
+four-state run, utilization 50.73% of the core, hold cells (2 on macro inputs) pass; the clock
+report fails on ``writeback_lo``'s SRAM lead (0.558 ns mean at slow). ``make views`` wrote 13 files
+(``runs/views_final-k.txt``).
+
+Since two sign-off runs side by side with a release run's other work went over the memory, the final
+revision's sign-off run in ``make signoff`` now waits for the base's to end (the flows of the two
+revisions still run side by side).

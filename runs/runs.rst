@@ -380,3 +380,30 @@ produce the figure.
      - ``-``
      - ``-``
      - stopped after 25 minutes by the landing report's variable name (fixed in fc474a7)
+   * - release-1
+     - clean clone of fc474a7, ``make signoff`` (both revisions), ``make views``
+     - whole sign-off run, base
+     - +0.341
+     - 0.0
+     - -0.211 slow, -0.088 typ, -0.031 fast (scan inputs)
+     - 0
+     - 0 (kit deck)
+     - 7 clock pins, 1 antenna net; electrical met; 12,800 s; views 13 files
+   * - release-1 (final)
+     - same run, final revision
+     - global route
+     - ``-``
+     - ``-``
+     - ``-``
+     - 29 edges
+     - ``-``
+     - stopped at ``GRT-0116``; function checks of its sign-off run pass
+   * - final-k
+     - release-1's final tree database, route stage of a61fe8c, ECO, GDS, final sign-off
+     - whole sign-off run, final revision (not a clean checkout)
+     - +0.401
+     - 0.0
+     - +0.172 slow, +0.131 typ, +0.073 fast
+     - 0 (second pass)
+     - not run
+     - sign-off killed (out of memory) after 963 s; 5 clock pins; LVS clean, IR 0.123% (final-k-only)

@@ -1,15 +1,17 @@
 #!/usr/bin/env bash
 # Whole sign-off of both revisions, called by make signoff.
 # Each revision's chain (stages through the GDS, its sign-off configuration with --record, the own checks) runs
-# beside the other's, so that the two take about the time of one. The final revision's sign-off run waits for the
-# base's routed database, which its [frozen] check reads. A failed step does not stop the steps after it; the exit
+# beside the other's, so that the two flows take about the time of one. The final revision's sign-off run waits for
+# the base's sign-off run to end: its [frozen] check reads the base's routed database, and two sign-off runs side by
+# side with the other work of a release run went over the machine's memory (a sign-off process of 13 GB was killed
+# by the kernel in run final-k). A failed step does not stop the steps after it; the exit
 # status is 1 when any step failed. Each chain writes its output to build/signoff/<revision>.log, and the wall time
 # of the whole run with its commit goes to build/signoff/merope_rx.time.
 set -u
 make_cmd=${MAKE:-make}
 out=build/signoff
 mkdir -p "$out"
-rm -f "$out/base_routed.done"
+rm -f "$out/base_routed.done" "$out/base_signoff.done"
 start=$(date +%s)
 
 base_chain() {
@@ -17,6 +19,7 @@ base_chain() {
     $make_cmd gds || status=1
     touch "$out/base_routed.done"
     $make_cmd signoff-run || status=1
+    touch "$out/base_signoff.done"
     $make_cmd own-checks test-own-checks || status=1
     echo "signoff_all: merope_rx chain status $status"
     return $status
@@ -25,7 +28,7 @@ base_chain() {
 final_chain() {
     local status=0
     $make_cmd final-gds || status=1
-    while [ ! -e "$out/base_routed.done" ]; do sleep 30; done
+    while [ ! -e "$out/base_routed.done" ] || [ ! -e "$out/base_signoff.done" ]; do sleep 30; done
     $make_cmd final-signoff-run || status=1
     $make_cmd final-own-checks || status=1
     echo "signoff_all: merope_rx_final chain status $status"

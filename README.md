@@ -14,84 +14,112 @@ noise-variance estimator that can replace the host-written LLR scale. Its specif
 and testbench changes are the patch `eco/final.patch`, which `make final-src` applies to a copy of the
 base's sources in `build/final_rev/src`; the base's files stay as they are.
 
-![Routed layout](runs/routed.png)
+![Routed layout of the base](runs/routed.png)
 
-The picture is the routed base layout of run signoff-3 (RTL of 2f27ffa, stages of 4f3d558, ECO stage
-of 46a159d): standard cells in the horizontal spine and between the SRAM columns, the spine area
-between the west and middle columns held at low density for the final revision.
+The picture is the routed base layout of the release run release-1 (clean clone of fc474a7):
+standard cells between the SRAM columns and in the horizontal spine; the spine between the west and
+middle columns is empty in the base. The final revision's layout (run final-k) is in
+`runs/routed_final.png`, with the estimator in that spine.
+
+## Release
+
+The release run release-1 is `make signoff` on a clean clone of fc474a7 with an empty build folder,
+then `make views` (record in `runs/closure.rst`, section "Release run release-1"). It took 12,800 s
+for both revisions side by side. It did not produce a release:
+
+- the base went through every stage and its sign-off run; it is **not signed off** (verdict below);
+- the final revision's first global route overflowed (29 edges), so release-1 has no layout of it,
+  and `make final-views` could not run;
+- the own checks of the base stopped at the clock report (one SRAM lead under its band), so the
+  hold-cell report and the own checks' bad cases did not run in release-1 (they ran in CI).
+
+Release 1.0 is therefore **not tagged**. The fixes found by release-1 are committed after it
+(a61fe8c: a global route with overflow is run again with less derating; 4950955: clock-pin buffers
+only for sinks near each other). The final revision went on from release-1's tree database with
+a61fe8c's route stage (run final-k, not a clean checkout).
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in `runs/closure.rst`, table in
-`runs/runs.rst`). The README describes commit `d522feb` and its ancestors. The base RTL was frozen
-at `54a799c` with the outline; it has since changed twice, both times named in `doc/plan.rst`: the
-equalizer's error computation (f3588c2, 22 cell stages that were signoff-2's worst path) and a readback
-fault that lost a receiving channel's frame (2f27ffa). The latest whole sign-off run of the base is
-signoff-3: `signoff run signoff/merope_rx.toml --record` on the layout of 2f27ffa built stage by stage
-(not `make signoff` from a clean checkout), 3,514 s for the sign-off run. Its verdict: "SIGNOFF FAIL merope_rx (not signed off): 25 passed; failed: antenna, slack, record; open: clocks, electrical; not applicable: frozen, rebuilt, levels, faults" (record failed only on its stale pending row, which is removed; antenna and slack failed on misses that were not yet on the pending list, now listed).
+Figures come from the runs named in the last column: release-1 ran fc474a7, and final-k ran
+fc474a7's placement and tree with a61fe8c's later stages. The README describes commit 4950955 and
+its ancestors (4950955 changes only the clock-pin repair, which no run here has used). The base RTL was frozen at `54a799c` with the
+outline; it changed twice since, both named in `doc/plan.rst` (f3588c2, the equalizer's error
+computation; 2f27ffa, a readback fault).
 
-Base revision (`merope_rx`):
+Base revision (`merope_rx`), release-1 at fc474a7. Verdict: "SIGNOFF FAIL merope_rx (not signed off):
+26 passed; failed: antenna, slack, clocks; not applicable: frozen, rebuilt, levels, faults, record".
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow with OCV, routed and extracted | 8.695 ns, WNS >= 0 at sign-off | +0.182 ns at slow, +1.602 typical, +2.022 fast; shift +18.06 or more (signoff-2: -3.439 ns) | signoff-3 |
-| Hold at every corner, both modes | >= 0 | -0.285 ns slow, -0.125 ns typical, -0.049 ns fast, in `func` and `shift`, all on scan inputs of the deinterleaver's capture registers | signoff-3 |
-| Removal in shift | >= 0 | met (signoff-2: -0.033 ns) | signoff-3 |
-| Setup at each stage, slow, sign-off's RC | >= 0 before detailed routing | placement +0.339, tree +0.204, global route +0.087, routed +0.033 ns (own extraction) | place-8, cts-8, route-8 |
-| Cycles per rate-1/2 iteration at 8 node units | <= 600 | 517 from headers (516 steady state) | signoff-3 bench |
-| Sustained run length | < 50,000 cycles | 44,530 | signoff-3 bench |
-| Cells | about 31,000 (estimate) | 75,016 standard cells and 15 SRAMs synthesized at NODE_UNITS 8 (16,560 flip-flops) | signoff-3, place-8 |
-| Outline | 1.4:1, 50% at RTL freeze, <= 54% with the final drop | die 3080.64 x 2205.00 um, core 3060.48 x 2184.84 um; 50.06% synthesized | place-8 |
-| Coverage | 90% lines and branches | 98.9% lines, 97.7% branches | signoff-3 |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | mutants-4, signoff-3 |
-| Routing | no overflow, no marker, open or short | 0 overflow, 0 router markers | route-8, eco-8, signoff-3 |
-| Antenna | clean | 2 nets (ratio 214.43 and 291.62 against 200) | signoff-3 |
-| DRC (kit deck) | no marker | 0 markers (862 rules; density not checked) | signoff-3 |
-| LVS | clean | clean (SRAMs as black boxes) | signoff-3 |
-| Static IR drop | 3% per rail, sources at the assumed TopMetal2 crossings | 0.105% VDD (1.25 mV), 0.103% VSS | signoff-3 |
-| Power on the workload | reported | 134.9 mW at typical | signoff-3 |
-| Electrical limits | Liberty and SDC | 73 slew pins at slow (worst 3.14 ns against 2.507); SRAM pin limits and fanout met | signoff-3 |
-| Clock-pin slew | 150 ps at typical | 4 pins over, worst 232.71 ps at the lockup latch's gate | signoff-3 |
-| Equivalence, RTL, gate simulation, crossings | pass | pass | signoff-3 |
+| Core clock, setup with OCV, routed and extracted | 8.695 ns, WNS >= 0 | +0.341 ns slow, +1.566 typical, +2.002 fast; shift +17.48 or more | release-1 |
+| Hold at every corner, both modes | >= 0 | -0.211 ns slow (57 endpoints), -0.088 typical, -0.031 fast, the same in `shift`; the reported worst paths are scan inputs behind one ECO clock buffer | release-1 |
+| Removal and recovery | >= 0 | met in both modes at every corner | release-1 |
+| Setup at each stage, slow, sign-off's RC | >= 0 before detailed routing | placement +0.195, tree +0.115, global route +0.147, routed +0.001 ns (own extraction) | release-1 |
+| Cycles per rate-1/2 iteration at 8 node units | <= 600 | 517 from headers (516 steady state) | release-1 bench |
+| Sustained run length | < 50,000 cycles | 44,530 | release-1 bench |
+| Cells | about 31,000 (estimate) | 75,016 standard cells and 15 SRAMs synthesized (16,560 flip-flops) | release-1 |
+| Outline | 1.4:1, 50% at RTL freeze, <= 54% with the final drop | die 3080.64 x 2205.00 um; 50.15% synthesized (own utilization check) | release-1 |
+| Coverage | 90% lines and branches | 98.9% lines, 97.7% branches | release-1 |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | release-1 |
+| Routing | no overflow, marker, open or short | 0 overflow, 0 router markers, 0 opens and shorts | release-1 |
+| Antenna | clean | 1 net, ratio 202.89 against 200 | release-1 |
+| DRC (kit deck) | no marker | 0 markers (density not checked) | release-1 |
+| LVS | clean | clean (SRAMs as black boxes) | release-1 |
+| Static IR drop | 3% per rail, sources at the assumed TopMetal2 crossings | 0.105% (1.26 mV) | release-1 |
+| Power on the workload | reported | 134.9 mW at typical (clock network 61.7 mW) | release-1 |
+| Electrical limits | Liberty and SDC | met (19 of 19 items; signoff-3 had 73 slew pins) | release-1 |
+| Clock-pin slew | 150 ps at typical | 7 pins over, worst 261.69 ps | release-1 |
+| Equivalence, RTL, gate simulation, crossings | pass | pass | release-1 |
 
 Final revision (`merope_rx_final`):
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Bench, every base run with the bit clear and the estimator's directed runs | pass | 16 of 16 items | final-bench-2 |
-| Coverage | 90% lines and branches | 98.9% lines, 97.8% branches | final-covmut-1 |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | final-covmut-1 |
-| Synthesized size | about 2,500 cells more; <= 54% of the core | 76,928 cells (+1,897), 50.73% (own utilization check) | final-fp-1 |
-| Early sign-off on the synthesized netlist | no failure | SIGNOFF PARTIAL, 4 passed | CI (final-early) |
-| Setup at global route, slow | >= 0 | +0.142 ns, TNS 0, overflow 0 | final-route-1 |
-| Same outline and pins as the base | `[frozen]` pins, pin_order, outline | not run: no whole sign-off run of the final revision yet | |
+| Bench, every base run with the bit clear and the estimator's directed runs | pass | 16 of 16 items | release-1 |
+| Coverage | 90% lines and branches | 98.9% lines, 97.8% branches | release-1 |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | release-1 |
+| Cycles per iteration, sustained run | as the base | 517, 44,530 cycles | release-1 |
+| Synthesized size | <= 54% of the core | 76,913 cells, 50.64% at the floorplan | release-1 |
+| Estimator in the spine | between the west and middle columns | 1,523 of 1,523 fenced cells, x 922.56 to 1,135.68 um | release-1 (placement) |
+| Global route | no overflow | 29 overflowed edges on the first pass (release-1); 0 on the second (final-k) | release-1, final-k |
+| Setup, routed and extracted | WNS >= 0 | +0.401 ns slow, +1.611 typical, +2.017 fast; shift +17.43 or more | final-k |
+| Hold at every corner, both modes | >= 0 | +0.172 ns slow, +0.131 typical, +0.073 fast; shift +0.224, +0.139, +0.073 | final-k |
+| Same outline and pins as the base | `[frozen]` pins, pin_order, outline | pass, 3 of 3, against release-1's base database | final-k |
+| Antenna, electrical limits, routing, macros, grid | clean | pass | final-k |
+| Clock-pin slew | 150 ps at typical | 5 pins over, worst 173.19 ps (deinterleaver queue registers) | final-k |
+| Equivalence, gate simulation, crossings, power | pass | pass | final-k |
+| DRC, LVS, IR drop, RTL | as the base | LVS clean, IR drop 0.123% (1.47 mV), RTL pass; DRC not run | final-k, final-k-only |
+| Own checks | pass | scan shift through 8 chains (17,052 flops), four-state run, utilization 50.73%, hold cells (2 on macro inputs) pass; clock report fails on `writeback_lo`'s SRAM lead (0.558 ns mean at slow against its band of 0.6 to 1.0 ns) | final-k |
 
+Run final-k is not a clean checkout: it took release-1's placement and tree of the final revision,
+ran a61fe8c's route stage, the ECO, fill and GDS, and `signoff run signoff/merope_rx_final.toml`.
+That sign-off run was killed by the kernel's out-of-memory killer after 963 s (13 GB, while the
+release run's sign-off and views ran beside it), after 25 of its checks had printed their result and
+before DRC, LVS, IR drop and the RTL comparison; it wrote no verdict and no record.
+LVS, IR drop and the RTL comparison then ran alone on the same layout (`signoff run --only
+lvs,ir,rtl`, run final-k-only, 1,047 s, "SIGNOFF PARTIAL merope_rx_final (not signed off): 3
+passed; not run: ..."). DRC has not been run on the final revision's layout.
 
 ## State
 
-Closed in this pass:
-- setup at slow, the SRAM pin limits, clock fanout and removal in `shift`, measured by sign-off
-  (signoff-3), after the fixes at their causes recorded in `runs/closure.rst`: sign-off's RC in every
-  stage, positive margins, padded placement, no antenna diodes or wire limit at global route, SRAM pin
-  cells at the macro edges, clock repair in the tree stage, shift hold and removal before global
-  routing, an ECO that routes again from its guides;
-- two RTL changes (error computation, readback fault), the bench cases and mutant survivors behind
-  them, coverage and mutants run again;
-- the final revision's specification, design review rows R15 and R16, model, RTL and testbench as
-  `eco/final.patch`, with its function checks passing and its flow through global routing;
-- generated power sources and pin table, the views target (`make views`, tested on a routed base
-  database), integration notes for both revisions.
+Closed in this pass (records in `runs/closure.rst`):
+- setup at every corner and mode, removal and recovery, and every electrical limit (the unbuffered
+  `scan_mode` net, SRAM `A_BM` pins), measured by sign-off in release-1;
+- `make signoff` builds both revisions from a clean checkout side by side and records them;
+- the estimator fenced to the spine (the spine's blockage kept every cell out after legalization);
+- the final revision's global-route overflow (a second pass with less derating, a61fe8c).
 
 Open (each with its figure in `signoff/pending`):
-- hold on 44 scan inputs of the deinterleaver's capture registers after the ECO, caused by rerouting
-  the clock nets; the ECO keeps the clock wires from 4d50973, which has not run yet;
-- 73 slew pins at slow from antenna diodes added after the last slew repair, two antenna nets, and
-  the lockup latch's gate at 232.71 ps;
-- the final revision's layout has reached global routing only (the estimator landed east of the
-  spine held for it, at x 1547 to 1892 um, and needs a region of its own), and its whole sign-off run,
-  `[frozen]` check, views and the release are not done;
-- `make signoff` has not run from a clean checkout at this commit, so its wall time is not known;
-  release 1.0 is not tagged;
+- base: hold on 57 scan inputs and 7 clock pins over 150 ps, both traced to ECO clock-pin buffers
+  placed at the centroid of distant sinks; the clustering of 4950955 answers that cause but has not
+  run through a routed flow;
+- base: one antenna net at 202.89 against 200, beside the spine's blockage;
+- base: the own clock report's SRAM lead band (`writeback_hi` 0.589 ns against 0.6 ns at slow);
+- final revision: 5 clock pins over 150 ps at typical (the same ECO clock buffers), the own clock
+  report's SRAM lead band (`writeback_lo` 0.558 ns), no DRC run on its layout, and no whole
+  sign-off run with a verdict (final-k's was killed);
+- release 1.0: `make signoff` and the views of both revisions from one clean checkout of a commit
+  with these fixes, then the tag `v1.0`;
 - one surviving mutant of the default draw (`eq_scheduler.v` `result_valid` inverted), which changes
   nothing at the ports (`runs/mutants.rst`).
 
@@ -118,15 +146,18 @@ match nothing, macro placement, supply connections, `signoff run --early` on the
 `scripts/check_floorplan.py`, which is also run on a bad case that it must reject); the final
 revision's `lock,design,bench,coverage,mutants` on its patched copy and `signoff run --early` on its
 synthesized netlist; and the own checks on their bad cases. `.ci/run` installs what is missing and
-calls it. On a clean clone of 4d50973 with an empty HOME it printed "ci: 6 passed, 0 failed" after
-21 min 19 s on a loaded machine (function 438 s, flow 687 s, final revision 19 s and 131 s).
+calls it. On a clean clone of a1dacfb with an empty HOME it printed "ci: 6 passed, 0 failed" after
+1,737 s (29 min) on a machine busy with the release run and the final revision's sign-off run;
+on 4d50973 it took 21 min 19 s.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`,
 `make finish`, `make gds` (databases in `build/flow/<stage>/`), and the same with a `final-` prefix
 for the final revision (in `build/final_rev/flow/<stage>/`). `make signoff` rebuilds both revisions
-from a clean checkout, runs `signoff run` with `--record` on `signoff/merope_rx.toml` and
-`signoff/merope_rx_final.toml` and the own checks on each, and writes its wall time and commit to
-`build/signoff/merope_rx.time`. `make views` and `make final-views` write the hand-off views of a
+from a clean checkout, the two side by side (`scripts/signoff_all.sh`), runs `signoff run` with
+`--record` on `signoff/merope_rx.toml` and `signoff/merope_rx_final.toml` and the own checks on
+each, and writes its wall time and commit to `build/signoff/merope_rx.time` (logs in
+`build/signoff/<revision>.log`). The final revision's sign-off run waits for the base's, since two
+side by side with the rest of a release run went over the machine's 47 GB (run final-k). `make views` and `make final-views` write the hand-off views of a
 revision to its `views/` folder. `make power-sources` writes the `[power]` table of
 `signoff/merope_rx.common.toml`, and `make pin-table` writes `doc/pins.rst`.
 `python3 tests/make_cases.py` regenerates the bench vectors from the model; `python3 -m
