@@ -41,8 +41,10 @@ a61fe8c's route stage (run final-k, not a clean checkout).
 ## Targets and results
 
 Figures come from the runs named in the last column: release-1 ran fc474a7, and final-k ran
-fc474a7's placement and tree with a61fe8c's later stages. The README describes commit 4950955 and
-its ancestors (4950955 changes only the clock-pin repair, which no run here has used). The base RTL was frozen at `54a799c` with the
+fc474a7's placement and tree with a61fe8c's later stages. The README describes the commit that
+last changed it and its ancestors; two flow changes in them postdate every run named here and have
+not run: the clock-pin repair's clustering (4950955) and the order of the two sign-off runs in
+`scripts/signoff_all.sh` (5dfb62d). The base RTL was frozen at `54a799c` with the
 outline; it changed twice since, both named in `doc/plan.rst` (f3588c2, the equalizer's error
 computation; 2f27ffa, a readback fault).
 
