@@ -148,9 +148,8 @@ match nothing, macro placement, supply connections, `signoff run --early` on the
 `scripts/check_floorplan.py`, which is also run on a bad case that it must reject); the final
 revision's `lock,design,bench,coverage,mutants` on its patched copy and `signoff run --early` on its
 synthesized netlist; and the own checks on their bad cases. `.ci/run` installs what is missing and
-calls it. On a clean clone of a1dacfb with an empty HOME it printed "ci: 6 passed, 0 failed" after
-1,737 s (29 min) on a machine busy with the release run and the final revision's sign-off run;
-on 4d50973 it took 21 min 19 s.
+calls it. On a clean clone of 4ac3ec5 with an empty HOME it printed "ci: 6 passed, 0 failed" after
+1,311 s (21 min 51 s) on an otherwise idle machine; on a1dacfb, beside the release run, 1,737 s.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`,
 `make finish`, `make gds` (databases in `build/flow/<stage>/`), and the same with a `final-` prefix
