@@ -214,21 +214,16 @@ read_sdc $::env(FUNC_SDC)
 estimate_parasitics -placement
 
 # SRAM LEAD
-# Each macro is held against the registers that capture its read data, since those sit at its pins. Delay cells go
-# in ahead of its clock buffer until it leads them by no more than the target at slow.
-proc capture_clock_pins {net} {
-    set found {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match sg13g2_buf* $master] || [string match sg13g2_dlygate* $master]} {
-            set found [concat $found [capture_clock_pins [[$inst findITerm X] getNet]]]
-        } elseif {[$inst findITerm CLK] ne "NULL"} {
-            lappend found [get_pins "[$inst getName]/CLK"]
-        }
-    }
-    return $found
+# Each macro is held against the registers at its pins: those that drive its inputs (the lead covers the macro's
+# input hold) and those that capture its read data. This is the reference of the own clock report, which judges
+# the lead against its band; release-1's tree stage held the read-data captures alone, at 0.763 ns for
+# writeback_hi, while the same database read 0.589 ns against all of them. Delay cells go in ahead of the
+# macro's clock buffer until it leads them by no more than the target at slow.
+proc register_clock_pin {pin} {
+    if {[get_property $pin is_port]} { return "" }
+    set inst [get_cells -of_objects $pin]
+    if {[string match RM_* [get_property $inst ref_name]]} { return "" }
+    return [get_pins -quiet [get_full_name $inst]/CLK]
 }
 
 proc slow_arrival {pin} {
@@ -238,11 +233,26 @@ proc slow_arrival {pin} {
 set capture_pins {}
 foreach entry $sram_macros {
     lassign $entry inst short_name
-    set pins {}
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set pins [concat $pins [capture_clock_pins [$iterm getNet]]] }
+    set names {}
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+        set pin_name [get_property $pin lib_pin_name]
+        if {[string match *_CLK $pin_name]} continue
+        if {[get_property $pin direction] eq "input"} {
+            foreach start [get_fanin -to $pin -startpoints_only -flat] {
+                set clock_pin [register_clock_pin $start]
+                if {$clock_pin ne ""} { lappend names [get_full_name $clock_pin] }
+            }
+        } elseif {[string match *DOUT* $pin_name]} {
+            foreach end [get_fanout -from $pin -endpoints_only -flat] {
+                set clock_pin [register_clock_pin $end]
+                if {$clock_pin ne ""} { lappend names [get_full_name $clock_pin] }
+            }
+        }
     }
-    dict set capture_pins $short_name $pins
+    set names [lsort -unique $names]
+    if {![llength $names]} { error "sram lead: $short_name has no registers at its pins" }
+    dict set capture_pins $short_name [lmap name $names {get_pins $name}]
+    puts [format "sram lead: %-18s held against %d registers" $short_name [llength $names]]
 }
 
 proc macro_leads {} {

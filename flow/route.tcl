@@ -13,6 +13,20 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
+# SPINE
+# The base revision's spine keeps its partial blockage through placement, so that its logic leaves the spine to the
+# estimator as in the final revision. Legalization treats that blockage as a full one, so a cell added from here on
+# (hold buffers, diodes) beside the spine was legalized away from its pin: in release-1 an antenna diode for a gate at
+# the spine's west edge landed 68 to 87 um away, and the net stayed over the ratio after five ECO rounds. From the
+# routing stage on, the blockage has served its purpose and goes. The final revision has an exclusive fence there
+# instead, which stays.
+foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] == $spine_max_density} {
+        odb::dbBlockage_destroy $blockage
+        puts "route: the spine's placement blockage is removed"
+    }
+}
+
 # SHIFT HOLD AND REMOVAL
 # route_shift.tcl listed the shift-mode hold and removal misses of the tree stage's database. They are padded before
 # global routing, so that its repairs see the delay cells.
