@@ -80,7 +80,7 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/cts/$(DESIGN).odb flow/route.tcl flow/rou
 ECO_ROUNDS ?= 1
 
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/route/$(DESIGN).odb flow/extract.tcl flow/eco_shift.tcl flow/eco.tcl flow/read_views.tcl \
-		flow/shift_list.tcl flow/shift_read.tcl flow/shift_pad.tcl flow/clock_repair.tcl flow/rc.tcl \
+		flow/shift_list.tcl flow/shift_read.tcl flow/shift_pad.tcl flow/clock_repair.tcl flow/antenna_diodes.tcl flow/rc.tcl \
 		flow/settings.tcl $(FUNC_SDC) $(SHIFT_SDC)
 	mkdir -p $(@D)/round0 $(LOGS)
 	cp $< $(@D)/round0/$(DESIGN).odb

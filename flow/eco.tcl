@@ -174,9 +174,16 @@ if {$eco_timing} {
 
 # ANTENNAS
 set rounds 0
-while {[check_antennas] > 0 && $rounds < $eco_antenna_rounds} {
+source $::env(FLOW_DIR)/antenna_diodes.tcl
+while {[check_antennas -report_file $out/antenna_round.rpt] > 0 && $rounds < $eco_antenna_rounds} {
+    set violations [antenna_violations $out/antenna_round.rpt]
     repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin
+    global_route -start_incremental
+    foreach net [antenna_diodes_to_gates $violations] {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
     global_connect
+    global_route -end_incremental
     detailed_route -output_drc $out/route_drc.rpt -droute_end_iter 64 -verbose 1
     incr rounds
 }

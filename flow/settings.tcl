@@ -88,6 +88,7 @@ set clock_max_fanout 8           ;# the Liberty fanout limit, which binds clock 
 # ROUTING
 set antenna_diode sg13g2_antennanp
 set antenna_ratio_margin 10
+set antenna_diode_distance_max 20  ;# um from a repair diode to the nearest gate of its net; 97 diodes of release-2's base were farther, up to 134.6 um
 set route_layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set route_layer_adjustment_retry {Metal2 0.55 Metal3 0.4 Metal4 0.1 Metal5 0.1} ;# after a first pass with overflow
 

@@ -391,3 +391,61 @@ report fails on ``writeback_lo``'s SRAM lead (0.558 ns mean at slow). ``make vie
 Since two sign-off runs side by side with a release run's other work went over the memory, the final
 revision's sign-off run in ``make signoff`` now waits for the base's to end (the flows of the two
 revisions still run side by side).
+
+
+==========================
+Closure of the base, pass 3
+==========================
+
+Causes read from release-1 and fixed before the second release run (release-2, 9348bdf):
+
+- Own clock report, SRAM lead. The report runs on the tree stage's database (``CLOCK_DATABASE``), not on
+  the routed one: release-1's figure of 0.589 ns for ``writeback_hi`` is a placement estimate, as is
+  final-k's 0.558 ns for ``writeback_lo``. The tree stage held each macro's lead against the registers
+  that capture its read data (0.763 ns for ``writeback_hi``), the report against every register at
+  the macro's pins, those that drive its inputs too. The comment of ``sram_lead_target`` says the
+  lead covers the macro's input hold, so the input drivers belong in the reference. From 9348bdf the
+  tree stage collects the same registers as the report (fan-in start points of every input pin, fan-out
+  end points of the read-data pins). Run cts-t: 9348bdf's tree stage on release-1's placed database
+  (scratch build, 8 threads): the same register counts as the report for every macro (86 to 416),
+  76 delay cells where release-1 had 82, setup +0.115 ns and hold +0.103 ns at slow as in release-1;
+  the own clock report on its database passes at slow with leads of 0.693 to 0.912 ns (release-1:
+  0.589 to 0.912 ns) and at fast.
+- Antenna. The base keeps the spine's partial blockage through placement. Legalization treats it as a
+  full blockage, so a cell added later beside the spine lands away from its pin: the diode for
+  ``hold49566`` at the spine's west edge, 68 to 87 um from the gate, in each of the ECO's five rounds.
+  From 9348bdf the route stage removes that blockage; the final revision has its exclusive fence
+  there instead, which stays. Not tried before release-2.
+- Hold and clock-pin slew: the clustering of 4950955 runs for the first time in release-2.
+- ``make signoff``: the own checks run with ``-k``, so that a failing check no longer hides the
+  others (release-1 stopped at the clock report), and neither the own checks nor the views run when
+  a revision has no routed database (in release-1 they would have rebuilt the failed flow). Each
+  chain builds its revision's views (``make views``, ``make final-views``): the final's while the
+  base's sign-off run goes on, the base's while the final's does.
+
+Antenna, after release-2
+------------------------
+
+Release-2's base ECO ended its five antenna rounds as release-1's did (399, 23, 2, 2, 2 nets; one
+left, ``u_equalizer.u_scheduler.lt_error[52]`` at ``hold49554/A``, Metal2 ratio 227.51 against 200),
+with the spine's blockage gone. Read from its ECO database: the hold cell stands at x 912.96,
+y 1345.68 um, between its driver (``lt_error[52]`` Q at y 1236) and its load (``op_error[20]`` D at
+x 1009, y 1421); the Metal2 wire from y 1236.9 to 1360.8 at its input joins the driver only through
+Metal3, and the net's five repair diodes stand at x 912.96 to 913.44, y 1413.72 to 1432.62 um: 68 to
+87 um north in the same column, at the first free sites above and below the gate, while the sites
+east of the cell were free. They join the net on Metal4 and protect nothing at the gate. So
+``repair_antennas`` legalizes its diodes along the gate's column, and the blockage was not the cause.
+
+Fix (``flow/antenna_diodes.tcl``, sourced by the ECO's antenna loop): after each round's
+``repair_antennas``, every repair diode on a net that the round's report lists as violating, and that
+stands more than 20 um (``antenna_diode_distance_max``) from the nearest violating gate of its net, is
+put on that gate and legalized with every other cell locked; its net's wires go and the net is routed
+again (incremental global route, then the round's detailed route).
+
+- ant-t (scratch, on release-2's base ECO database): the first form moved every repair diode more
+  than 20 um from the nearest gate of its net, 97 of them (up to 134.6 um, 38.6 um after): the net
+  was mended, and three other nets went over the ratio (284.56, 217.74 and one more), their diodes now
+  beside a gate that was not the violating one.
+- ant-t2 (scratch, same database, one round of the loop as committed): 6 diodes of the one violating
+  net moved from up to 97.4 um to 7.2 um from ``hold49554``; detailed routing 0 markers; check_antennas
+  0 nets. Not yet run inside a whole ECO stage.
