@@ -51,48 +51,57 @@ in ``pins.rst``, generated from the floorplan (``make pin-table``). Port functio
 Clocks
 ======
 
+Insertion delay is the mean clock arrival, from the clock pin, at the registers that the port budgets
+refer to, as sign-off reads it on the routed and extracted layout of the release run release-2
+(clean clone of 9348bdf), one corner at a time.
+
 .. list-table::
    :header-rows: 1
-   :widths: 14 12 12 31 31
+   :widths: 14 12 12 20 20 20
 
    * - Revision
      - Clock
      - Period
-     - Insertion delay, slow corner
-     - Insertion delay, fast corner
+     - Slow corner
+     - Typical corner
+     - Fast corner
    * - Base
      - ``core_clk``
      - 8.695 ns
-     - 3.546 ns (registers 3.319 to 3.871 ns)
-     - 1.909 ns (registers 1.784 to 2.181 ns)
+     - 3.048 ns
+     - 1.961 ns
+     - 1.359 ns
    * - Base
      - ``host_clk``
      - 20 ns
-     - 3.523 ns (registers 3.358 to 3.840 ns)
-     - 1.697 ns (registers 1.610 to 1.847 ns)
+     - 3.139 ns
+     - 1.976 ns
+     - 1.337 ns
    * - Final
      - ``core_clk``
      - 8.695 ns
-     - 3.481 ns (registers 3.207 to 3.840 ns)
-     - 1.891 ns (registers 1.735 to 2.289 ns)
+     - 2.968 ns
+     - 1.901 ns
+     - 1.310 ns
    * - Final
      - ``host_clk``
      - 20 ns
-     - 3.547 ns (registers 3.488 to 3.822 ns)
-     - 1.661 ns (registers 1.601 to 1.837 ns)
+     - 3.262 ns
+     - 2.053 ns
+     - 1.387 ns
 
-The figures are the mean clock arrival at the registers from the clock pin, with the spread of the
-registers, read by the own clock report (``scripts/clock_report.tcl``) on the routed and extracted
-database: the base's of run release-1 (clean clone of fc474a7), the final revision's of run final-k.
-At the typical corner sign-off reads a clock arrival of 1.913 ns for ``core_clk`` and 1.947 ns for
-``host_clk`` at the registers its port budgets refer to (base, release-1; 2.973 and 3.098 ns at slow,
-1.326 and 1.315 ns at fast). The SRAM clock pins lead the registers at their pins by a mean of 0.589
-to 0.912 ns at slow (base, release-1), and the ``host_clk`` root is delayed until its registers arrive
-with those of ``core_clk`` at slow (within 0.05 ns at the tree stage).
+Those port registers stand within 0.210 ns (``core_clk``, limit 0.5) and 0.136 ns (``host_clk``,
+limit 0.6) of that mean at slow in the base (sign-off's port skew, release-2); in the final revision within 0.339 ns and 0.049 ns. Over all
+registers, the own clock report reads the tree stage's database with placement-estimated wires: in
+the base of release-2, ``core_clk`` registers at 3.255 to 3.786 ns at slow, and the SRAM clock pins
+lead the registers at their pins by a mean of 0.693 to 0.912 ns at slow (the band is 0.6 to 1.0 ns);
+in the final revision, ``core_clk`` registers at 3.207 to 3.813 ns and leads of 0.617 to 0.926 ns. The ``host_clk`` root is delayed until its registers arrive with those of ``core_clk`` at
+slow (within 0.05 ns at the tree stage).
 
-Port budgets as met in sign-off (base, release-1): the ``fe_corr_*`` outputs have +2.010 ns of setup
-slack at slow and +0.146 ns of hold slack at fast against their 5.65 ns external delay; the inputs
-are timed within the block's setup and hold figures (worst setup +0.341 ns, an internal path).
+Port budgets as met in sign-off (release-2): the ``fe_corr_*`` outputs have +2.013 ns of setup slack
+at slow and +0.128 ns of hold slack at fast in the base (+1.564 ns and +0.128 ns in the final revision), against their 5.65 ns external
+delay; the inputs are timed within the block's setup and hold figures (worst setup +0.387 ns in the
+base, an internal path).
 
 The ``fe_`` ports have 5.65 ns of external delay in each direction, which leaves 2.785 ns inside the
 block, counted from the mean arrival at the block's registers. The chip must therefore deliver the
@@ -117,8 +126,8 @@ block is its share, from the crossings down to the cells. The chip must keep its
 crossings within the rest of the 3%. A coarser chip grid than 200 um raises the block's share, and the
 analysis must then be repeated with the real pitch.
 
-The block's own share on the base revision's layout of release-1 was 0.105% (1.26 mV) of the supply
-on the workload, against the 3% per rail; on the final revision's layout of run final-k, 0.123% (1.47 mV). The sources are the 850 crossings of the assumed TopMetal2
+The block's own share on the base revision's layout of release-2 was 0.105% (1.26 mV) of the supply
+on the workload, against the 3% per rail; on the final revision's layout of release-2, 0.123% (1.48 mV). The sources are the 850 crossings of the assumed TopMetal2
 straps, generated from the floorplan's straps by ``make power-sources``.
 
 
@@ -154,16 +163,15 @@ keeps the host-written scale in both revisions.
 The two revisions differ only in that unit and in the readback: a readback request with bit 0 of its
 header set appends a noise word to the packet in the final revision (length 193 in the header), and
 the base ignores the bit. Its synthesized netlist has 76,913 standard cells against 75,016 for the base
-and fills 50.73% of the core with the SRAMs (own utilization check, run final-fp-1 on the patch of
-83b2620), against the limit of 54%. The estimator is fenced to the spine between the west and middle
+and fills 50.73% of the core with the SRAMs (own utilization check, release-2), against the limit of 54%. The estimator is fenced to the spine between the west and middle
 columns, which the base leaves empty: all 1,523 of its fenced cells landed there, at x 922.56 to
-1,135.68 um and y 574.56 to 1,398.60 um (placement of run release-1).
+1,135.68 um and y 574.56 to 1,398.60 um (placement of release-2, the same as release-1's).
 
 
 Scan and test
 =============
 
-Eight scan chains of 2,070 flops each (16,560 flops in all, base, release-1; in the final revision 17,052 flops, 2,131 or 2,132 a chain, run final-k) run from ``scan_in[7:0]`` to ``scan_out[7:0]``. One chain passes from ``host_clk`` to
+Eight scan chains of 2,070 flops each (16,560 flops in all, base, release-2; in the final revision 17,052 flops, 2,131 or 2,132 a chain, release-2) run from ``scan_in[7:0]`` to ``scan_out[7:0]``. One chain passes from ``host_clk`` to
 ``core_clk`` through a lockup latch. In ``shift`` both clock ports carry the tester clock at 25 MHz,
 ``scan_mode`` = 1 holds the SRAM enables off and takes the reset synchronizers out of the path, and
 ``scan_en`` = 1 shifts. The own scan shift simulation passes a pattern through every chain.

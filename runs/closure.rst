@@ -423,10 +423,99 @@ Causes read from release-1 and fixed before the second release run (release-2, 9
   chain builds its revision's views (``make views``, ``make final-views``): the final's while the
   base's sign-off run goes on, the base's while the final's does.
 
+Release run release-2
+---------------------
+
+``make signoff`` on a clean clone of 9348bdf (build folder empty), both revisions side by side
+(``scripts/signoff_all.sh``, now with the views and ``-k`` on the own checks): 19,313 s of wall time,
+status 1.
+``runs/signoff.csv`` is the file that this run's ``--record`` wrote (both revisions' rows).
+
+Base revision. Placement +0.195 ns and tree +0.115 ns at slow, as in release-1 (the same database up
+to the tree's SRAM lead, 76 delay cells where release-1 had 82); global route +0.100 ns (hold
+-0.058 / -0.067 / -0.099 ns left to the ECO), detailed routing 0 markers; extracted before the ECO
+-0.062 ns at slow. The ECO made 11 clock-pin buffers, each for sinks within 60 um of each other (3
+for the three clock gates that release-1's one buffer served), sized up 3 drivers, rerouted every
+signal net to 0 markers and ran five antenna rounds (399, 23, 2, 2, 1 nets; one left); the finish stage's own
+extraction read +0.603 ns of setup at slow and +0.017 ns of hold at fast. Verdict:
+
+::
+
+   SIGNOFF FAIL merope_rx (not signed off): 26 passed; failed: slack, clocks; open: antenna; not applicable: frozen, rebuilt, levels, faults, record
+
+======================================== ========================== ==========================
+Check                                    release-1                  release-2
+======================================== ========================== ==========================
+Setup, func slow / typical / fast        +0.341 / +1.566 / +2.002   +0.387 / +1.554 / +1.995
+Setup, shift slow / typical / fast       +17.484 or more            +17.836 / +18.431 / +18.764
+Hold, func slow / typical / fast         -0.211 / -0.088 / -0.031   +0.115 / +0.117 / +0.063
+Hold, shift slow / typical / fast        -0.210 / -0.088 / -0.031   +0.115 / +0.089 / +0.063
+Electrical (slew, capacitance, fanout)   pass, 19 of 19             pass, 19 of 19
+Clock-pin slew at typical                7 pins, 261.69 ps          met
+Antenna                                  1 net, 202.89              1 net, 227.51
+DRC, LVS, routing, IR drop               pass, 0.105%               pass, 0.105% (1.26 mV)
+Power on the workload                    134.9 mW                   134.9 mW
+Own checks                               clock report failed        all pass
+======================================== ========================== ==========================
+
+``slack`` and ``clocks`` fail only on the release commit's pending rows for release-1's hold and
+clock-pin misses: "nothing fails under the pending row merope_rx:slack:hold/func/*: remove the
+row", and the same for ``hold/shift/*`` and ``clocks:slew/*``. Every timing and clock item itself
+passed. The rows are removed after the release.
+
+Worst setup path at slow (sign-off's ``setup.rpt``): ``u_decoder.read_address[0]`` to
+``u_decoder.gen_bank[1].gen_odd.posterior1_hi.macro/A_MEN`` through two ``buf_1`` repeaters of fanout
+8, arrival 9.6054 ns, required 9.9924 ns, slack +0.3870 ns. Port budgets: ``fe_corr_*`` outputs
++2.013 ns setup at slow and +0.128 ns hold at fast; port skew 0.210 ns (``core_clk``, limit 0.5)
+and 0.136 ns (``host_clk``, limit 0.6) at slow.
+
+Own checks of the base (``make -k own-checks test-own-checks``): scan shift through 8 chains of
+2,070 flops (16,560) PASS; four-state run PASS; utilization 50.15% of the core (75,016 cells,
+1.4155 mm2, and 15 SRAMs, 1.9318 mm2) PASS; clock report PASS at slow (SRAM leads 0.693 to 0.912 ns,
+``fe_`` registers -0.114 to -0.049 ns from the mean) and at fast; hold cells PASS (0 of 2,021 on
+macro inputs); each check failed on its bad case. ``make views`` wrote 13 files
+(``runs/views_release-2.txt``).
+
+Final revision. Placement +0.220 ns at slow, the estimator's 1,523 fenced cells all in the spine
+(x 922.56 to 1,135.68 um); the first global route had 17 congested edges and the second, with less
+derating, none; global route +0.066 ns; extracted before the ECO -0.309 ns at slow; the ECO made 9
+clock-pin buffers by cluster and two antenna rounds (362 and 13 nets; none left); the finish stage's own
+extraction read +0.483 ns at slow, hold -0.025 ns at slow and +0.028 ns at fast (sign-off: +0.073 and
++0.062 ns). ``make final-views`` wrote 13 files while the base's sign-off run went on
+(``runs/views_final_release-2.txt``). Verdict:
+
+::
+
+   SIGNOFF FAIL merope_rx_final (not signed off): 29 passed; failed: clocks; not applicable: rebuilt, levels, faults, record
+
+``clocks`` fails only on the release commit's pending row for final-k's clock-pin misses ("nothing
+fails under the pending row merope_rx_final:clocks:slew/*: remove the row"). Worst slack (ns),
+setup / hold: func slow +0.288 / +0.073, typical +1.595 / +0.087, fast +2.011 / +0.062; shift slow
++17.528 / +0.178, typical +18.216 / +0.136, fast +18.625 / +0.062. ``frozen``: pins, pin_order and
+outline identical to release-2's base. DRC 0 markers, LVS clean, IR drop 0.123% (1.48 mV), power
+135.3 mW, antenna 0 nets, electrical 19 of 19, coverage 98.9% / 97.8%, mutants 30 of 30 and 19 of
+20. Port budgets: ``fe_corr_*`` +1.564 ns setup at slow, +0.128 ns hold at fast; port skew 0.339 ns
+(``core_clk``) and 0.049 ns (``host_clk``) at slow.
+
+Own checks of the final revision (``make -k final-own-checks``): scan shift through 8 chains of 2,131
+or 2,132 flops (17,052), four-state run, utilization 50.73% (76,913 cells, 1.4542 mm2, with the SRAMs),
+clock report at slow (SRAM leads 0.617 to 0.926 ns) and fast, hold cells (1 of 1,630 on macro
+inputs): all pass.
+
+Pending rows after release-2 (run check-head)
+---------------------------------------------
+
+``signoff/pending`` after the release lost the rows under which nothing failed in release-2 (the
+base's hold in both modes and clock-pin slew, the final's clock-pin slew) and the base's antenna row
+(see below). Run check-head: that configuration, ``signoff run --only slack,clocks`` of each
+revision on release-2's databases (not a clean checkout, no record): "SIGNOFF PARTIAL merope_rx (not
+signed off): 2 passed" (slack 42 of 42, clocks 16 of 16) and "SIGNOFF PARTIAL merope_rx_final (not
+signed off): 2 passed" (slack 42 of 42, clocks 16 of 16).
+
 Antenna, after release-2
 ------------------------
 
-Release-2's base ECO ended its five antenna rounds as release-1's did (399, 23, 2, 2, 2 nets; one
+Release-2's base ECO ended its five antenna rounds as release-1's did (399, 23, 2, 2, 1 nets at their starts; one
 left, ``u_equalizer.u_scheduler.lt_error[52]`` at ``hold49554/A``, Metal2 ratio 227.51 against 200),
 with the spine's blockage gone. Read from its ECO database: the hold cell stands at x 912.96,
 y 1345.68 um, between its driver (``lt_error[52]`` Q at y 1236) and its load (``op_error[20]`` D at

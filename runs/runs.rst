@@ -407,3 +407,48 @@ produce the figure.
      - 0 (second pass)
      - not run
      - sign-off killed (out of memory) after 963 s; 5 clock pins; LVS clean, IR 0.123% (final-k-only)
+   * - cts-t
+     - release-1's placed database, tree stage of 9348bdf (scratch build)
+     - tree
+     - +0.115
+     - 0.0
+     - +0.103
+     - ``-``
+     - ``-``
+     - own clock report passes at slow, SRAM leads 0.693 to 0.912 ns (release-1: 0.589 to 0.912)
+   * - release-2
+     - clean clone of 9348bdf, ``make signoff`` (both revisions and their views)
+     - whole sign-off run, base
+     - +0.387
+     - 0.0
+     - +0.115 slow, +0.117 typ, +0.063 fast
+     - 0
+     - 0 (kit deck)
+     - hold, clock pins and electrical met; 1 antenna net (227.51); own checks pass; views 13 files
+   * - ant-t, ant-t2
+     - release-2's base ECO database, one antenna round of 74159db (ant-t2) and of a first form (ant-t)
+     - antenna round (scratch)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ant-t2: the last net clean, 0 router markers; ant-t: 3 other nets over the ratio
+   * - check-head
+     - release-2's databases, ``signoff/pending`` after the release, ``signoff run --only slack,clocks``
+     - sign-off checks (not a clean checkout)
+     - +0.387 (base), +0.288 (final)
+     - 0.0
+     - +0.063 (base), +0.062 (final), fast
+     - ``-``
+     - ``-``
+     - slack 42 of 42 and clocks 16 of 16 pass for each revision without the stale rows
+   * - release-2 (final)
+     - same run, final revision
+     - whole sign-off run, final revision
+     - +0.288
+     - 0.0
+     - +0.073 slow, +0.087 typ, +0.062 fast
+     - 0 (second pass)
+     - 0 (kit deck)
+     - frozen passes; clocks fail only on a stale pending row; own checks pass; views 13 files; 19,313 s for both
