@@ -112,13 +112,16 @@ VIEWS := $(BUILD)/views
 views: $(VIEWS)/manifest.txt
 
 $(VIEWS)/manifest.txt: $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).gds flow/views_layout.tcl flow/views_timing.tcl \
-		flow/views_sdc.tcl flow/extract.tcl flow/read_views.tcl flow/settings.tcl scripts/views_manifest.py $(FUNC_SDC) $(SHIFT_SDC)
+		flow/views_sdc.tcl flow/extract.tcl flow/read_views.tcl flow/settings.tcl scripts/views_manifest.py scripts/lef_antenna.py \
+		$(FUNC_SDC) $(SHIFT_SDC)
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS) $(LOGS)
 	cp $(BUILD)/final/$(DESIGN).gds $(VIEWS)/
 	grep -v '^set_driving_cell' $(FUNC_SDC) > $(VIEWS)/$(DESIGN)_func_model.sdc
 	! grep -q set_driving_cell $(VIEWS)/$(DESIGN)_func_model.sdc
 	$(OPENROAD) flow/views_layout.tcl 2>&1 | tee $(LOGS)/views_layout.log | { grep -E '^(views|Error|\[ERROR)' || true; }
+	openroad -no_splash -python -exit scripts/lef_antenna.py collect $< $(LOGS)/pin_antenna.json > $(LOGS)/views_lef_antenna.log 2>&1
+	python3 scripts/lef_antenna.py annotate $(VIEWS)/$(DESIGN).lef $(LOGS)/pin_antenna.json
 	EXTRACT_DB=$(CURDIR)/$< EXTRACT_SPEF=$(CURDIR)/$(VIEWS)/$(DESIGN).spef $(OPENROAD) flow/extract.tcl \
 		> $(LOGS)/views_extract.log 2>&1
 	mv $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN)_typ.spef
@@ -282,6 +285,10 @@ test-own-checks:
 	if DATABASE=$(OWN_BAD) HOLD_CELL_LIMIT=$(HOLD_CELL_LIMIT) $(OWN_TIMEOUT) \
 		$(OPENROAD) scripts/hold_cells.tcl > $(OWN_BUILD)/hold_cells_bad.log 2>&1; then exit 1; fi
 	grep 'hold cells: FAIL' $(OWN_BUILD)/hold_cells_bad.log
+	cp tests/cases/lef_antenna_bad.lef $(OWN_BUILD)/lef_antenna_bad.lef
+	if python3 scripts/lef_antenna.py annotate $(OWN_BUILD)/lef_antenna_bad.lef tests/cases/lef_antenna_bad.json \
+		> $(OWN_BUILD)/lef_antenna_bad.log 2>&1; then exit 1; fi
+	grep 'lef antenna: FAIL signal pin c of the LEF is not in' $(OWN_BUILD)/lef_antenna_bad.log
 
 # The bad case of the own checks is generated; the header line names its generator.
 own-checks-bad-case:

@@ -203,7 +203,8 @@ with the SRAMs' -55 C view).
      - Abstract with the signal pins on Metal2 and Metal3, ``VDD`` and ``VSS`` on the TopMetal1
        straps, and Metal1 to TopMetal1 obstructed over the extent of the block's shapes, which
        leaves open only the empty die margin along the north edge
-     - ``write_abstract_lef -bloat_occupied_layers``
+     - ``write_abstract_lef -bloat_occupied_layers``; antenna values of each signal pin added by
+       ``scripts/lef_antenna.py``
    * - ``merope_rx.v``
      - Routed netlist without fill cells, antenna diodes and supply ports
      - ``write_verilog -remove_cells``
@@ -233,6 +234,20 @@ the chip level. The model SDC leaves out the driving cell, because ``write_timin
 clock port's driving cell to every arc. The clock-to-output then comes out late, and hold at the
 chip looks better than it is. The models hold ``scan_en`` and ``scan_mode`` at 0, so the ``shift``
 mode is not modelled.
+
+The abstract gives each signal pin the antenna values that the kit's SRAM abstracts give theirs:
+the gate area and the diffusion area on the pin's net inside the block, the block's metal on that
+net per routing layer (``ANTENNAPARTIALMETALAREA``, wire rectangles summed without taking out the
+overlaps at bends, so an upper bound; vias are not listed), and for an input the block's own
+cumulative ratio up to the pin's layer (``ANTENNAMAXAREACAR``). ``write_abstract_lef`` writes none
+of these, and without them the chip's antenna check would pass wires to the block's inputs against
+no gate at all. The values come from the routed database; ``make views`` stops when a signal pin of
+the abstract has no values or an input has neither gate nor diffusion area. On release-2's base
+database (run lef-antenna-1) the 85 inputs carry 0.109 to 2.902 um2 of gate and only ``host_clk``
+has a diode inside (2.015 um2 of diffusion); the 79 outputs carry their driver's diffusion. Most
+inputs reach one input buffer of 0.11 to 0.18 um2 of gate, so a chip wire of a few hundred
+micrometres to one of them breaks the ratio of 200: the chip's antenna repair places a diode beside
+the pin, as it must for the SRAMs' pins.
 
 The port budgets of the mode SDCs refer to the clock pin of the register nearest the mean clock
 arrival. Those constraints can therefore be read only with the routed netlist, in flat timing, and
