@@ -452,3 +452,12 @@ produce the figure.
      - 0 (second pass)
      - 0 (kit deck)
      - frozen passes; clocks fail only on a stale pending row; own checks pass; views 13 files; 19,313 s for both
+   * - lef-antenna-1
+     - release-2's base final database, ``make views`` of 1b79786 (scratch build folder)
+     - views (not a clean checkout)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 13 files; 164 signal pins of the abstract given antenna values (85 inputs, 0.109 to 2.902 um2 of gate; 79 outputs with their driver's diffusion); slow model setup +0.265, hold +0.060

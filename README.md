@@ -152,9 +152,9 @@ match nothing, macro placement, supply connections, `signoff run --early` on the
 `scripts/check_floorplan.py`, which is also run on a bad case that it must reject); the final
 revision's `lock,design,bench,coverage,mutants` on its patched copy and `signoff run --early` on its
 synthesized netlist; and the own checks on their bad cases. `.ci/run` installs what is missing and
-calls it. On a clean clone of b6d0144 with an empty HOME it printed "ci: 6 passed, 0 failed" after
-1,311 s (21 min 51 s: function 283 s, flow 877 s, final-function 23 s, final-early 125 s, own-check
-cases 2 s); on 9348bdf, beside the release run release-2, 1,474 s.
+calls it. On a clean clone of 1b79786 with an empty HOME, beside the release run release-3, it
+printed "ci: 6 passed, 0 failed" after 1,281 s (21 min 21 s: function 299 s, flow 810 s,
+final-function 21 s, final-early 147 s, own-check cases 3 s); on b6d0144, 1,311 s.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`,
 `make finish`, `make gds` (databases in `build/flow/<stage>/`), and the same with a `final-` prefix
