@@ -538,3 +538,73 @@ again (incremental global route, then the round's detailed route).
 - ant-t2 (scratch, same database, one round of the loop as committed): 6 diodes of the one violating
   net moved from up to 97.4 um to 7.2 um from ``hold49554``; detailed routing 0 markers; check_antennas
   0 nets. Not yet run inside a whole ECO stage.
+
+Release run release-3
+---------------------
+
+``make signoff`` on a clean clone of c2adbc8 (build folder empty), both revisions side by side, as
+release-2 but with 74159db's antenna step and ``signoff/pending`` empty. Every stage up to the routed
+database gave release-2's figures again (placement +0.195 ns, tree +0.115 ns, global route +0.100 ns
+and routed -0.062 ns at slow for the base; placement +0.220, global route +0.066, routed -0.309 for
+the final), so the runs repeat exactly at 8 threads and the ECO stage is the only step that
+differs. ``runs/signoff.csv`` is the file that this run's ``--record`` wrote.
+
+Base revision. The ECO made the same electrical fixes as release-2 (3 drivers sized up, 198 nets
+rerouted) and then five antenna rounds with 74159db's diode step (399, 17, 3, 1, 1 nets at their
+starts; 112, 26, 9, 5 and 6 diodes moved, some from 767 to 1,318 um away). One net was left: net29662,
+which feeds three buffers (``place29661``, ``place29660``, ``sram_pin_buffer_10840473``) over a long
+Metal3 wire. The finish stage's own extraction read +0.505 ns of setup at slow and +0.003 ns of hold.
+Verdict:
+
+::
+
+   SIGNOFF FAIL merope_rx (not signed off): 28 passed; failed: antenna; not applicable: frozen, rebuilt, levels, faults, record
+
+"nets fail 1 nets break an antenna rule: net29662 on Metal3 at sram_pin_buffer_10840473/A (ratio
+205.34, at most 200.00)". Every other check passed: setup (ns) func +0.291 slow, +1.548 typical,
++1.992 fast, shift +17.837, +18.433, +18.766; hold func +0.099, +0.109, +0.062, shift +0.101,
++0.086, +0.060; electrical 19 of 19, clocks 16 of 16, DRC 0 markers (5,354 s), LVS clean, IR drop
+0.105% (1.26 mV), power 134.9 mW, coverage 98.9% / 97.7%, mutants 30 of 30 and 19 of 20. Worst setup
+path at slow: ``ld_word[3]`` to ``u_deinterleaver.deint_bank2.macro/A_ADDR[8]``, 14 cells, the last
+a ``mux2_1`` driving 253 fF in 1.416 ns, arrival 11.1283 ns, required 11.4191 ns, slack +0.2907 ns.
+Own checks: scan shift 8 chains of 2,070 flops, four-state run, utilization 50.15%, clock report at
+slow (``fe_`` registers -0.114 to -0.049 ns from the mean, SRAM leads 0.693 to 0.912 ns) and at
+fast, hold cells 0 of 2,021 on macro inputs: all pass.
+
+Cause of the last net, read from the rounds' reports: 74159db moved each far diode of a violating net
+onto the nearest *violating* gate, measuring only to violating gates. A diode that stood beside
+another, then passing, gate of the same net was far from the violating one, so it was taken away
+from the gate it protected: in rounds 4 and 5 the violation moved between net29662's buffers
+(``place29661`` at 272.16 on Metal3 before round 5, ``sram_pin_buffer_10840473`` at 205.34 after
+it). The final revision shows the same pattern on ``sram_clock_west_net``, whose diodes were moved
+from up to 1,711 um away.
+
+Antenna after release-3 (runs ant-t3, eco-t3)
+---------------------------------------------
+
+Fix (be8d097, ``flow/antenna_diodes.tcl``): each violating gate gets a repair diode within 20 um; a
+diode within 20 um of any gate of its net stays where it is, a diode out of reach of every gate of
+its net is moved onto a violating gate that has none, and where the net has no such diode a new one
+(``ANTENNA_eco_*``) is added beside the gate. Moved and added diodes are legalized with every other
+cell locked, and their nets are routed again.
+
+- ant-t3 (scratch, one round on release-3's base ECO database): net29662's violating buffer had no
+  diode within reach; repair_antennas' new diode was moved from 30.7 um to 23.9 um (the nearest free
+  site); detailed routing 0 markers; check_antennas 0 nets.
+- eco-t3 (scratch: a clone of be8d097 with release-3's routed databases copied in, ``make eco finish
+  gds`` at 8 threads, the thread count of ``make signoff``): the whole ECO stage on the base. Antenna
+  rounds 399, 20, 3, 1, 1 nets at their starts (25, 7 and 1 diodes moved or added in the first
+  three; in rounds 4 and 5 every violating gate already had a diode within reach and repair_antennas'
+  own diode mended the last net, net32934 at ``place32931/A``, 362.28 on Metal2), and 0 after the
+  fifth. The finish stage's own extraction: +0.607 ns setup and +0.052 ns hold at slow, +0.017 ns
+  hold at fast. Sign-off checks on that database (``signoff run --only``, not a clean checkout, no
+  record): antenna 1 of 1 and routing 6 of 6 pass (eco-t3-so1); slack 42 of 42, clocks 16 of 16 and
+  electrical 19 of 19 pass (eco-t3-so2), with setup (ns) func +0.391 slow, +1.551 typical, +1.993
+  fast, shift +17.844, +18.437, +18.769, and hold func +0.115, +0.117, +0.064, shift +0.115, +0.090,
+  +0.063. DRC, LVS and the rest were not run on it.
+
+Since every stage before the ECO repeats exactly, a clean ``make signoff`` of be8d097 or later
+builds the base's ECO database of eco-t3. The base's antenna check is therefore expected to pass, but
+no whole run from a clean checkout has shown it yet. The fifth round, then the last that
+``eco_antenna_rounds`` allowed, was the one that ended it, so the limit is 8 from the next commit; the
+loop stops as soon as no net is left, so a layout that is clean within five rounds is unchanged.

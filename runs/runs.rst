@@ -461,3 +461,30 @@ produce the figure.
      - ``-``
      - ``-``
      - 13 files; 164 signal pins of the abstract given antenna values (85 inputs, 0.109 to 2.902 um2 of gate; 79 outputs with their driver's diffusion); slow model setup +0.265, hold +0.060
+   * - release-3 (base)
+     - ``make signoff`` on a clean clone of c2adbc8 (74159db's antenna step, empty pending list)
+     - whole sign-off run, base
+     - +0.291
+     - 0.0
+     - +0.099 slow, +0.109 typ, +0.062 fast
+     - 0
+     - 0 (kit deck)
+     - SIGNOFF FAIL on antenna only: net29662, 205.34 on Metal3 (the diode step moved diodes between the net's gates); own checks pass
+   * - ant-t3
+     - release-3's base ECO database, one antenna round of be8d097
+     - antenna round (scratch)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - one diode moved 30.7 to 23.9 um; 0 router markers, 0 antenna nets
+   * - eco-t3 (base)
+     - release-3's base routed database, ``make eco finish gds`` of be8d097 at 8 threads; sign-off checks eco-t3-so1 and eco-t3-so2 (``--only``)
+     - ECO stage and sign-off checks (scratch, not a clean checkout)
+     - +0.391
+     - 0.0
+     - +0.115 slow, +0.117 typ, +0.064 fast
+     - ``-``
+     - not run
+     - antenna rounds 399, 20, 3, 1, 1, then 0; sign-off antenna, routing, slack, clocks and electrical pass; DRC and LVS not run
