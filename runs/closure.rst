@@ -547,7 +547,9 @@ release-2 but with 74159db's antenna step and ``signoff/pending`` empty. Every s
 database gave release-2's figures again (placement +0.195 ns, tree +0.115 ns, global route +0.100 ns
 and routed -0.062 ns at slow for the base; placement +0.220, global route +0.066, routed -0.309 for
 the final), so the runs repeat exactly at 8 threads and the ECO stage is the only step that
-differs. ``runs/signoff.csv`` is the file that this run's ``--record`` wrote.
+differs. It took 20,821 s (5 h 47 min) of wall time, status 1 (the ECO's antenna rounds of both
+revisions and the heavier load of the scratch runs beside it made it 1,508 s longer than release-2).
+``runs/signoff.csv`` is the file that this run's ``--record`` wrote.
 
 Base revision. The ECO made the same electrical fixes as release-2 (3 drivers sized up, 198 nets
 rerouted) and then five antenna rounds with 74159db's diode step (399, 17, 3, 1, 1 nets at their
@@ -571,6 +573,27 @@ Own checks: scan shift 8 chains of 2,070 flops, four-state run, utilization 50.1
 slow (``fe_`` registers -0.114 to -0.049 ns from the mean, SRAM leads 0.693 to 0.912 ns) and at
 fast, hold cells 0 of 2,021 on macro inputs: all pass.
 
+Final revision. Placement +0.220 ns at slow with the estimator's 1,523 fenced cells in the spine
+(x 922.56 to 1,135.68 um); 17 congested edges on the first global route and none on the second;
+global route +0.066 ns, routed -0.309 ns before the ECO. Five antenna rounds (362, 12, 4, 1, 1 nets;
+106, 13, 17, 8 and 10 diodes moved, some from 1,711 um away) left one net; the finish stage's own
+extraction read +0.485 ns of setup and -0.001 ns of hold at slow. Verdict:
+
+::
+
+   SIGNOFF FAIL merope_rx_final (not signed off): 29 passed; failed: antenna; not applicable: rebuilt, levels, faults, record
+
+"nets fail 1 nets break an antenna rule: sram_clock_west_net on Metal3 at sram_clock_delay_1/A
+(ratio 592.93, at most 200.00)". Every other check passed, ``frozen`` among them (3 of 3: outline,
+pins and pin order identical to release-3's base). Setup (ns) func +0.303 slow, +1.594 typical,
++2.010 fast, shift +17.493, +18.197, +18.610; hold func +0.099, +0.097, +0.060, shift +0.177,
++0.135, +0.060; electrical 19 of 19, clocks 16 of 16, DRC 0 markers, LVS clean, IR drop 0.124%
+(1.48 mV), power 135.3 mW, coverage 98.9% / 97.8%, mutants 30 of 30 and 19 of 20, bench 16 of 16
+(44,530 cycles, 517 per iteration). Own checks: scan shift 8 chains (17,052 flops), four-state run,
+utilization 50.73%, clock report at slow (SRAM leads 0.617 to 0.926 ns) and fast, hold cells 1 of
+1,630 on macro inputs: all pass. Release-2's final revision, with the antenna step of 9348bdf, had
+no antenna net.
+
 Cause of the last net, read from the rounds' reports: 74159db moved each far diode of a violating net
 onto the nearest *violating* gate, measuring only to violating gates. A diode that stood beside
 another, then passing, gate of the same net was far from the violating one, so it was taken away
@@ -591,6 +614,10 @@ cell locked, and their nets are routed again.
 - ant-t3 (scratch, one round on release-3's base ECO database): net29662's violating buffer had no
   diode within reach; repair_antennas' new diode was moved from 30.7 um to 23.9 um (the nearest free
   site); detailed routing 0 markers; check_antennas 0 nets.
+- ant-t3f (scratch, one round on release-3's final ECO database, be8d097's step): the violating gate
+  of ``sram_clock_west_net`` (``sram_clock_delay_1/A``, 592.93 on Metal3) already had diodes within
+  reach, joined on an upper metal, so nothing moved; repair_antennas' own diode mended it; detailed
+  routing 0 markers; check_antennas 0 nets.
 - eco-t3 (scratch: a clone of be8d097 with release-3's routed databases copied in, ``make eco finish
   gds`` at 8 threads, the thread count of ``make signoff``): the whole ECO stage on the base. Antenna
   rounds 399, 20, 3, 1, 1 nets at their starts (25, 7 and 1 diodes moved or added in the first

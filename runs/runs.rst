@@ -488,3 +488,21 @@ produce the figure.
      - ``-``
      - not run
      - antenna rounds 399, 20, 3, 1, 1, then 0; sign-off antenna, routing, slack, clocks and electrical pass; DRC and LVS not run
+   * - ant-t3f
+     - release-3's final ECO database, one antenna round of be8d097
+     - antenna round (scratch)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - nothing moved (the gate had diodes within reach); 0 router markers, 0 antenna nets
+   * - release-3 (final)
+     - same run, final revision
+     - whole sign-off run, final revision
+     - +0.303
+     - 0.0
+     - +0.099 slow, +0.097 typ, +0.060 fast
+     - 0 (second pass)
+     - 0 (kit deck)
+     - SIGNOFF FAIL on antenna only: sram_clock_west_net, 592.93 on Metal3; frozen passes; own checks pass; 20,821 s for both
