@@ -628,7 +628,13 @@ cell locked, and their nets are routed again.
   record): antenna 1 of 1 and routing 6 of 6 pass (eco-t3-so1); slack 42 of 42, clocks 16 of 16 and
   electrical 19 of 19 pass (eco-t3-so2), with setup (ns) func +0.391 slow, +1.551 typical, +1.993
   fast, shift +17.844, +18.437, +18.769, and hold func +0.115, +0.117, +0.064, shift +0.115, +0.090,
-  +0.063. DRC, LVS and the rest were not run on it.
+  +0.063. LVS passes on it (eco-t3-so3, ``--only drc,lvs``); that run's DRC had not ended when the
+  machine was shut down, and gave no result. The rest was not run on it.
+- eco-t3 final (the same scratch clone at a1265e9, release-3's final routed database, its ECO,
+  finish and GDS stages at 8 threads): antenna rounds 362, 15, 1 nets at their starts,
+  0 after the third. The finish stage's own extraction read +0.478 ns of setup and -0.003 ns of hold
+  at slow, +0.029 ns of hold at fast. Its sign-off check (``--only``) was cut off with the machine
+  and gave no result.
 
 Since every stage before the ECO repeats exactly, a clean ``make signoff`` of be8d097 or later
 builds the base's ECO database of eco-t3. The base's antenna check is therefore expected to pass, but

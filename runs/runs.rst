@@ -480,14 +480,14 @@ produce the figure.
      - ``-``
      - one diode moved 30.7 to 23.9 um; 0 router markers, 0 antenna nets
    * - eco-t3 (base)
-     - release-3's base routed database, ``make eco finish gds`` of be8d097 at 8 threads; sign-off checks eco-t3-so1 and eco-t3-so2 (``--only``)
+     - release-3's base routed database, ``make eco finish gds`` of be8d097 at 8 threads; sign-off checks eco-t3-so1 to eco-t3-so3 (``--only``)
      - ECO stage and sign-off checks (scratch, not a clean checkout)
      - +0.391
      - 0.0
      - +0.115 slow, +0.117 typ, +0.064 fast
      - ``-``
      - not run
-     - antenna rounds 399, 20, 3, 1, 1, then 0; sign-off antenna, routing, slack, clocks and electrical pass; DRC and LVS not run
+     - antenna rounds 399, 20, 3, 1, 1, then 0; sign-off antenna, routing, slack, clocks and electrical pass; LVS passes (eco-t3-so3); DRC cut off with the machine, no result
    * - ant-t3f
      - release-3's final ECO database, one antenna round of be8d097
      - antenna round (scratch)
@@ -506,3 +506,12 @@ produce the figure.
      - 0 (second pass)
      - 0 (kit deck)
      - SIGNOFF FAIL on antenna only: sram_clock_west_net, 592.93 on Metal3; frozen passes; own checks pass; 20,821 s for both
+   * - eco-t3 (final)
+     - release-3's final routed database, the ECO, finish and GDS stages of a1265e9 at 8 threads
+     - ECO stage (scratch, not a clean checkout)
+     - +0.478 (own extraction)
+     - ``-``
+     - -0.003 slow, +0.029 fast (own extraction)
+     - ``-``
+     - not run
+     - antenna rounds 362, 15, 1 nets, then 0; its sign-off check was cut off with the machine and gave no result
