@@ -641,3 +641,62 @@ builds the base's ECO database of eco-t3. The base's antenna check is therefore 
 no whole run from a clean checkout has shown it yet. The fifth round, then the last that
 ``eco_antenna_rounds`` allowed, was the one that ended it, so the limit is 8 from the next commit; the
 loop stops as soon as no net is left, so a layout that is clean within five rounds is unchanged.
+
+Release run release-4
+---------------------
+
+``make signoff`` on a clean clone of aa26614 (build folder empty, 8 threads), both revisions, with
+be8d097's antenna step and a1265e9's round limit. Every stage up to the routed database gave
+release-2's and release-3's figures again (base: placement +0.195 ns, tree +0.115 ns, global route
++0.100 ns, routed -0.062 ns at slow before the ECO; final: +0.220, +0.188, +0.066, -0.309), and the
+ECO stage of each revision gave eco-t3's figures exactly, so the runs repeat at 8 threads.
+
+Base revision. The ECO sized up 3 drivers, routed 198 nets again, and ran five antenna rounds (399,
+20, 3, 1, 1 nets at their starts; 25, 7 and 1 diodes moved or added in the first three, farthest
+33.0 um from its gate after; in rounds 4 and 5 every violating gate already had a diode within
+20 um and ``repair_antennas``' own diode mended the net) with 0 nets after the fifth. The finish
+stage's own extraction read +0.607 ns of setup and +0.052 ns of hold at slow, +0.017 ns of hold at
+fast. Sign-off (``make signoff-run``, started at 15:38 UTC): when this record was written (17:30 UTC) the
+run had passed 27 checks and failed none, and was still in its DRC run (the kit deck's front- and
+back-end parts started at 17:26, after the extra decks, each of which had reported 0 errors). The
+figures below are read from its reports; its verdict line, ``--record``, the own checks and the views
+that follow it in the base's chain are not in this record.
+
+========================================= ============================ ============================
+Check                                     release-3                    release-4
+========================================= ============================ ============================
+Setup, func slow / typical / fast         +0.291 / +1.548 / +1.992     +0.391 / +1.551 / +1.993
+Setup, shift slow / typical / fast        +17.837 / +18.433 / +18.766  +17.844 / +18.437 / +18.769
+Hold, func slow / typical / fast          +0.099 / +0.109 / +0.062     +0.115 / +0.117 / +0.064
+Hold, shift slow / typical / fast         +0.101 / +0.086 / +0.060     +0.115 / +0.090 / +0.063
+Antenna                                   1 net, 205.34                pass, 0 nets
+Electrical, clocks                        19 of 19, 16 of 16           19 of 19, 16 of 16
+DRC                                       0 markers                    running
+LVS, routing                              clean, 6 of 6                12 of 12, 6 of 6
+IR drop (VDD), power                      0.105%, 134.9 mW             0.105%, 1.35e-01 W
+Own checks                                all pass                     not yet run
+========================================= ============================ ============================
+
+Worst setup path at slow (``runs/worst_path_release-4.txt``): ``u_decoder.read_address[0]`` to
+``u_decoder.gen_bank[1].gen_odd.posterior1_hi.macro/A_MEN`` through 17 cells after the launching
+flop, the last ``sram_pin_buffer_6540430`` (``buf_4``) at the macro's pin, arrival 9.5966 ns, required 9.9875 ns,
+slack +0.3909 ns.
+
+Final revision. Placement +0.220 ns at slow, tree +0.188 ns, global route +0.066 ns after the
+second pass, routed -0.309 ns before the ECO; the ECO routed 179 nets again and ran three antenna
+rounds (362, 15, 1 nets at their starts; 19 and 3 diodes moved in the first two, farthest 49.7 um
+after legalization), 0 nets after the third; the finish stage's own extraction read +0.478 ns of
+setup and -0.003 ns of hold at slow, +0.029 ns of hold at fast. ``make final-views`` wrote 13 files
+(``runs/views_final_release-4.txt``; the abstract with the pins' antenna values).
+
+``make signoff`` runs the final revision's sign-off after the base's (memory), so its own run
+starts only when the base's ends, after this record was written. To have the final's figures within the
+session, the same configuration was also run on the same databases beside the base's sign-off run
+(run r4-final-so: ``signoff run signoff/merope_rx_final.toml`` with its own ``--out``, no record).
+It was stopped after 821 s, when the two sign-off runs together held 43 of the machine's 47 GB and
+the base's run was at risk; by then 14 checks had passed and none had failed: lock, design, size,
+bench (16 of 16), structure, placement, antenna (1 of 1, 0 nets), grid, crossings, macros,
+parasitics, electrical (19 of 19), corners, slack (42 of 42). Worst slack (ns), read from that
+run's ``setup.rpt`` and ``hold.rpt``: setup func +0.297 slow, +1.595 typical, +2.011 fast, shift
++17.491, +18.196, +18.610; hold func +0.097, +0.103, +0.063, shift +0.179, +0.137, +0.063. Its DRC,
+LVS, IR drop, equivalence, gate simulation, mutants, coverage, ``frozen`` and the rest did not run.

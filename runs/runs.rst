@@ -515,3 +515,30 @@ produce the figure.
      - ``-``
      - not run
      - antenna rounds 362, 15, 1 nets, then 0; its sign-off check was cut off with the machine and gave no result
+   * - release-4 (base)
+     - ``make signoff`` on a clean clone of aa26614 (be8d097's antenna step, 8 rounds allowed)
+     - whole sign-off run, base (no verdict when recorded)
+     - +0.391
+     - 0.0
+     - +0.115 slow, +0.117 typ, +0.064 fast
+     - 0
+     - running
+     - 27 checks passed, none failed, DRC still running when recorded; antenna 0 nets after 5 ECO rounds; own checks not yet run
+   * - release-4 (final)
+     - same run, final revision
+     - flow through views; sign-off run not started when recorded
+     - +0.478 (own extraction)
+     - ``-``
+     - -0.003 slow, +0.029 fast (own extraction)
+     - 0 (second pass)
+     - ``-``
+     - antenna 0 nets after 3 ECO rounds; 13 views
+   * - r4-final-so
+     - release-4's final databases, ``signoff run signoff/merope_rx_final.toml`` with its own ``--out``, no record
+     - sign-off checks, final revision (stopped after 821 s for memory)
+     - +0.297
+     - 0.0
+     - +0.097 slow, +0.103 typ, +0.063 fast
+     - ``-``
+     - not run
+     - 14 checks passed, none failed (antenna 1 of 1, slack 42 of 42, electrical 19 of 19); DRC, LVS, IR, frozen not run

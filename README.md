@@ -16,7 +16,7 @@ base's sources in `build/final_rev/src`; the base's files stay as they are.
 
 ![Routed layout of the base](runs/routed.png)
 
-The picture is the routed base layout of the release run release-3 (clean clone of c2adbc8):
+The picture is the routed base layout of the release run release-4 (clean clone of aa26614):
 standard cells between the SRAM columns and in the horizontal spine; the spine between the west and
 middle columns is empty in the base. The final revision's layout from the same run is in
 `runs/routed_final.png`, with the estimator in that spine.
@@ -35,120 +35,108 @@ only on such a row.
 
 ## Sign-off state
 
-The closing run is release-3: `make signoff` on a clean clone of c2adbc8 with an empty build folder,
-both revisions, 74159db's antenna step and an empty `signoff/pending` (record in `runs/closure.rst`,
-section "Release run release-3"; `runs/signoff.csv` is the file that this run's `--record` wrote;
-views in `runs/views_release-3.txt` and `runs/views_final_release-3.txt`). It took
-20,821 s (5 h 47 min) of wall time, status 1.
+The closing run is release-4: `make signoff` on a clean clone of aa26614 with an empty build folder
+and 8 threads, both revisions (record in `runs/closure.rst`, section "Release run release-4";
+`runs/signoff.csv` is still release-3's, since the base's `--record` is written at the end of its run; worst path in `runs/worst_path_release-4.txt`; the final revision's views in `runs/views_final_release-4.txt`; the base's are built after its own checks).
+aa26614 differs from a1265e9 only in the README.
 
-**Neither revision is signed off.**
+**Neither revision is signed off yet.** When this was written the base's sign-off run of release-4 had passed every check it had finished and was still in its DRC run; its verdict line, the own checks and the views come after it in the base's chain.
 
-- Base: "SIGNOFF FAIL merope_rx (not signed off): 28 passed; failed: antenna; not applicable: frozen,
-  rebuilt, levels, faults, record". One net breaks the antenna rule (net29662 at
-  `sram_pin_buffer_10840473/A`, 205.34 against 200 on Metal3); every other check and every own
-  check passes.
-- Final: "SIGNOFF FAIL merope_rx_final (not signed off): 29 passed; failed: antenna; not applicable:
-  rebuilt, levels, faults, record". One net breaks the antenna rule (`sram_clock_west_net` at
-  `sram_clock_delay_1/A`, 592.93 against 200 on Metal3); every other check, `frozen` among them, and
-  every own check passes. Release-2's final revision, with the antenna step before 74159db, had none.
+- Base: no verdict line yet: 27 checks passed (antenna 1 of 1, slack 42 of 42, clocks 16 of 16, electrical 19 of 19, LVS 12 of 12, IR drop 2 of 2, routing 6 of 6, equivalence 6 of 6, gate simulation 24 of 24 and the rest), none failed, DRC still running. Release-3's one antenna net is gone: the ECO stage of be8d097 and a1265e9 ended with 0 nets after 5 rounds, as in the scratch run eco-t3, and sign-off's antenna check passes.
+- Final: not signed off. `make signoff` runs the final revision's sign-off after the base's, and
+  that run had not started when this was written. The final revision's layout of release-4 was built, and the same
+  sign-off configuration was run on it beside the base's sign-off (run r4-final-so, no record): it
+  was stopped after 821 s, when the two runs together held 43 of the machine's 47 GB, with 14 checks
+  passed and none failed, antenna (0 nets) and slack (42 of 42) among them; its DRC, LVS, IR drop,
+  equivalence, gate simulation and `frozen` did not run. Release-3 ran every check on the final
+  revision and failed only its antenna check, on a net that the ECO stage of be8d097 no longer
+  leaves.
 
-The antenna step of 74159db moved each far diode onto the nearest violating gate and so took diodes
-away from the gates they protected; the violation moved between the gates of one net from round to
-round. be8d097 leaves every diode that is within reach of a gate of its net and gives each violating
-gate its own, and a1265e9 allows 8 rounds. The same ECO stage on release-3's base routed database,
-at the thread count of `make signoff` (run eco-t3, not a clean checkout), ended with 0 antenna nets,
-and sign-off's antenna, routing, slack, clocks and electrical checks pass on it (setup +0.391 ns and
-hold +0.063 ns worst), and sign-off's LVS passes on it (eco-t3-so3; its DRC run was cut off with the
-machine and gave no result). The final revision's ECO stage on release-3's final routed database
-(eco-t3 final) ended with 0 antenna nets after 3 rounds (362, 15, 1 nets at their starts), its own
-extraction reading +0.478 ns setup and -0.003 ns hold at slow, +0.029 ns hold at fast; its sign-off
-check was cut off with the machine and gave no result. No whole `make signoff`
-from a clean checkout has run since be8d097.
+`make signoff` did not end within the session, so release-4 has no wall time of the whole target;
+the base's chain, from the start to its verdict, took more than 6 h 30 min (start 10:58 UTC; DRC still running at 17:30). Release-3 took 20,821 s
+(5 h 47 min) for both revisions.
 
 ## Targets and results
 
-Figures come from the run named in the last column. release-3 ran c2adbc8 from a clean clone; the
-README describes the commit that last changed it and its ancestors. After c2adbc8 come the LEF
-antenna values (1b79786, run lef-antenna-1 on release-2's database), the ECO's antenna step
-(be8d097) and its round limit (a1265e9), tried in the scratch runs ant-t3, ant-t3f and eco-t3 and
-not in a whole flow. The base RTL was frozen at `54a799c` with the outline; it changed twice since,
-both named in `doc/plan.rst` (f3588c2, the equalizer's error computation; 2f27ffa, a readback fault).
+Figures come from the run named in the last column. release-4 ran aa26614 from a clean clone; the
+README describes that commit and its ancestors, and the commits after it change only the README
+and `runs/`. The base RTL was frozen at `54a799c` with the outline; it changed twice since, both
+named in `doc/plan.rst` (f3588c2, the equalizer's error computation; 2f27ffa, a readback fault).
 
-Base revision (`merope_rx`), release-3 at c2adbc8 unless the row says otherwise:
+Base revision (`merope_rx`), release-4 at aa26614:
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup with OCV, routed and extracted | 8.695 ns, WNS >= 0 | +0.291 ns slow, +1.548 typical, +1.992 fast; shift +17.837, +18.433, +18.766 | release-3 |
-| Hold at every corner, both modes | >= 0 | func +0.099 ns slow, +0.109 typical, +0.062 fast; shift +0.101, +0.086, +0.060 | release-3 |
-| Removal and recovery | >= 0 | met in both modes at every corner | release-3 |
-| Setup at each stage, slow, sign-off's RC | >= 0 before detailed routing | placement +0.195, tree +0.115, global route +0.100, routed -0.062 ns before the ECO and +0.505 after it (own extraction) | release-3 |
-| Cycles per rate-1/2 iteration at 8 node units | <= 600 | 517 from headers (516 steady state) | release-3 bench |
-| Sustained run length | < 50,000 cycles | 44,530 | release-3 bench |
-| Cells | about 31,000 (estimate) | 75,016 standard cells and 15 SRAMs synthesized (16,560 flip-flops) | release-3 |
-| Outline | 1.4:1, 50% at RTL freeze, <= 54% with the final drop | die 3080.64 x 2205.00 um; 50.15% synthesized (own utilization check); 60.27% routed with tree, repair and scan cells (sign-off) | release-3 |
-| Coverage | 90% lines and branches | 98.9% lines, 97.7% branches | release-3 |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | release-3 |
-| Routing | no overflow, marker, open or short | 0 overflow, 0 router markers, 0 opens and shorts | release-3 |
-| Antenna | clean | **1 net**, net29662 at 205.34 against 200 on Metal3; 0 nets with the ECO stage of be8d097 on the same routed database (scratch, not a clean checkout) | release-3; eco-t3 |
-| Setup and hold with be8d097's ECO stage | as above | setup +0.391 ns slow, +1.551 typical, +1.993 fast; hold func +0.115, +0.117, +0.064, shift +0.115, +0.090, +0.063 (sign-off's slack check) | eco-t3-so2 (scratch) |
-| DRC (kit deck) | no marker | 0 markers (density not checked) | release-3 |
-| LVS | clean | clean (SRAMs as black boxes) | release-3 |
-| Static IR drop | 3% per rail, sources at the assumed TopMetal2 crossings | 0.105% (1.26 mV) | release-3 |
-| Power on the workload | reported | 134.9 mW at typical (clock network 61.7 mW, SRAMs 12.0 mW) | release-3 |
-| Electrical limits | Liberty and SDC | met, 19 of 19 items | release-3 |
-| Clock-pin slew | 150 ps at typical | met | release-3 |
-| Equivalence, RTL, gate simulation, crossings | pass | pass | release-3 |
-| Own checks | pass | scan shift through 8 chains of 2,070 flops (16,560), four-state run, utilization 50.15%, clock report (SRAM leads 0.693 to 0.912 ns at slow, `fe_` registers -0.114 to -0.049 ns from the mean), hold cells (0 of 2,021 on macro inputs): all pass; each fails on its bad case | release-3 |
+| Core clock, setup with OCV, routed and extracted | 8.695 ns, WNS >= 0 | +0.391 ns slow, +1.551 typical, +1.993 fast; shift +17.844, +18.437, +18.769 | release-4 |
+| Hold at every corner, both modes | >= 0 | func +0.115 ns slow, +0.117 typical, +0.064 fast; shift +0.115, +0.090, +0.063 | release-4 |
+| Removal and recovery | >= 0 | met in both modes at every corner | release-4 |
+| Setup at each stage, slow, sign-off's RC | >= 0 before detailed routing | placement +0.195, tree +0.115, global route +0.100, routed -0.062 ns before the ECO and +0.607 after it (own extraction) | release-4 |
+| Cycles per rate-1/2 iteration at 8 node units | <= 600 | 517 from headers (516 steady state) | release-4 bench |
+| Sustained run length | < 50,000 cycles | 44,530 | release-4 bench |
+| Cells | about 31,000 (estimate) | 75,016 standard cells and 15 SRAMs synthesized (16,560 flip-flops); the same synthesized netlist in release-4 (size 2 of 2) | release-4 |
+| Outline | 1.4:1, 50% at RTL freeze, <= 54% with the final drop | die 3080.64 x 2205.00 um; 50.15% synthesized (own utilization check, release-3); 60% routed with tree, repair and scan cells (finish stage, release-4) | release-4 |
+| Coverage | 90% lines and branches | pass, 3 of 3 items (release-3: 98.9% lines, 97.7% branches) | release-4 |
+| Mutants | 26 of 30, 14 of 20 | pass, 2 of 2 items; one survivor in control logic (`result_valid` inverted), as in release-3 (30 of 30, 19 of 20) | release-4 |
+| Routing | no overflow, marker, open or short | 0 overflow, 0 router markers, 0 opens and shorts | release-4 |
+| Antenna | clean | 0 nets (5 ECO rounds) | release-4 |
+| DRC (kit deck) | no marker | still running when this was written; release-3: 0 markers (density not checked) | release-4 |
+| LVS | clean | clean, 12 of 12 (SRAMs as black boxes) | release-4 |
+| Static IR drop | 3% per rail, sources at the assumed TopMetal2 crossings | 0.105% (1.26 mV) on VDD, 0.10% (1.24 mV) on VSS, 2 of 2 items | release-4 |
+| Power on the workload | reported | 1.35e-01 W total (pass, 4 of 4 items; release-3: 134.9 mW at typical) | release-4 |
+| Electrical limits | Liberty and SDC | met, 19 of 19 items | release-4 |
+| Clock-pin slew | 150 ps at typical | met (clocks 16 of 16) | release-4 |
+| Equivalence, RTL, gate simulation, crossings | pass | pass | release-4 |
+| Own checks | pass | not yet run in release-4 (they follow the sign-off run in the base's chain); release-3: scan shift through 8 chains of 2,070 flops (16,560), four-state run, utilization 50.15%, clock report, hold cells (0 of 2,021 on macro inputs): all pass | release-4 |
 
-Final revision (`merope_rx_final`), release-3 at c2adbc8:
+Final revision (`merope_rx_final`). Its release-4 layout was judged only by the partial sign-off
+run r4-final-so (stopped, see "Sign-off state"); rows from release-3 are of c2adbc8's layout, whose
+stages before the ECO are the same as release-4's and whose ECO had the earlier antenna step.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Bench, every base run with the bit clear and the estimator's directed runs | pass | 16 of 16 items | release-3 |
+| Bench, every base run with the bit clear and the estimator's directed runs | pass | 16 of 16 items | r4-final-so |
+| Cycles per iteration, sustained run | as the base | 517, 44,530 cycles | r4-final-so bench |
 | Coverage | 90% lines and branches | 98.9% lines, 97.8% branches | release-3 |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | release-3 |
-| Cycles per iteration, sustained run | as the base | 517, 44,530 cycles | release-3 |
-| Synthesized size | <= 54% of the core | 76,913 cells, 50.73% of the core with the SRAMs (own utilization check); 61.00% routed (sign-off) | release-3 |
-| Estimator in the spine | between the west and middle columns | 1,523 of 1,523 fenced cells, x 922.56 to 1,135.68 um, y 574.56 to 1,398.60 um | release-3 (placement) |
-| Global route | no overflow | 17 congested edges on the first pass, 0 on the second with less derating | release-3 |
-| Setup, routed and extracted | WNS >= 0 | +0.303 ns slow, +1.594 typical, +2.010 fast; shift +17.493, +18.197, +18.610 | release-3 |
-| Hold at every corner, both modes | >= 0 | func +0.099 ns slow, +0.097 typical, +0.060 fast; shift +0.177, +0.135, +0.060 | release-3 |
-| Same outline and pins as the base | `[frozen]` pins, pin_order, outline | pass, 3 of 3, against release-3's base database | release-3 |
-| Antenna | clean | **1 net**, `sram_clock_west_net` at 592.93 against 200 on Metal3 | release-3 |
-| Electrical limits, routing, macros, grid | clean | pass (electrical 19 of 19) | release-3 |
-| Clock-pin slew | 150 ps at typical | met | release-3 |
-| Equivalence, RTL, gate simulation, crossings, power | pass | pass; 135.3 mW on the workload at typical | release-3 |
-| DRC, LVS, IR drop | as the base | DRC 0 markers (density not checked), LVS clean, IR drop 0.124% (1.48 mV) | release-3 |
-| Own checks | pass | scan shift through 8 chains of 2,131 or 2,132 flops (17,052), four-state run, utilization 50.73%, clock report (SRAM leads 0.617 to 0.926 ns at slow), hold cells (1 of 1,630 on macro inputs): all pass | release-3 |
+| Synthesized size | <= 54% of the core | 76,913 cells, 50.73% of the core with the SRAMs (own utilization check) | release-3 |
+| Estimator in the spine | between the west and middle columns | 1,523 of 1,523 fenced cells, x 922.56 to 1,135.68 um, y 574.56 to 1,398.60 um | release-3 (placement; the same placement in release-4) |
+| Global route | no overflow | 17 congested edges on the first pass, 0 on the second with less derating | release-4 |
+| Setup, routed and extracted | WNS >= 0 | +0.297 ns slow, +1.595 typical, +2.011 fast; shift +17.491, +18.196, +18.610 | r4-final-so |
+| Hold at every corner, both modes | >= 0 | func +0.097 ns slow, +0.103 typical, +0.063 fast; shift +0.179, +0.137, +0.063 | r4-final-so |
+| Antenna | clean | 0 nets (3 ECO rounds); sign-off's check passes | release-4; r4-final-so |
+| Electrical limits, macros, grid, crossings, placement, structure | clean | pass (electrical 19 of 19, macros 15 of 15) | r4-final-so |
+| Same outline and pins as the base | `[frozen]` pins, pin_order, outline | not run on release-4; pass, 3 of 3, against release-3's base database | release-3 |
+| Clock-pin slew, equivalence, RTL, gate simulation, power | pass | not run on release-4; pass in release-3 (135.3 mW) | release-3 |
+| DRC, LVS, IR drop | as the base | not run on release-4; release-3: DRC 0 markers (density not checked), LVS clean, IR drop 0.124% (1.48 mV) | release-3 |
+| Own checks | pass | not run on release-4; release-3: scan shift through 8 chains of 2,131 or 2,132 flops (17,052), four-state run, utilization 50.73%, clock report (SRAM leads 0.617 to 0.926 ns at slow), hold cells (1 of 1,630 on macro inputs): all pass | release-3 |
 
 ## State
 
 Closed (records in `runs/closure.rst`):
 - setup and hold at every corner in both modes, removal and recovery, every electrical limit, the
-  clock-pin slew and the own clock report of both revisions (release-2, and again in release-3);
+  clock-pin slew and the own clock report of both revisions (release-2, release-3; the base again in
+  release-4, the final's slack and electrical checks in r4-final-so);
+- antenna: be8d097 keeps every diode within reach of a gate of its net and gives each violating gate
+  its own, and a1265e9 allows 8 rounds; the base ends with 0 nets after 5 rounds and the final after
+  3 (release-4), and sign-off's antenna check passes on both (release-4, r4-final-so);
 - `make signoff` builds both revisions from a clean checkout side by side, records them, runs every
   own check with `-k` and builds both revisions' views;
 - the estimator fenced to the spine, and the final revision's global-route overflow (a second pass
   with less derating);
 - the abstract's antenna values: `make views` gives each signal pin of the LEF its gate and
-  diffusion area and its metal inside the block (1b79786, run lef-antenna-1 on release-2's database;
-  `doc/integration.rst`).
+  diffusion area and its metal inside the block (1b79786; `doc/integration.rst`).
 
 Open:
-- antenna, both revisions: one net each in release-3 (base net29662 at 205.34, final
-  `sram_clock_west_net` at 592.93, against 200). The ECO's diode step of 74159db took diodes away
-  from the gates they protected; be8d097 keeps them and gives each violating gate its own, and
-  a1265e9 allows 8 rounds. Base: 0 nets after the whole ECO stage on release-3's routed database
-  (eco-t3). Final: 0 nets after 3 rounds on release-3's final routed database (eco-t3 final;
-  sign-off not run on it, the run having been cut off). No whole run from a clean checkout has used these commits.
-  `signoff/pending` is empty: no check is expected to stay failed.
+- the base revision's sign-off: release-4's run had passed 27 checks and failed none, and was still in its DRC run, when this was written; its verdict, its own checks and its views are not in this record.
+- the final revision is not signed off: no whole sign-off run has judged its release-4 layout (see
+  "Sign-off state"); a `make signoff` that runs to its end is still to be done.
 - one surviving mutant of the default draw (`eq_scheduler.v` `result_valid` inverted), which changes
   nothing at the ports (`runs/mutants.rst`).
 
+`signoff/pending` is empty.
+
 The block is flat, so there is no hierarchy for flat timing to join: the sign-off timing of the block
 is its flat timing.
-
-Neither revision is signed off.
 
 ## Tools
 
