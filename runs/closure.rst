@@ -674,13 +674,21 @@ Electrical, clocks                        19 of 19, 16 of 16           19 of 19,
 DRC                                       0 markers                    running
 LVS, routing                              clean, 6 of 6                12 of 12, 6 of 6
 IR drop (VDD), power                      0.105%, 134.9 mW             0.105%, 1.35e-01 W
-Own checks                                all pass                     not yet run
+Own checks                                all pass                     all pass (own-r4)
 ========================================= ============================ ============================
 
 Worst setup path at slow (``runs/worst_path_release-4.txt``): ``u_decoder.read_address[0]`` to
 ``u_decoder.gen_bank[1].gen_odd.posterior1_hi.macro/A_MEN`` through 17 cells after the launching
 flop, the last ``sram_pin_buffer_6540430`` (``buf_4``) at the macro's pin, arrival 9.5966 ns, required 9.9875 ns,
 slack +0.3909 ns.
+
+Own checks on release-4's base databases (run own-r4: ``make -k own-checks`` in the same clean clone
+with its own output folder, ``OWN_BUILD=build/own_checks_r4``, while the sign-off run was in its
+DRC; the base's chain runs them again after its sign-off run): four-state run PASS (193 words out,
+0 unknown values); scan shift PASS through 8 chains (16,560 flops); utilization PASS, 50.15% of the
+core (75,016 cells, 1.4155 mm2, and 15 SRAMs, 1.9318 mm2); clock report PASS at slow (``fe_``
+registers -0.114 to -0.049 ns from the mean, SRAM leads with means of 0.693 to 0.912 ns) and at
+fast; hold cells PASS (2,021 in the design, 0 on macro inputs).
 
 Final revision. Placement +0.220 ns at slow, tree +0.188 ns, global route +0.066 ns after the
 second pass, routed -0.309 ns before the ECO; the ECO routed 179 nets again and ran three antenna

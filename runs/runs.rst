@@ -523,7 +523,7 @@ produce the figure.
      - +0.115 slow, +0.117 typ, +0.064 fast
      - 0
      - running
-     - 27 checks passed, none failed, DRC still running when recorded; antenna 0 nets after 5 ECO rounds; own checks not yet run
+     - 27 checks passed, none failed, DRC still running when recorded; antenna 0 nets after 5 ECO rounds; own checks pass (own-r4)
    * - release-4 (final)
      - same run, final revision
      - flow through views; sign-off run not started when recorded
@@ -542,3 +542,12 @@ produce the figure.
      - ``-``
      - not run
      - 14 checks passed, none failed (antenna 1 of 1, slack 42 of 42, electrical 19 of 19); DRC, LVS, IR, frozen not run
+   * - own-r4
+     - release-4's base databases, ``make -k own-checks OWN_BUILD=build/own_checks_r4`` in the same clone
+     - own checks, base
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - four-state, scan shift (8 chains, 16,560 flops), utilization 50.15%, clock report at slow and fast, hold cells 0 of 2,021 on macro inputs: all pass

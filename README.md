@@ -74,7 +74,7 @@ Base revision (`merope_rx`), release-4 at aa26614:
 | Cycles per rate-1/2 iteration at 8 node units | <= 600 | 517 from headers (516 steady state) | release-4 bench |
 | Sustained run length | < 50,000 cycles | 44,530 | release-4 bench |
 | Cells | about 31,000 (estimate) | 75,016 standard cells and 15 SRAMs synthesized (16,560 flip-flops); the same synthesized netlist in release-4 (size 2 of 2) | release-4 |
-| Outline | 1.4:1, 50% at RTL freeze, <= 54% with the final drop | die 3080.64 x 2205.00 um; 50.15% synthesized (own utilization check, release-3); 60% routed with tree, repair and scan cells (finish stage, release-4) | release-4 |
+| Outline | 1.4:1, 50% at RTL freeze, <= 54% with the final drop | die 3080.64 x 2205.00 um; 50.15% synthesized (own utilization check, own-r4); 60% routed with tree, repair and scan cells (finish stage, release-4) | release-4 |
 | Coverage | 90% lines and branches | pass, 3 of 3 items (release-3: 98.9% lines, 97.7% branches) | release-4 |
 | Mutants | 26 of 30, 14 of 20 | pass, 2 of 2 items; one survivor in control logic (`result_valid` inverted), as in release-3 (30 of 30, 19 of 20) | release-4 |
 | Routing | no overflow, marker, open or short | 0 overflow, 0 router markers, 0 opens and shorts | release-4 |
@@ -86,7 +86,7 @@ Base revision (`merope_rx`), release-4 at aa26614:
 | Electrical limits | Liberty and SDC | met, 19 of 19 items | release-4 |
 | Clock-pin slew | 150 ps at typical | met (clocks 16 of 16) | release-4 |
 | Equivalence, RTL, gate simulation, crossings | pass | pass | release-4 |
-| Own checks | pass | not yet run in release-4 (they follow the sign-off run in the base's chain); release-3: scan shift through 8 chains of 2,070 flops (16,560), four-state run, utilization 50.15%, clock report, hold cells (0 of 2,021 on macro inputs): all pass | release-4 |
+| Own checks | pass | scan shift through 8 chains of 2,070 flops (16,560), four-state run, utilization 50.15% (75,016 cells), clock report at slow and fast (SRAM leads with means of 0.693 to 0.912 ns at slow, `fe_` registers -0.114 to -0.049 ns from the mean), hold cells (0 of 2,021 on macro inputs): all pass, on release-4's databases (run own-r4, with its own output folder; the base's chain runs them again after its sign-off run); each fails on its bad case (CI) | own-r4 (release-4 databases) |
 
 Final revision (`merope_rx_final`). Its release-4 layout was judged only by the partial sign-off
 run r4-final-so (stopped, see "Sign-off state"); rows from release-3 are of c2adbc8's layout, whose
@@ -127,7 +127,7 @@ Closed (records in `runs/closure.rst`):
   diffusion area and its metal inside the block (1b79786; `doc/integration.rst`).
 
 Open:
-- the base revision's sign-off: release-4's run had passed 27 checks and failed none, and was still in its DRC run, when this was written; its verdict, its own checks and its views are not in this record.
+- the base revision's sign-off: release-4's run had passed 27 checks and failed none, and was still in its DRC run, when this was written; its verdict and its views are not in this record (its own checks pass, run own-r4).
 - the final revision is not signed off: no whole sign-off run has judged its release-4 layout (see
   "Sign-off state"); a `make signoff` that runs to its end is still to be done.
 - one surviving mutant of the default draw (`eq_scheduler.v` `result_valid` inverted), which changes
