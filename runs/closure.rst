@@ -656,11 +656,16 @@ Base revision. The ECO sized up 3 drivers, routed 198 nets again, and ran five a
 33.0 um from its gate after; in rounds 4 and 5 every violating gate already had a diode within
 20 um and ``repair_antennas``' own diode mended the net) with 0 nets after the fifth. The finish
 stage's own extraction read +0.607 ns of setup and +0.052 ns of hold at slow, +0.017 ns of hold at
-fast. Sign-off (``make signoff-run``, started at 15:38 UTC): when this record was written (17:30 UTC) the
-run had passed 27 checks and failed none, and was still in its DRC run (the kit deck's front- and
-back-end parts started at 17:26, after the extra decks, each of which had reported 0 errors). The
-figures below are read from its reports; its verdict line, ``--record``, the own checks and the views
-that follow it in the base's chain are not in this record.
+fast. Sign-off (``make signoff-run``, started at 15:38 UTC, verdict at 18:20 UTC; DRC was the last check,
+3 of 3 items at 9,659 s). Verdict:
+
+::
+
+   SIGNOFF PASS merope_rx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+``runs/signoff.csv`` is the file that this run's ``--record`` wrote: its 15 base rows are release-4's,
+the final's rows are still release-3's (the final's sign-off run had not ended when this was written).
+The base's views, which its chain builds after the own checks, are not in this record.
 
 ========================================= ============================ ============================
 Check                                     release-3                    release-4
@@ -671,7 +676,7 @@ Hold, func slow / typical / fast          +0.099 / +0.109 / +0.062     +0.115 / 
 Hold, shift slow / typical / fast         +0.101 / +0.086 / +0.060     +0.115 / +0.090 / +0.063
 Antenna                                   1 net, 205.34                pass, 0 nets
 Electrical, clocks                        19 of 19, 16 of 16           19 of 19, 16 of 16
-DRC                                       0 markers                    running
+DRC                                       0 markers                    0 markers, 3 of 3
 LVS, routing                              clean, 6 of 6                12 of 12, 6 of 6
 IR drop (VDD), power                      0.105%, 134.9 mW             0.105%, 1.35e-01 W
 Own checks                                all pass                     all pass (own-r4)
@@ -698,7 +703,7 @@ setup and -0.003 ns of hold at slow, +0.029 ns of hold at fast. ``make final-vie
 (``runs/views_final_release-4.txt``; the abstract with the pins' antenna values).
 
 ``make signoff`` runs the final revision's sign-off after the base's (memory), so its own run
-starts only when the base's ends, after this record was written. To have the final's figures within the
+started when the base's ended (18:20 UTC), as this record was written. To have the final's figures within the
 session, the same configuration was also run on the same databases beside the base's sign-off run
 (run r4-final-so: ``signoff run signoff/merope_rx_final.toml`` with its own ``--out``, no record).
 It was stopped after 821 s, when the two sign-off runs together held 43 of the machine's 47 GB and

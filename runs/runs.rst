@@ -517,13 +517,13 @@ produce the figure.
      - antenna rounds 362, 15, 1 nets, then 0; its sign-off check was cut off with the machine and gave no result
    * - release-4 (base)
      - ``make signoff`` on a clean clone of aa26614 (be8d097's antenna step, 8 rounds allowed)
-     - whole sign-off run, base (no verdict when recorded)
+     - whole sign-off run, base
      - +0.391
      - 0.0
      - +0.115 slow, +0.117 typ, +0.064 fast
      - 0
-     - running
-     - 27 checks passed, none failed, DRC still running when recorded; antenna 0 nets after 5 ECO rounds; own checks pass (own-r4)
+     - 0 (kit deck)
+     - SIGNOFF PASS merope_rx (29 passed); antenna 0 nets after 5 ECO rounds; own checks pass (own-r4); verdict 7 h 22 min after the start
    * - release-4 (final)
      - same run, final revision
      - flow through views; sign-off run not started when recorded

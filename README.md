@@ -37,14 +37,14 @@ only on such a row.
 
 The closing run is release-4: `make signoff` on a clean clone of aa26614 with an empty build folder
 and 8 threads, both revisions (record in `runs/closure.rst`, section "Release run release-4";
-`runs/signoff.csv` is still release-3's, since the base's `--record` is written at the end of its run; worst path in `runs/worst_path_release-4.txt`; the final revision's views in `runs/views_final_release-4.txt`; the base's are built after its own checks).
+`runs/signoff.csv` is the file that this run's `--record` wrote (the base's rows are release-4's; the final's rows are still release-3's, since the final's sign-off run had not ended); worst path in `runs/worst_path_release-4.txt`; the final revision's views in `runs/views_final_release-4.txt`; the base's are built after its own checks).
 aa26614 differs from a1265e9 only in the README.
 
-**Neither revision is signed off yet.** When this was written the base's sign-off run of release-4 had passed every check it had finished and was still in its DRC run; its verdict line, the own checks and the views come after it in the base's chain.
+**The base revision is signed off (SIGNOFF PASS, release-4). The final revision is not.**
 
-- Base: no verdict line yet: 27 checks passed (antenna 1 of 1, slack 42 of 42, clocks 16 of 16, electrical 19 of 19, LVS 12 of 12, IR drop 2 of 2, routing 6 of 6, equivalence 6 of 6, gate simulation 24 of 24 and the rest), none failed, DRC still running. Release-3's one antenna net is gone: the ECO stage of be8d097 and a1265e9 ended with 0 nets after 5 rounds, as in the scratch run eco-t3, and sign-off's antenna check passes.
+- Base: "SIGNOFF PASS merope_rx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record". Every check passes, DRC among them (0 markers), and every own check passes (run own-r4). Release-3's one antenna net is gone: the ECO stage of be8d097 and a1265e9 ended with 0 nets after 5 rounds, as in the scratch run eco-t3.
 - Final: not signed off. `make signoff` runs the final revision's sign-off after the base's, and
-  that run had not started when this was written. The final revision's layout of release-4 was built, and the same
+  that run had only just started when this was written. The final revision's layout of release-4 was built, and the same
   sign-off configuration was run on it beside the base's sign-off (run r4-final-so, no record): it
   was stopped after 821 s, when the two runs together held 43 of the machine's 47 GB, with 14 checks
   passed and none failed, antenna (0 nets) and slack (42 of 42) among them; its DRC, LVS, IR drop,
@@ -53,7 +53,7 @@ aa26614 differs from a1265e9 only in the README.
   leaves.
 
 `make signoff` did not end within the session, so release-4 has no wall time of the whole target;
-the base's chain, from the start to its verdict, took more than 6 h 30 min (start 10:58 UTC; DRC still running at 17:30). Release-3 took 20,821 s
+the base's chain, from the start to its verdict, took 7 h 22 min (10:58 to 18:20 UTC, the verdict line; its sign-off run 9,659 s of it, DRC the last check). Release-3 took 20,821 s
 (5 h 47 min) for both revisions.
 
 ## Targets and results
@@ -79,7 +79,7 @@ Base revision (`merope_rx`), release-4 at aa26614:
 | Mutants | 26 of 30, 14 of 20 | pass, 2 of 2 items; one survivor in control logic (`result_valid` inverted), as in release-3 (30 of 30, 19 of 20) | release-4 |
 | Routing | no overflow, marker, open or short | 0 overflow, 0 router markers, 0 opens and shorts | release-4 |
 | Antenna | clean | 0 nets (5 ECO rounds) | release-4 |
-| DRC (kit deck) | no marker | still running when this was written; release-3: 0 markers (density not checked) | release-4 |
+| DRC (kit deck) | no marker | 0 markers (density not checked) | release-4 |
 | LVS | clean | clean, 12 of 12 (SRAMs as black boxes) | release-4 |
 | Static IR drop | 3% per rail, sources at the assumed TopMetal2 crossings | 0.105% (1.26 mV) on VDD, 0.10% (1.24 mV) on VSS, 2 of 2 items | release-4 |
 | Power on the workload | reported | 1.35e-01 W total (pass, 4 of 4 items; release-3: 134.9 mW at typical) | release-4 |
@@ -113,6 +113,7 @@ stages before the ECO are the same as release-4's and whose ECO had the earlier 
 ## State
 
 Closed (records in `runs/closure.rst`):
+- the base revision: SIGNOFF PASS in release-4, from a clean checkout, with `--record`; every own check passes (own-r4);
 - setup and hold at every corner in both modes, removal and recovery, every electrical limit, the
   clock-pin slew and the own clock report of both revisions (release-2, release-3; the base again in
   release-4, the final's slack and electrical checks in r4-final-so);
@@ -127,7 +128,6 @@ Closed (records in `runs/closure.rst`):
   diffusion area and its metal inside the block (1b79786; `doc/integration.rst`).
 
 Open:
-- the base revision's sign-off: release-4's run had passed 27 checks and failed none, and was still in its DRC run, when this was written; its verdict and its views are not in this record (its own checks pass, run own-r4).
 - the final revision is not signed off: no whole sign-off run has judged its release-4 layout (see
   "Sign-off state"); a `make signoff` that runs to its end is still to be done.
 - one surviving mutant of the default draw (`eq_scheduler.v` `result_valid` inverted), which changes
