@@ -480,15 +480,50 @@ because the reset indication reaches the reader before the pointer change can.
 First cycle after a reset
 -------------------------
 
-- After ``core_rst_n`` rises the local core reset ends at the second ``core_clk`` edge, and the
-  equalizer then clears its memories for 512 cycles. A sample offered in the first cycle after
-  release, or at any time before the clearing ends, is ignored. Counting the ``core_clk`` edges from
-  the one after ``core_rst_n`` rises, samples up to the 512th edge are ignored and the first sample
-  taken is one at the 513th edge or later, because the ``fe_`` input registers sit ahead of the
-  clearing.
-- After ``core_rst_n`` rises, ``host_in_ready`` stays low until the host side has seen the release
-  through its synchronizer. A configuration word offered meanwhile waits and is not lost.
-- After ``host_rst_n`` rises, ``host_in_ready`` stays low in the first cycle and until both domains
-  have seen each other's release. A word offered in that cycle is not taken. The host keeps it valid,
-  and it transfers in the first cycle with ``host_in_ready`` high.
+We count the edges of a clock from the first one after its reset pin rises, with the pin rising clear
+of that clock's edges. An edge of one clock at the same instant as an edge of the other does not count
+as after it. The counts hold for one reset alone, while the other domain runs with its side of the link
+open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - Event
+     - Edge
+   * - Local core reset ends
+     - ``core_clk`` edge 2
+   * - Tap and history memories cleared
+     - ``core_clk`` edges 3 to 514
+   * - First sample taken
+     - ``fe_sample_valid`` high at ``core_clk`` edge 513 or later. Samples at edges 1 to 512 are
+       ignored.
+   * - Core side answers a core reset
+     - ``core_clk`` edge 5
+   * - Local host reset ends
+     - ``host_clk`` edge 2
+   * - Core side answers a host reset
+     - The third ``core_clk`` edge after ``host_clk`` edge 5
+   * - ``host_in_ready`` rises
+     - The seventh ``host_clk`` edge after the core side answers
+
+The sample count comes from the two flops of the reset synchronizer and 512 clearing cycles. A sample
+reaches the clearing check one edge after it is offered, through the ``fe_`` input register, so edge
+513 is the first one taken although the clearing ends at edge 514.
+
+The ``host_in_ready`` count comes from the link handshake. A side raises its alive flag one edge after
+it has seen the far side's echo low through two flops, and it echoes the far side's alive flag one
+edge after seeing it through two flops. After a core reset the core raises both flags at edge 5. After a
+host reset the host raises its alive flag at ``host_clk`` edge 5, and the core echoes it at its third
+edge after that. The host then sees the core's flags through two flops, waits four cycles for the FIFO
+pointers and registers ``host_in_ready``. At the nominal clocks ``host_in_ready`` rises at
+``host_clk`` edge 12 or 13 after a host reset, depending on the phase of ``core_clk``.
+
+The counts assume that the reset was held long enough for the other side to echo it, which means three
+``host_clk`` edges between the fall of ``core_rst_n`` and ``core_clk`` edge 3, or three ``core_clk``
+edges between the fall of ``host_rst_n`` and ``host_clk`` edge 3. Any host reset meets this at the
+nominal clocks. A shorter reset delays the opening until the echo has been seen.
+
+- A host word offered before ``host_in_ready`` rises waits and is not lost. It transfers at the
+  ``host_clk`` edge after the one at which ``host_in_ready`` rises.
 - ``host_out_valid`` rises only with the first word of a whole packet.

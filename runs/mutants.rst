@@ -142,3 +142,163 @@ after a core reset cannot show the core mutant. Over ten phases it was first see
 166.2 ns after ``core_rst_n`` rose with the mutant and 165.3 to 182.7 ns without it.
 
 ``eq_scheduler.v:598`` ``result_valid`` inverted remains the one survivor, as in mutants-2.
+
+mutants-5 (RTL of f533f9c, bench and cases of this change)
+-----------------------------------------------------------
+
+The survivor of the sign-off mutant run on release-4's base is mutant 99, ``eq_scheduler.v:600``
+``result_valid`` inverted as the condition of ``if (result_valid)``, in the logic of ``sym_rate``
+alone (line 598 before the readback fix of 2f27ffa). The same inversion at ``pass_done`` (line 597),
+which feeds the arrival stage's count of passes in flight, is a different mutant that the draw does
+not hold. We answer both.
+
+Frame end overrun
+~~~~~~~~~~~~~~~~~
+
+``test=frame_end`` runs channel 8 at 64-QAM, rate 1/2 and 3 iterations for one frame at one sample
+per 35 cycles. The pass of the frame's last symbol pops on an idle lane. Six cycles after its sample
+come the symbol's second sample and the first sample of the next frame, one cycle apart, so the
+first pass of the next frame waits behind the last pass, and the sample after that finds the staging
+full. The dropped sample belongs to the next frame, which has no LLR yet. Following Merope-RX
+interface (section Rates and backpressure), the channel unlocks and loses that frame, while the frame
+before it, all of whose samples were taken, leaves whole with drops 0.
+
+The RTL owes the abort until both passes are done, and by then the last symbol has closed the frame,
+so no abort is sent. With ``pass_done`` inverted, the count of the channel of the last result falls in
+almost every cycle and passes zero within eight cycles, so the abort goes out while the last pass is
+still in the lane and frees the codeword:
+
+::
+
+   open: codeword of channel 8, header 980031d8
+   ERROR at core cycle 45638: watchdog: 1 expected records still open
+   BENCH FAIL
+
+The RTL passes with ``BENCH PASS`` after 20,011 cycles (Icarus) or 20,008 (Verilator). The sign-off
+bench takes twelve runs at most, so ``frame_end`` is not listed in ``design.json``. The same stimulus
+on channel 11 closes ``test=interference`` instead, which now runs 215,797 cycles (198,470 before). On
+the ``pass_done`` copy that run fails with ``open: codeword of channel 11, header 9b0031d8``. Both
+runs pass on a copy with mutant 99.
+
+The runs were made from the project's root with a copy of ``rtl/`` in which line 597 reads
+``pass_done <= !result_valid;``:
+
+::
+
+   python3 tests/make_cases.py frame_end interference
+   iverilog -g2012 -DFUNCTIONAL -o sim.vvp -s merope_rx_tb tb/merope_rx_tb.sv RTL MODELS
+   vvp -n sim.vvp +test=frame_end +period_ns=8.695
+
+RTL stands for the files of ``design.json`` from the copy, and MODELS for the kit's Verilog models of
+the three SRAMs, their behavioural cores and the standard cells. The ``interference`` runs used the
+same files with ``verilator --binary --timing``.
+
+Mutant 99
+~~~~~~~~~
+
+Mutant 99 lets ``sym_rate`` follow the result context in every cycle but the result cycle, where it
+holds. The demapper loads ``sym_rate`` into ``first_rate`` at each edge that its clock gate passes, and
+into ``held_rate`` only at the edge after ``sym_valid``. ``result_valid`` comes nine cycles after cycle
+63 of a pass and is never high two cycles running, and the context only changes at cycle 63 of the
+next pass, at least 55 cycles later. The value that the mutant holds in the result cycle was loaded
+one cycle earlier from the same context, so every symbol carries the same rate. No test can show it,
+and we proved it instead.
+
+The proof compares ``llr_rate`` of two copies of ``eq_scheduler``, ``eq_filter_lane`` and
+``demapper`` with their submodules, one from ``rtl/`` and one with mutant 99, joined as in
+``equalizer`` and ``merope_rx``. Every input of the group is free in every step, all flops start at
+zero, and ``core_clk`` is a free input (SymbiYosys with multiclock on, the clock gate cell modelled
+as its latch and AND). Yosys lists ``llr_rate`` as the only output of the group that ``sym_rate``
+reaches, and in ``merope_rx`` only the deinterleaver reads it, so equal ``llr_rate`` in all cases
+means no port can differ.
+
+``make proof-mutant99`` runs the proof and a control. It copies ``rtl/`` twice into
+``build/proofs/mutant99/``, patches one copy with ``tests/cases/mutant99.patch`` and the other with
+``tests/cases/mutant99_control.patch``, and has Yosys build a miter of each copy against ``rtl/``.
+The wrappers, the Yosys script ``miter.tcl`` and the SymbiYosys file ``miter.sby`` are in
+``tests/proofs/mutant99/``. The mutant's patch moves the load of ``sym_rate`` out of the block into
+an ``if (!result_valid)`` of its own, because the sign-off run inverts the condition in the logic of
+``sym_rate`` only. The control loads ``sym_rate <= ~r_rate`` instead. Both miters run through
+``sby`` with the ``abc pdr`` engine under ``timeout 3600``. The target passes only when the
+mutant's status is PASS and the control's is FAIL with a counterexample, and it fails on an error, a
+time-out, an undecided proof or a missing tool. On the RTL of f533f9c it printed:
+
+::
+
+   proof mutant99: PASS (equivalent at llr_rate)
+   proof mutant99 control: FAIL as expected at step 157
+
+The target took 1,161 s. The machine was shared with two ECO runs of the flow, and the mutant's proof
+took 625 s, where the same model had proved in 152 s on a quieter machine, so each proof is given
+3,600 s. Its log, ``build/proofs/mutant99/mutant/miter/logfile.txt``,
+ends:
+
+::
+
+   engine_0: Property proved.  Time =   623.69 sec
+   engine_0: Status returned by engine: PASS
+   summary: Elapsed clock time [H:MM:SS (secs)]: 0:10:25 (625)
+   summary: engine_0 (abc pdr) returned PASS
+   DONE (PASS, rc=0)
+
+The control fails at step 157, about 78 ``core_clk`` cycles, when the first symbol reaches
+``llr_rate``, so the proof does see symbols. It took 530 s. With
+``MUTANT99_CONTROL_PATCH=tests/cases/mutant99.patch`` the control copy carries the mutant, proves
+equivalent in 281 s, and the target stops with an error:
+
+::
+
+   proof mutant99: PASS (equivalent at llr_rate)
+   proof mutant99 control: no counterexample, sby exit 0, status PASS 0 280
+   make: *** [Makefile:320: proof-mutant99] Error 1
+
+First cycle after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Merope-RX interface (section First cycle after a reset) now names both edges, and the bench checks
+them in ``core_reset`` and ``host_reset``. A checked release comes a quarter period after an edge of
+its own clock, so the event order at an edge no longer decides the first edge. The three samples of
+channel 9 at ``core_clk`` edges 511, 512 and 513 are driven a quarter period after the edge before.
+A plain nonblocking drive in the bench is taken at the edge it is made at in Verilator and at the next
+edge in Icarus, which is why the other runs differ by a few cycles between the two (``lane_rate``
+31,775 and 31,777). Only the sample at edge 513 is taken, and it lets the sample at edge 701 run the
+channel's one pass, whose decision the readback shows. The bench computes the ``host_clk`` edge at
+which ``host_in_ready`` must rise from the edges it sees and reports any other edge. Both runs pass on
+the RTL in both simulators, with ``host_in_ready`` at ``host_clk`` edge 9 after the core release and
+edge 12 after the host release. ``core_reset`` still catches mutant 32 (``scan_mode`` stuck at 1 in a
+reset synchronizer).
+
+Each check fails on a copy of ``rtl/`` whose reset synchronizer has one stage more or less, run with
+Icarus as above:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 62
+
+   * - Copy
+     - Run
+     - First failure
+   * - core, three stages
+     - ``core_reset``
+     - ``readback channel 9: word 191 is 00000000, expected 0000d2c0`` (edge 513 not taken)
+   * - core, one stage
+     - ``core_reset``
+     - ``after core_rst_n rose: host_in_ready rose at host_clk edge 8, expected edge 9``, then
+       ``readback channel 9: word 191 is 00002d40, expected 0000d2c0`` (edge 512 taken)
+   * - host, three stages
+     - ``host_reset``
+     - ``after host_rst_n rose: host_in_ready still low at host_clk edge 13, expected to rise at
+       edge 12``
+   * - host, one stage
+     - ``host_reset``
+     - ``after host_rst_n rose: host_in_ready rose at host_clk edge 12, expected edge 13``
+
+The copy with three core stages passes the ``host_in_ready`` check after the core release, because at
+this phase both core edges fall between the same two ``host_clk`` edges. The sample check catches it.
+
+With this change all twelve listed runs and ``frame_end`` pass with Verilator 5.046 (built with
+``verilator --binary --timing``). ``frame_end``, ``core_reset``, ``host_reset``, ``interference`` and
+``lane_rate`` pass with Icarus 13.0, and the other runs were not run with Icarus.
+``signoff run signoff/merope_rx.toml --only bench`` passed 16 of 16 items in 22 s, and ``--only
+mutants`` passed in 462 s with 30 of 30 over all modules (3 proved equivalent, 1 set aside) and 19 of
+20 in control logic. Its one survivor is mutant 99, which the proof above covers.

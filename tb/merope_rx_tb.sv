@@ -160,6 +160,12 @@ module merope_rx_tb;
         return vectors[expect_base + index];
     endfunction
 
+    function automatic logic [3:0] expect_tag(input int index);
+        logic [63:0] word;
+        word = expect_word(index);
+        return word[3:0];
+    endfunction
+
     function automatic bit record_optional(input int index);
         logic [63:0] word;
         word = expect_word(index);
@@ -182,7 +188,8 @@ module merope_rx_tb;
         int first;
         if (receive_words[w] == expect_data(record + 1 + w))
             return 1'b1;
-        if (w == 0 || !expect_word(record) [6])
+        word = expect_word(record);
+        if (w == 0 || !word[6])
             return 1'b0;
         first = w - (w - 1) % 2;
         if (receive_words[first] [31:16] != 16'd0 || receive_words[first + 1] [31:16] != 16'd0)
@@ -263,7 +270,7 @@ module merope_rx_tb;
                 if (!record_optional(index))
                     record_required_left++;
                 index++;
-                while (index < expect_count && expect_word(index) [3:0] inside {TAG_WORD, TAG_OTHER}) begin
+                while (index < expect_count && (expect_tag(index) == TAG_WORD || expect_tag(index) == TAG_OTHER)) begin
                     record_next[index] = -1;
                     index++;
                 end
@@ -289,19 +296,124 @@ module merope_rx_tb;
     always @(posedge core_clk)
         core_cycle <= core_cycle + 1;
 
-    // CORE SIDE STIMULUS
-    task automatic drive_sample(input logic [63:0] command, input logic [3:0] channel_mask, input int gap);
-        fe_sample_valid   <= 1'b1;
-        fe_sample_channel <= command[7:4] ^ channel_mask;
-        if (command[3:0] == OP_SAMPLE8) begin
-            fe_sample_i <= {command[15:8], 8'd0};
-            fe_sample_q <= {command[23:16], 8'd0};
-        end else begin
-            fe_sample_i <= command[23:8];
-            fe_sample_q <= command[39:24];
+    // FIRST CYCLE AFTER A RESET
+    // A checked release comes a quarter period after an edge of its own clock, so that no simulator's
+    // event order decides which edge is the first one after it. Edges are counted from the first one
+    // after the release, and an edge of one clock at the same instant as an edge of the other is not
+    // after it. The core side answers at core_clk edge 5 after a core release, and at the third core_clk
+    // edge after host_clk edge 5 after a host release. host_in_ready must rise at the seventh host_clk
+    // edge after that and not earlier, so a word offered meanwhile transfers at the edge after it.
+    localparam int OPENING_EDGES = 7;
+    localparam int OPENING_WINDOW = 40;
+
+    realtime core_answer_time = 0.0;
+    bit      core_answer_seen = 1'b0;
+
+    task automatic mark_core_answer(input realtime after, input int edges);
+        int seen;
+        seen = 0;
+        while (seen < edges) begin
+            @(posedge core_clk);
+            if ($realtime > after)
+                seen++;
         end
-        @(posedge core_clk);
-        fe_sample_valid <= 1'b0;
+        core_answer_time = $realtime;
+        core_answer_seen = 1'b1;
+    endtask
+
+    task automatic check_host_opening(input string cause, input int host_edges_before, input int core_edges);
+        bit ready_seen [1:OPENING_WINDOW];
+        int opening_edge;
+        int after_answer;
+        int rise_edge;
+        realtime release_time;
+
+        release_time = $realtime;
+        core_answer_seen = 1'b0;
+        opening_edge = 0;
+        after_answer = 0;
+        if (host_edges_before == 0)
+            fork
+                mark_core_answer(release_time, core_edges);
+            join_none
+        for (int host_edge = 1; host_edge <= OPENING_WINDOW; host_edge++) begin
+            @(posedge host_clk);
+            ready_seen[host_edge] = host_in_ready;
+            if (host_edge == host_edges_before)
+                fork
+                    mark_core_answer($realtime, core_edges);
+                join_none
+            if (opening_edge > 0 && host_edge == opening_edge + 1)
+                break;
+            if (core_answer_seen && $realtime > core_answer_time)
+                after_answer++;
+            if (after_answer == OPENING_EDGES && opening_edge == 0)
+                opening_edge = host_edge;
+        end
+
+        // ready_seen holds host_in_ready as it stood before each edge, so a rise at edge k shows at k + 1
+        rise_edge = -1;
+        for (int host_edge = 1; host_edge <= OPENING_WINDOW && rise_edge < 0; host_edge++)
+            if (ready_seen[host_edge])
+                rise_edge = host_edge - 1;
+        if (opening_edge == 0)
+            report_error($sformatf("after %s: the core side did not answer within %0d host_clk edges", cause,
+                                   OPENING_WINDOW));
+        else if (rise_edge < 0)
+            report_error($sformatf("after %s: host_in_ready still low at host_clk edge %0d, expected to rise at edge %0d",
+                                   cause, opening_edge + 1, opening_edge));
+        else if (rise_edge != opening_edge)
+            report_error($sformatf("after %s: host_in_ready rose at host_clk edge %0d, expected edge %0d", cause,
+                                   rise_edge, opening_edge));
+        else
+            $display("after %s: host_in_ready rose at host_clk edge %0d", cause, rise_edge);
+    endtask
+
+    task automatic release_core_checked();
+        #(core_period / 4.0);
+        core_rst_n = 1'b1;
+        check_host_opening("core_rst_n rose", 0, 5);
+    endtask
+
+    task automatic release_host_checked();
+        @(posedge host_clk);
+        #(host_period / 4.0);
+        host_rst_n = 1'b1;
+        check_host_opening("host_rst_n rose", 5, 3);
+    endtask
+
+    // CORE SIDE STIMULUS
+    // A sample with bit 40 set changes its pins a quarter period after the edge and returns there.
+    // A plain nonblocking drive is taken at the edge it is made at in Verilator and at the next one in
+    // Icarus, and the checked samples after a core reset must be taken at the same edge in both.
+    task automatic drive_sample(input logic [63:0] command, input logic [3:0] channel_mask, input int gap);
+        logic [15:0] value_i;
+        logic [15:0] value_q;
+
+        if (command[3:0] == OP_SAMPLE8) begin
+            value_i = {command[15:8], 8'd0};
+            value_q = {command[23:16], 8'd0};
+        end else begin
+            value_i = command[23:8];
+            value_q = command[39:24];
+        end
+        if (command[40]) begin
+            #(core_period / 4.0);
+            fe_sample_valid   = 1'b1;
+            fe_sample_channel = command[7:4] ^ channel_mask;
+            fe_sample_i       = value_i;
+            fe_sample_q       = value_q;
+            @(posedge core_clk);
+            #(core_period / 4.0);
+            fe_sample_valid   = 1'b0;
+        end else begin
+            fe_sample_valid   <= 1'b1;
+            fe_sample_channel <= command[7:4] ^ channel_mask;
+            fe_sample_i       <= value_i;
+            fe_sample_q       <= value_q;
+            @(posedge core_clk);
+            fe_sample_valid   <= 1'b0;
+        end
         if (gap > 1)
             repeat (gap - 1) @(posedge core_clk);
     endtask
@@ -357,11 +469,21 @@ module merope_rx_tb;
                 end
 
                 OP_CORE_RESET:
-                    core_rst_n <= command[4];
+                    if (command[5])
+                        fork
+                            release_core_checked();
+                        join_none
+                    else
+                        core_rst_n <= command[4];
 
                 // host reset edges fall at core clock times on purpose, so they are asynchronous to host_clk
                 OP_HOST_RESET:
-                    host_rst_n <= command[4];
+                    if (command[5])
+                        fork
+                            release_host_checked();
+                        join_none
+                    else
+                        host_rst_n <= command[4];
 
                 OP_READY_MODE: begin
                     ready_mode = int'(command[5:4]);
@@ -513,11 +635,10 @@ module merope_rx_tb;
     // PACKET CHECK
     // Packets and corrections are matched per channel in order, since the order across channels
     // depends on timing. Some things are not judged at the ports and are left to the model and the
-    // unit tests: the first sample that the equalizer takes after a core reset (core_reset offers two
-    // only at the last edges that must take none), which samples an overrun drops, the page numbers
-    // and bank conflicts of the page pool, the taps between readbacks and the check messages of the
-    // decoder. Records that a reset or a full page pool may remove are marked optional, and a dropped
-    // codeword must show in the drops field of the next one.
+    // unit tests: which samples an overrun drops, the page numbers and bank conflicts of the page pool,
+    // the taps between readbacks and the check messages of the decoder. Records that a reset or a full
+    // page pool may remove are marked optional, and a dropped codeword must show in the drops field of
+    // the next one.
     // A frame lost to an overrun right after its lock may end before or after its first LLR, so the
     // codeword after it may carry a sequence number and a drop count one higher than the model's. The
     // channel's later sequence numbers are then taken one higher as well.
@@ -567,8 +688,10 @@ module merope_rx_tb;
             end
             if (same || !record_optional(record))
                 break;
-            if (meta[5])
-                skipped += int'(expect_data(record + 2) [30:24]) + 1;
+            if (meta[5]) begin
+                expected = expect_data(record + 2);
+                skipped += int'(expected[30:24]) + 1;
+            end
             packet_head[key] = record_next[record];
             record = record_next[record];
         end

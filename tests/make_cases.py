@@ -99,7 +99,8 @@ class Case:
             self.core.append(command(OP_SPACING, spacing))
             self.spacing = spacing
 
-    def sample(self, channel, value_i, value_q, to_model=True):
+    def sample(self, channel, value_i, value_q, to_model=True, between_edges=False):
+        """A sample driven between edges is taken at the next edge in every simulator."""
         value_i = max(-32768, min(32767, int(value_i)))
         value_q = max(-32768, min(32767, int(value_q)))
         if self.full_precision:
@@ -110,6 +111,7 @@ class Case:
             value_i = coarse_i * 256
             value_q = coarse_q * 256
             word = OP_SAMPLE8 | (channel << 4) | ((coarse_i & 0xFF) << 8) | ((coarse_q & 0xFF) << 16)
+        word |= int(between_edges) << 40
         index = len(self.core)
         self.core.append(word)
         if to_model:
@@ -152,13 +154,15 @@ class Case:
     def host_drain(self):
         self.core.append(command(OP_HOST_DRAIN))
 
-    def core_reset(self, level):
-        self.core.append(OP_CORE_RESET | (level << 4))
+    def core_reset(self, level, checked=False):
+        """A checked release comes a quarter period after the edge, and the bench times host_in_ready."""
+        self.core.append(OP_CORE_RESET | (level << 4) | (int(checked) << 5))
         if level == 0:
             self.events.append(("core_reset", self.cycle))
 
-    def host_reset(self, level):
-        self.core.append(OP_HOST_RESET | (level << 4))
+    def host_reset(self, level, checked=False):
+        """A checked release comes a quarter period after the next host_clk edge, timed as for the core."""
+        self.core.append(OP_HOST_RESET | (level << 4) | (int(checked) << 5))
         if level == 0:
             self.events.append(("host_reset", self.cycle))
 
@@ -483,10 +487,40 @@ def wait_for_init(case):
         case.idle(INIT_CYCLES - case.cycle)
 
 
+def frame_end_overrun(case, channel):
+    """One 64-QAM frame at the accepted rate, whose codeword must survive an overrun just after it.
+
+    The pass of the frame's last symbol is still in the lane when the first pass of the next frame
+    waits behind it, so the sample after that finds the staging full. The dropped sample belongs to
+    the next frame, which has no LLR yet, so the frame before it keeps its codeword with no drop.
+    """
+    configure(case, channel, QAM64, RATE_1_2, 3)
+    wait_for_init(case)
+    samples, _ = channel_samples(case.rng, [frame(QAM64, RATE_1_2)], lead_symbols=3, tail_symbols=1,
+                                 noise=noise_for(QAM64))
+    last_on_time = len(samples) - 4
+    assert entry_sample(samples) % 2 == last_on_time % 2, "the last symbol starts on a late sample"
+    case.play({channel: samples[:last_on_time]})
+
+    # The last pass pops 5 cycles after its sample, so the next sample waits 6 cycles and finds
+    # the staging free. The first pass of the next frame then waits for the lane.
+    burst_start = case.cycle
+    case.set_spacing(6)
+    case.sample(channel, *samples[last_on_time])
+    case.set_spacing(1)
+    case.sample(channel, *samples[last_on_time + 1])
+    case.sample(channel, *samples[last_on_time + 2])
+    case.lose_frame(channel)
+    case.sample(channel, *samples[last_on_time + 3], to_model=False)
+    case.burst_windows.append((burst_start, case.cycle))
+    case.set_spacing(ACCEPTED_SPACING)
+
+
 # RUNS
-# Every run except over_rate and the bursts of interference and backpressure stays at or below one sample
-# in 35 cycles, summed over the channels, and its frames start on either sample of a symbol. A start on
-# an even sample moves the phase at acquisition, and the block must absorb the extra pass at that rate.
+# Every run except over_rate and the bursts of interference, backpressure and frame_end stays at or below
+# one sample in 35 cycles, summed over the channels, and its frames start on either sample of a symbol. A
+# start on an even sample moves the phase at acquisition, and the block must absorb the extra pass at that
+# rate.
 def workload():
     case = Case("workload", 101)
     case.flags = 1
@@ -530,17 +564,19 @@ def core_reset():
     configure(case, 2, QAM64, RATE_2_3, 6, drain=False)
     case.idle(20)
     release_cycle = case.cycle
-    case.core_reset(1)
+    case.core_reset(1, checked=True)
     case.ready(READY_HIGH)
     case.sample(2, 9000, -9000, to_model=False)
 
-    # two samples just before the first one taken
-    # Channel 9 has no other sample before the one at INIT_CYCLES. If either of these is taken, the
-    # channel runs a pass before its readback and leaves a decision in it.
+    # two samples just before the first one taken, and that one
+    # Channel 9 has one more sample, at INIT_CYCLES, and runs its first pass there. A sample taken
+    # early moves that pass to the first taken one, and a late start leaves no pass at all, so either
+    # shows in the decisions of its readback.
     case.idle(release_cycle + LAST_IGNORED - 2 - case.cycle)
     case.set_spacing(1)
-    case.sample(9, 9000, -9000, to_model=False)
-    case.sample(9, 9000, -9000, to_model=False)
+    case.sample(9, 9000, -9000, to_model=False, between_edges=True)
+    case.sample(9, 9000, -9000, to_model=False, between_edges=True)
+    case.sample(9, 9000, 9000, between_edges=True)
     case.set_spacing(ACCEPTED_SPACING)
     case.idle(release_cycle + INIT_CYCLES - case.cycle)
     case.sample(9, -9000, 9000)
@@ -588,7 +624,7 @@ def host_reset():
     case.host_offer(interrupted[3:])
     case.host_words(readback_request(14), drain=False)
     case.idle(25)
-    case.host_reset(1)
+    case.host_reset(1, checked=True)
     case.ready(READY_HIGH)
     case.loss_windows.append((flood_cycle - 1, reset_cycle, ("readback",)))
     case.loss_windows.append((reset_cycle - 4000, reset_cycle + 300, ("codeword",)))
@@ -1034,13 +1070,26 @@ def interference():
     case.idle(400)
     case.host_words(readback_request(14))
     case.host_words(readback_request(13))
+
+    # channel 11 ends its frame with the first pass of the next one stuck behind the last
+    frame_end_overrun(case, 11)
+    case.idle(300)
     # the burst on channel 4 is over the accepted rate on purpose
     outputs = case.write(within_limit=False)
+    assert check_decoded(outputs, 11, 1)[0]["words"][1] >> 24 == 0, "channel 11 counts a drop"
     check_decoded(outputs, 10, 1)
     check_phase_moved(outputs, 14)
     check_decoded(outputs, 14, 1)
     codewords = [output for output in outputs if output["kind"] == "codeword" and output["channel"] == 13]
     assert len(codewords) == 2 and codewords[-1]["parity_ok"], "channel 13 lost a frame or failed parity"
+
+
+def frame_end():
+    case = Case("frame_end", 1313)
+    frame_end_overrun(case, 8)
+    case.idle(300)
+    outputs = case.write()
+    assert check_decoded(outputs, 8, 1)[0]["words"][1] >> 24 == 0, "channel 8 counts a drop"
 
 
 RUNS = {
@@ -1056,6 +1105,7 @@ RUNS = {
     "acquisition": acquisition,
     "channels": channels,
     "interference": interference,
+    "frame_end": frame_end,
 }
 
 
