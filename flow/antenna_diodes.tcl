@@ -103,8 +103,9 @@ proc antenna_diodes_to_gates {violations} {
                 [$diode findITerm A] connect $net
                 lappend added [list $diode $gate]
             }
-            $diode setLocation {*}[$gate getLocation]
+            # repair_antennas leaves its diodes FIRM when the cells around them are locked (ECO stage).
             $diode setPlacementStatus PLACED
+            $diode setLocation {*}[$gate getLocation]
             lappend nets $net
         }
     }

@@ -12,6 +12,11 @@ set eco_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_dont_use [get_lib_cells $eco_dont_use]
 
 set block [ord::get_db_block]
+set eco_start [clock seconds]
+# Elapsed time of each step, read by scripts/stage_table.py.
+proc eco_time {step} {
+    puts [format "eco: time %-22s %6d s" $step [expr {[clock seconds] - $::eco_start}]]
+}
 
 # EXTRACTED TIMING
 # The routed database is extracted in a session of its own, because extraction drops the router's patches. Each
@@ -31,6 +36,8 @@ report_eco routed
 report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -fields {slew capacitance fanout} \
     > $out/routed_setup.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/routed_electrical.rpt
+source $::env(FLOW_DIR)/antenna_diodes.tcl
+eco_time "read"
 
 # TIMING REPAIR
 if {$eco_timing} {
@@ -51,6 +58,23 @@ if {$eco_timing} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
+    }
+
+    # ANTENNAS OF THE ROUTED INPUT
+    # The route stage leaves its antenna nets to this stage (about 400 in each revision). Their diodes go in here,
+    # from the input's own wires, before the timing repair, so that the repairs see the diodes' load and the one
+    # detailed route below carries them. The snapshot above finds their nets changed, so they are routed again.
+    # Before this step, each antenna round after the ECO's route cost another whole detailed route (release-4's
+    # base: 399, 20, 3, 1 and 1 nets in five rounds, 2 h 05 min of the stage's 2 h 42 min).
+    if {$eco_antenna_first} {
+        set input_violations [check_antennas -report_file $out/antenna_input.rpt]
+        puts "eco: antenna nets on the routed input: $input_violations"
+        if {$input_violations > 0} {
+            set violations [antenna_violations $out/antenna_input.rpt]
+            repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin
+            antenna_diodes_to_gates $violations
+        }
+        eco_time "input antennas"
     }
     global_route -start_incremental
 
@@ -158,10 +182,11 @@ if {$eco_timing} {
     global_route -end_incremental -congestion_report_file $out/congestion_eco.rpt
     report_eco "global route"
 
-    # Patching the old wires around the new cells left 52 router markers from the 12th iteration on (eco-1), so every
-    # data wire is removed and the router starts again from the updated guides, as in the route stage. Clock wires
-    # that the ECO did not touch stay, because rerouting them moved the deinterleaver's capture clocks and left
-    # 44 scan-input hold misses at slow (eco-8).
+    # With eco_reroute_all every data wire is removed and the router starts again from the updated guides. Clock
+    # wires that the ECO did not touch stay, because rerouting them moved the deinterleaver's capture clocks and left
+    # 44 scan-input hold misses at slow (eco-8). Patching the old wires left 52 router markers in eco-1, but with the
+    # flow of s5a both revisions patched to 0 markers, and the antenna diodes placed from the input's wires then
+    # hold on the wires that stay.
     if {$eco_reroute_all} {
         foreach net [$block getNets] {
             if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
@@ -169,12 +194,13 @@ if {$eco_timing} {
         }
     }
     write_db $out/global_route.odb
+    eco_time "repair and global route"
     detailed_route -output_drc $out/route_drc.rpt -droute_end_iter 64 -verbose 1
+    eco_time "detailed route"
 }
 
 # ANTENNAS
 set rounds 0
-source $::env(FLOW_DIR)/antenna_diodes.tcl
 while {[check_antennas -report_file $out/antenna_round.rpt] > 0 && $rounds < $eco_antenna_rounds} {
     set violations [antenna_violations $out/antenna_round.rpt]
     repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin
@@ -183,11 +209,13 @@ while {[check_antennas -report_file $out/antenna_round.rpt] > 0 && $rounds < $ec
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     global_connect
-    global_route -end_incremental
+    global_route -end_incremental -congestion_report_file $out/congestion_antenna_$rounds.rpt
     detailed_route -output_drc $out/route_drc.rpt -droute_end_iter 64 -verbose 1
     incr rounds
+    eco_time "antenna round $rounds"
 }
 check_antennas -report_file $out/antenna.rpt
 puts "eco: $rounds antenna rounds"
+eco_time "antennas checked"
 
 write_db $out/merope_rx.odb
