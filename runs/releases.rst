@@ -1,0 +1,58 @@
+Releases
+========
+
+A release is named by the commit from which its release run was made. A release run is ``make signoff``
+on a clean clone of that commit with an empty build folder, at 8 threads, both revisions. Tags are not
+relied on. Release 1.0 is the first commit whose release run signs off both revisions; no run has done so
+yet, so no commit is release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - release run
+     - date (UTC)
+     - merope_rx
+     - merope_rx_final
+     - wall time
+     - status
+   * - ca4a3e2
+     - release-0
+     - 2026-12-20
+     - stopped in placement after 25 minutes (the landing report read a variable that the scan
+       stitching reuses)
+     - stopped in placement
+     - about 25 minutes
+     - attempt
+   * - fc474a7
+     - release-1
+     - 2026-12-20
+     - SIGNOFF FAIL (not signed off): 26 passed; failed: antenna, slack, clocks
+     - no verdict: the first global route overflowed
+     - 12,800 s
+     - attempt
+   * - 9348bdf
+     - release-2
+     - 2026-12-20
+     - SIGNOFF FAIL (not signed off): 26 passed; failed: slack, clocks; open: antenna
+     - SIGNOFF FAIL (not signed off): 29 passed; failed: clocks
+     - 19,313 s
+     - release candidate, signed off neither revision
+   * - c2adbc8
+     - release-3
+     - 2026-12-21
+     - SIGNOFF FAIL (not signed off): 28 passed; failed: antenna
+     - SIGNOFF FAIL (not signed off): 29 passed; failed: antenna
+     - 20,821 s
+     - attempt
+   * - aa26614
+     - release-4
+     - 2026-12-21
+     - SIGNOFF PASS: 29 passed
+     - no verdict: the sign-off run had not ended when the machine stopped
+     - over 26,547 s (the base's verdict came at 26,547 s)
+     - attempt
+
+Each verdict line lists also the checks that had nothing to judge (frozen, rebuilt, levels, faults,
+record for the base); the whole lines, the figures and the causes of each miss are in
+``runs/closure.rst`` under the run's name.
