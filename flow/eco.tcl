@@ -182,11 +182,11 @@ if {$eco_timing} {
     global_route -end_incremental -congestion_report_file $out/congestion_eco.rpt
     report_eco "global route"
 
-    # With eco_reroute_all every data wire is removed and the router starts again from the updated guides. Clock
-    # wires that the ECO did not touch stay, because rerouting them moved the deinterleaver's capture clocks and left
-    # 44 scan-input hold misses at slow (eco-8). Patching the old wires left 52 router markers in eco-1, but with the
-    # flow of s5a both revisions patched to 0 markers, and the antenna diodes placed from the input's wires then
-    # hold on the wires that stay.
+    # Every data wire is removed and the router starts again from the updated guides. Patching the old wires left
+    # 52 router markers in eco-1, and in s5a and s5b it routed clean but lost setup: +0.425 ns at slow in the
+    # finish stage's extraction of the base where release-4 read +0.607, and -0.008 ns of the final where it read
+    # +0.478. Clock wires that the ECO did not touch stay, because rerouting them moved the deinterleaver's capture
+    # clocks and left 44 scan-input hold misses at slow (eco-8).
     if {$eco_reroute_all} {
         foreach net [$block getNets] {
             if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue

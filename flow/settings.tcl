@@ -97,7 +97,7 @@ set route_setup_margin 0.2       ;# ns at slow
 # ECO
 set eco_timing 1                 ;# timing repair on the routed database, rerouted from the guides
 set eco_antenna_rounds 8          ;# three left 2 nets (run signoff-3); eco-t3 ended the base's last net in the fifth of five; the loop stops at none, so a layout that is clean sooner is unchanged
-set eco_reroute_all 0             ;# 1 routes every signal net again from the guides; with 0 only changed nets lose their wires (run s5a)
+set eco_reroute_all 1             ;# route every signal net again from the guides; keeping the old wires cost 0.15 to 0.49 ns of setup (runs s5a, s5b)
 set eco_antenna_first 1           ;# diodes for the routed input's antenna nets before the timing repair
 set eco_setup_margin 0.05        ;# ns, new nets are timed without wire until the next extraction
 set shift_hold_margin 0.05       ;# ns, hold and removal in shift
