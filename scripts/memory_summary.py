@@ -71,7 +71,9 @@ def check_of(process):
         found = re.search(r"/signoff/(merope_rx(?:_final)?)/([a-z_]+)(?:/|\b)", text)
         if found:
             return found.group(2)
-    return "signoff process and its direct tools"
+    if "signoff.cli" in process["command"] or process["command"].startswith("/opt/signoff"):
+        return "sign-off process itself"
+    return "other tools of the sign-off run"
 
 
 def main():

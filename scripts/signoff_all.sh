@@ -1,21 +1,18 @@
 #!/usr/bin/env bash
 # Whole sign-off of both revisions, called by make signoff.
 # The two revisions' stages run side by side, each stage as a make call of its own so that its wall time is kept in
-# build/signoff/steps.log. The revision that reaches its GDS first builds its views and runs its own checks while
-# the other is still in its stages. Both sign-off runs then start together, with nothing else beside them: two of
-# them beside views and a release's other work went over the machine's memory in run final-k (a sign-off process
-# of 13 GB killed), while alone side by side they ran through in release-2 and release-3. The final's [frozen] check
-# reads the base's routed database, which exists by then. Views and own checks that are still to do follow the
-# sign-off runs. A sampler writes the resident memory of every process tree to build/signoff/memory.log once a
-# minute, summed up in build/signoff/memory.rst, and the stage times go to build/signoff/stages.rst. A failed step
-# does not stop the steps after it, and the own checks run with -k so that one failure does not hide the others;
-# the exit status is 1 when any step failed. Each revision's output goes to build/signoff/<revision>.log, and the
-# wall time of the whole run with its commit to build/signoff/merope_rx.time.
+# build/signoff/steps.log. Each revision then runs its sign-off configuration with --record, builds its views and
+# runs its own checks. The two sign-off runs are staggered by memory (second_slot). The final's [frozen] check reads
+# the base's routed database. A sampler writes the resident memory of every process tree to build/signoff/memory.log
+# once a minute, summed up in build/signoff/memory.rst, and the stage times go to build/signoff/stages.rst. A failed
+# step does not stop the steps after it, and the own checks run with -k so that one failure does not hide the
+# others; the exit status is 1 when any step failed. Each revision's output goes to build/signoff/<revision>.log,
+# and the wall time of the whole run with its commit to build/signoff/merope_rx.time.
 set -u
 make_cmd=${MAKE:-make}
 out=build/signoff
 mkdir -p "$out"
-rm -f "$out"/*.done "$out"/*.ready "$out"/*.step "$out/steps.log" "$out/memory.log"
+rm -rf "$out"/*.step "$out"/*.routed "$out/steps.log" "$out/memory.log" "$out/signoff.first"
 start=$(date +%s)
 echo "start make-signoff - $start" > "$out/steps.log"
 
@@ -31,10 +28,6 @@ step() {
     echo "end $revision $name $(date +%s) $status" >> "$out/steps.log"
     echo "idle" > "$out/$revision.step"
     return $status
-}
-
-wait_for() {
-    while [ ! -e "$out/$1" ]; do sleep 20; done
 }
 
 stages() {
@@ -56,27 +49,56 @@ after_layout() {
     return $status
 }
 
+# SIGN-OFF SLOT
+# One sign-off run peaked at 26.4 GB (run s5so), so two side by side would not fit the machine's 47 GB. The first
+# revision to get here starts its sign-off run at once and builds its views and runs its own checks after it. The
+# other builds its views and runs its own checks first, then starts its sign-off run when the first has ended or
+# when the machine has had SIGNOFF_SECOND_GB free in three samples running, one a minute, which the first run
+# leaves once only its last DRC deck is left.
+SIGNOFF_SECOND_GB=${SIGNOFF_SECOND_GB:-31}
+second_slot() {
+    local revision=$1 free_samples=0 available
+    while [ ! -e "$out/signoff.first/done" ]; do
+        available=$(awk '/^MemAvailable:/ {print $2}' /proc/meminfo)
+        if [ -z "$available" ]; then
+            echo "signoff_all: MemAvailable not readable; $revision waits for the first sign-off run to end"
+            free_samples=0
+        elif [ "$available" -ge $((SIGNOFF_SECOND_GB * 1024 * 1024)) ]; then
+            free_samples=$((free_samples + 1))
+        else
+            free_samples=0
+        fi
+        [ $free_samples -ge 3 ] && break
+        sleep 60
+    done
+}
+
 chain() {
-    local revision=$1 prefix=$2 other=$3 status=0 routed=0 after=0
+    local revision=$1 prefix=$2 status=0 routed=0 after
     stages "$revision" "$prefix" || status=1
-    [ -e "$4" ] && routed=1
-    touch "$out/$revision.routed.done"
-    if [ $routed -eq 1 ] && [ ! -e "$out/$other.routed.done" ]; then
-        after_layout "$revision" "$prefix" || status=1
-        after=1
+    [ -e "$3" ] && routed=1
+    touch "$out/$revision.routed"
+    # The final's [frozen] check reads the base's routed database.
+    if [ "$revision" = merope_rx_final ]; then
+        while [ ! -e "$out/merope_rx.routed" ]; do sleep 20; done
     fi
-    # Each revision is ready once its views and own checks, if it ran them here, have ended.
-    wait_for "$other.routed.done"
-    touch "$out/$revision.signoff.ready"
-    wait_for "$other.signoff.ready"
-    step "$revision" signoff $make_cmd "${prefix}signoff-run" || status=1
-    touch "$out/$revision.signoff.done"
-    wait_for "$other.signoff.done"
-    if [ $routed -eq 1 ] && [ $after -eq 0 ]; then
+    if mkdir "$out/signoff.first" 2>/dev/null; then
+        step "$revision" signoff $make_cmd "${prefix}signoff-run" || status=1
+        touch "$out/signoff.first/done"
+        after=after
+    else
+        after=before
+    fi
+    # Without a routed database the views and own checks would rebuild the failed flow: they are not run then.
+    if [ $routed -eq 1 ]; then
         after_layout "$revision" "$prefix" || status=1
-    elif [ $routed -eq 0 ]; then
+    else
         echo "signoff_all: $revision has no routed database; own checks and views not run"
         status=1
+    fi
+    if [ $after = before ]; then
+        step "$revision" signoff-wait second_slot "$revision"
+        step "$revision" signoff $make_cmd "${prefix}signoff-run" || status=1
     fi
     echo "signoff_all: $revision chain status $status"
     return $status
@@ -89,9 +111,9 @@ sampler_pid=$!
 status=0
 # The patched copy of the final revision is made once, before the chains start.
 step merope_rx_final final-src $make_cmd final-src || status=1
-chain merope_rx "" merope_rx_final build/flow/final/merope_rx.gds > "$out/merope_rx.log" 2>&1 &
+chain merope_rx "" build/flow/final/merope_rx.gds > "$out/merope_rx.log" 2>&1 &
 base_pid=$!
-chain merope_rx_final final- merope_rx build/final_rev/flow/final/merope_rx.gds > "$out/merope_rx_final.log" 2>&1 &
+chain merope_rx_final final- build/final_rev/flow/final/merope_rx.gds > "$out/merope_rx_final.log" 2>&1 &
 final_pid=$!
 wait $base_pid || status=1
 wait $final_pid || status=1
