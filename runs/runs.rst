@@ -551,3 +551,57 @@ produce the figure.
      - ``-``
      - ``-``
      - four-state, scan shift (8 chains, 16,560 flops), utilization 50.15%, clock report at slow and fast, hold cells 0 of 2,021 on macro inputs: all pass
+   * - s5a (base)
+     - release-4's base routed database, ECO of 115f20f (input antenna diodes first, only changed nets rerouted) at 8 threads, beside s5a (final)
+     - ECO stage (scratch)
+     - +0.425 (own extraction, s5so)
+     - 0.0
+     - +0.045 slow, -0.017 fast (own extraction)
+     - ``-``
+     - ``-``
+     - 398 input antenna nets, 28 after the route, then 2, 1, 0 in three rounds; 0 router markers; stage 6,593 s (release-4: 9,871 s)
+   * - s5a (final)
+     - release-4's final routed database, same ECO
+     - ECO stage (scratch), write failed
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 346 input antenna nets, 11 after the route, 1, then 0 in two rounds, 5,214 s; ``eco.tcl`` edited while it ran, so its last command failed and no database was written
+   * - s5b (final)
+     - as s5a (final) in a copy of the tree, antenna_ratio_margin 30
+     - ECO, finish, GDS (scratch)
+     - -0.008 (own extraction)
+     - -0.008
+     - +0.022 slow, +0.043 fast (own extraction)
+     - ``-``
+     - ``-``
+     - 581 input diodes as at margin 10; 11 nets after the route, 1, then 0; setup lost against release-4's +0.478
+   * - s5so
+     - s5a's base database, finish, GDS and ``signoff run signoff/merope_rx.toml`` (no record, memory sampled)
+     - sign-off checks, base (stopped after 79 min)
+     - +0.245
+     - 0.0
+     - +0.104 slow, +0.057 typ, +0.025 fast
+     - ``-``
+     - not ended
+     - 26 checks passed, none failed (antenna, slack 42 of 42, electrical, clocks, LVS 12 of 12, IR, equivalence, RTL, gate simulation 24 of 24, mutants); DRC not ended; peak 26.4 GB
+   * - pa-t
+     - s5b's final database, four nets given a diode and rerouted by ``detailed_route -no_pin_access``
+     - router test (scratch)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - OpenROAD stopped with signal 6 in ``GuideProcessor::genGuides``
+   * - ci5
+     - clean clone of 582b2fe, ``.ci/run`` with an empty HOME, beside s5so and s5b
+     - CI
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - "ci: 6 passed, 0 failed" after 2,929 s (function 474 s, flow 2,157 s, final-function 53 s, final-early 236 s)

@@ -21,17 +21,14 @@ standard cells between the SRAM columns and in the horizontal spine; the spine b
 middle columns is empty in the base. The final revision's layout from the same run is in
 `runs/routed_final.png`, with the estimator in that spine.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the commit 9348bdf, tagged `v1.0`. Its release run, release-2, is `make signoff` on a
-clean clone of 9348bdf with an empty build folder: both revisions rebuilt side by side from their
-sources, each revision's sign-off configuration run with `--record`, the own checks on each, and the
-hand-off views of each (`make views`, `make final-views`, called by `make signoff`); 19,313 s
-(5 h 22 min) of wall time, status 1. Record in `runs/closure.rst`, section "Release run release-2";
-views in `runs/views_release-2.txt` and `runs/views_final_release-2.txt`.
-**Neither revision of release 1.0 is signed off**: the base had one antenna net (227.51 against 200,
-listed as open) and failed on pending rows under which nothing failed any more; the final failed
-only on such a row.
+A release is named by the commit from which its release run was made, in `runs/releases.rst`, with
+each revision's verdict line, the wall time and the date; tags are not relied on. Release 1.0 will be
+the commit of the first release run that signs off both revisions. No release run has done so yet, so
+there is no release 1.0. 9348bdf is a release candidate: its release run, release-2, signed off
+neither revision. The latest release run, release-4 (aa26614), signed off the base and ended before
+the final revision's sign-off run did.
 
 ## Sign-off state
 
@@ -43,8 +40,8 @@ aa26614 differs from a1265e9 only in the README.
 **The base revision is signed off (SIGNOFF PASS, release-4). The final revision is not.**
 
 - Base: "SIGNOFF PASS merope_rx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record". Every check passes, DRC among them (0 markers), and every own check passes (run own-r4). Release-3's one antenna net is gone: the ECO stage of be8d097 and a1265e9 ended with 0 nets after 5 rounds, as in the scratch run eco-t3.
-- Final: not signed off. `make signoff` runs the final revision's sign-off after the base's, and
-  that run had only just started when this was written. The final revision's layout of release-4 was built, and the same
+- Final: not signed off. In release-4, `make signoff` ran the final revision's sign-off after the
+  base's, and the machine stopped before it ended. The final revision's layout of release-4 was built, and the same
   sign-off configuration was run on it beside the base's sign-off (run r4-final-so, no record): it
   was stopped after 821 s, when the two runs together held 43 of the machine's 47 GB, with 14 checks
   passed and none failed, antenna (0 nets) and slack (42 of 42) among them; its DRC, LVS, IR drop,
@@ -54,13 +51,16 @@ aa26614 differs from a1265e9 only in the README.
 
 `make signoff` did not end within the session, so release-4 has no wall time of the whole target;
 the base's chain, from the start to its verdict, took 7 h 22 min (10:58 to 18:20 UTC, the verdict line; its sign-off run 9,659 s of it, DRC the last check). Release-3 took 20,821 s
-(5 h 47 min) for both revisions.
+(5 h 47 min) for both revisions. Release-4's stage and check times are in
+`runs/release-4_stages.rst`.
 
 ## Targets and results
 
-Figures come from the run named in the last column. release-4 ran aa26614 from a clean clone; the
-README describes that commit and its ancestors, and the commits after it change only the README
-and `runs/`. The base RTL was frozen at `54a799c` with the outline; it changed twice since, both
+Figures come from the run named in the last column. release-4 ran aa26614 from a clean clone, and
+the tables describe that commit. The commits after it change the bench, its cases and the reset
+section of the interface (89004d4), the ECO stage (115f20f and the commit that brought back the
+rerouting of every data wire) and `make signoff` (582b2fe and after); they are judged only by the
+scratch runs and the CI run named in `runs/closure.rst` (section "Release time") and below. The base RTL was frozen at `54a799c` with the outline; it changed twice since, both
 named in `doc/plan.rst` (f3588c2, the equalizer's error computation; 2f27ffa, a readback fault).
 
 Base revision (`merope_rx`), release-4 at aa26614:
@@ -126,12 +126,25 @@ Closed (records in `runs/closure.rst`):
   with less derating);
 - the abstract's antenna values: `make views` gives each signal pin of the LEF its gate and
   diffusion area and its metal inside the block (1b79786; `doc/integration.rst`).
+- the first `core_clk` edge that takes a sample and the `host_clk` edge at which `host_in_ready`
+  rises after each reset are stated in `doc/interface.rst` (section "First cycle after a reset")
+  and checked by `core_reset` and `host_reset` at that edge and one before it; `interference` now
+  ends with a frame-end overrun that fails on `result_valid` inverted at `pass_done` (89004d4).
 
 Open:
 - the final revision is not signed off: no whole sign-off run has judged its release-4 layout (see
-  "Sign-off state"); a `make signoff` that runs to its end is still to be done.
-- one surviving mutant of the default draw (`eq_scheduler.v` `result_valid` inverted), which changes
-  nothing at the ports (`runs/mutants.rst`).
+  "Sign-off state").
+- a release run that signs off both revisions, and with it release 1.0. `make signoff` is estimated
+  at about 8 h to 8 h 35 min with the staggered sign-off runs, longer than a session, so it was not
+  started (`runs/closure.rst`, section "Release time"). The target of 5 h is not met: one sign-off
+  run takes about 2 h 40 min (DRC the last 2 h), two do not fit the machine's 47 GB together
+  (26.4 GB each at the peak, run s5so), and each detailed route costs 20 to 40 min.
+- the ECO stage with the input's antenna diodes and every data wire rerouted, as committed, has run
+  only as scratch run s5c; with only changed nets rerouted (s5a, s5b) it lost setup, 0.15 ns on the
+  base at sign-off and about 0.49 ns on the final in the own extraction.
+- sign-off's mutant run still counts one survivor, mutant 99 (`result_valid` inverted in the logic
+  of `sym_rate`), because its own proof gives up. `make proof-mutant99` proves it equivalent at
+  `llr_rate` and shows a counterexample for its control (`runs/mutants.rst`).
 
 `signoff/pending` is empty.
 
@@ -156,22 +169,25 @@ match nothing, macro placement, supply connections, `signoff run --early` on the
 `scripts/check_floorplan.py`, which is also run on a bad case that it must reject); the final
 revision's `lock,design,bench,coverage,mutants` on its patched copy and `signoff run --early` on its
 synthesized netlist; and the own checks on their bad cases. `.ci/run` installs what is missing and
-calls it. On a clean clone of a1265e9 with an empty HOME, beside the release run release-3 and the
-scratch run eco-t3, it printed "ci: 6 passed, 0 failed" after 1,621 s (27 min 1 s: function 489 s,
-flow 946 s, final-function 28 s, final-early 153 s, own-check cases 3 s); on 1b79786, beside
-release-3 alone, 1,281 s.
+calls it. On a clean clone of 582b2fe with an empty HOME, beside the scratch runs s5so and s5b, it
+printed "ci: 6 passed, 0 failed" after 2,929 s (function 474 s, flow 2,157 s, final-function 53 s,
+final-early 236 s, own-check cases 7 s; run ci5).
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`,
 `make finish`, `make gds` (databases in `build/flow/<stage>/`), and the same with a `final-` prefix
 for the final revision (in `build/final_rev/flow/<stage>/`). `make signoff` rebuilds both revisions
-from a clean checkout, the two side by side (`scripts/signoff_all.sh`), runs `signoff run` with
-`--record` on `signoff/merope_rx.toml` and `signoff/merope_rx_final.toml`, the own checks on each
-(with `-k`, so that every one runs) and `make views` and `make final-views`, and writes its wall time
-and commit to `build/signoff/merope_rx.time` (logs in `build/signoff/<revision>.log`). The final
-revision's sign-off run waits for the base's, since two side by side with the rest of a release run
-went over the machine's 47 GB (run final-k); each revision's views are built while the other's
-sign-off run goes on. `make views` and `make final-views` write the hand-off views of a revision to
-its `views/` folder. `make power-sources` writes the `[power]` table of
-`signoff/merope_rx.common.toml`, and `make pin-table` writes `doc/pins.rst`.
+from a clean checkout, the two side by side (`scripts/signoff_all.sh`), one make call a stage. The
+revision that reaches its GDS first builds its views and runs its own checks while the other
+finishes. Both sign-off runs (`signoff run` with `--record` on `signoff/merope_rx.toml` and
+`signoff/merope_rx_final.toml`) then start together with nothing else beside them, and the other
+revision's views and own checks follow. It writes its wall time and commit to
+`build/signoff/merope_rx.time`, the stage table to `build/signoff/stages.rst`
+(`scripts/stage_table.py`) and the memory summary to `build/signoff/memory.rst`
+(`scripts/memory_summary.py`, from the sampler's `build/signoff/memory.log`); logs are in
+`build/signoff/<revision>.log`. `make views` and `make final-views` write the hand-off views of a
+revision to its `views/` folder. `make power-sources` writes the `[power]` table of
+`signoff/merope_rx.common.toml`, and `make pin-table` writes `doc/pins.rst`. `make proof-mutant99`
+proves the one surviving mutant equivalent at `llr_rate` and requires a counterexample from its
+control (`runs/mutants.rst`).
 `python3 tests/make_cases.py` regenerates the bench vectors from the model; `python3 -m
 model.selftest` and `python3 -m model.cycles` check the model and print the decoder cycles.
