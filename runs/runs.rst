@@ -605,3 +605,12 @@ produce the figure.
      - ``-``
      - ``-``
      - "ci: 6 passed, 0 failed" after 2,929 s (function 474 s, flow 2,157 s, final-function 53 s, final-early 236 s)
+   * - s5c
+     - release-4's routed databases, ECO of fc3377d (input antenna diodes first, every data wire rerouted) in a copy of the tree, both revisions at 8 threads
+     - ECO stage (scratch), second round running when recorded
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 50 (base) and 39 (final) antenna nets after the stage's route (release-4: 399, 362), 2 and 2 after the first round; route 48 and 50 min

@@ -58,8 +58,8 @@ the base's chain, from the start to its verdict, took 7 h 22 min (10:58 to 18:20
 
 Figures come from the run named in the last column. release-4 ran aa26614 from a clean clone, and
 the tables describe that commit. The commits after it change the bench, its cases and the reset
-section of the interface (89004d4), the ECO stage (115f20f and the commit that brought back the
-rerouting of every data wire) and `make signoff` (582b2fe and after); they are judged only by the
+section of the interface (89004d4), the ECO stage (115f20f, and fc3377d, which brought back the
+rerouting of every data wire) and `make signoff` (582b2fe, 2600904); they are judged only by the
 scratch runs and the CI run named in `runs/closure.rst` (section "Release time") and below. The base RTL was frozen at `54a799c` with the outline; it changed twice since, both
 named in `doc/plan.rst` (f3588c2, the equalizer's error computation; 2f27ffa, a readback fault).
 
@@ -135,13 +135,15 @@ Open:
 - the final revision is not signed off: no whole sign-off run has judged its release-4 layout (see
   "Sign-off state").
 - a release run that signs off both revisions, and with it release 1.0. `make signoff` is estimated
-  at about 8 h to 8 h 35 min with the staggered sign-off runs, longer than a session, so it was not
-  started (`runs/closure.rst`, section "Release time"). The target of 5 h is not met: one sign-off
+  at about 8 h to 8 h 50 min with the staggered sign-off runs, so it was not started (`runs/closure.rst`, section "Release time"). The target of 5 h is not met: one sign-off
   run takes about 2 h 40 min (DRC the last 2 h), two do not fit the machine's 47 GB together
   (26.4 GB each at the peak, run s5so), and each detailed route costs 20 to 40 min.
-- the ECO stage with the input's antenna diodes and every data wire rerouted, as committed, has run
-  only as scratch run s5c; with only changed nets rerouted (s5a, s5b) it lost setup, 0.15 ns on the
-  base at sign-off and about 0.49 ns on the final in the own extraction.
+- the ECO stage as committed (fc3377d: the input's antenna diodes first, every data wire rerouted)
+  has run only as scratch run s5c, up to its second antenna round: 50 antenna nets on the base and
+  39 on the final after its route (release-4: 399 and 362), 2 and 2 after the first round. Its
+  timing has not been read. With only changed nets rerouted (s5a, s5b) the stage's route took 26
+  min in place of 48 and the stage routed clean, but lost setup, 0.15 ns on the base at sign-off
+  and about 0.49 ns on the final in the own extraction.
 - sign-off's mutant run still counts one survivor, mutant 99 (`result_valid` inverted in the logic
   of `sym_rate`), because its own proof gives up. `make proof-mutant99` proves it equivalent at
   `llr_rate` and shows a counterexample for its control (`runs/mutants.rst`).
