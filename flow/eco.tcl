@@ -39,6 +39,36 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/rout
 source $::env(FLOW_DIR)/antenna_diodes.tcl
 eco_time "read"
 
+# DETAILED ROUTE
+# A detailed route on a routed database can stop with DRT-1231 (a pin without an access point) when the router rips
+# up a net whose wires it had kept: in run s5e the final's route stopped so in its second iteration, on
+# delaybuf_45_core_clk/X of a clock net that the stage had not touched. The wires of each net named so are then
+# removed, and the route is run again from the same guides, at most twice. In s5f that rerun, in the same session,
+# ended without a marker, but sign-off found another kept clock net open (clknet_3_5__leaf_u_deinterleaver.
+# u_write_clock_gate.gated_clk), so a layout made through a rerun fails; release-4's settings never needed one.
+proc eco_detailed_route {out} {
+    set block [ord::get_db_block]
+    set command [list detailed_route -output_drc $out/route_drc.rpt -droute_end_iter 64 -verbose 1]
+    for {set attempt 1} {1} {incr attempt} {
+        if {![catch {tee -variable route_log $command} message]} return
+        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+        if {$attempt > 2 || ![llength $pins]} { error $message }
+        set nets {}
+        foreach {line pin} $pins {
+            # The message escapes the brackets of a flattened register's name.
+            set pin [string map {\\ {}} $pin]
+            set iterm [$block findITerm $pin]
+            if {$iterm eq "NULL"} { error "eco: DRT-1231 names $pin, which is not in the design" }
+            set net [$iterm getNet]
+            if {$net ne "NULL" && $net ni $nets} { lappend nets $net }
+        }
+        foreach net $nets {
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+        puts "eco: route stopped with DRT-1231; wires of [llength $nets] nets removed ([join [lmap net $nets {$net getName}] {, }]), route $attempt run again"
+    }
+}
+
 # TIMING REPAIR
 if {$eco_timing} {
     # SNAPSHOT
@@ -60,22 +90,6 @@ if {$eco_timing} {
         }
     }
 
-    # ANTENNAS OF THE ROUTED INPUT
-    # The route stage leaves its antenna nets to this stage (about 400 in each revision). Their diodes go in here,
-    # from the input's own wires, before the timing repair, so that the repairs see the diodes' load and the one
-    # detailed route below carries them. The snapshot above finds their nets changed, so they are routed again.
-    # Before this step, each antenna round after the ECO's route cost another whole detailed route (release-4's
-    # base: 399, 20, 3, 1 and 1 nets in five rounds, 2 h 05 min of the stage's 2 h 42 min).
-    if {$eco_antenna_first} {
-        set input_violations [check_antennas -report_file $out/antenna_input.rpt]
-        puts "eco: antenna nets on the routed input: $input_violations"
-        if {$input_violations > 0} {
-            set violations [antenna_violations $out/antenna_input.rpt]
-            repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin
-            antenna_diodes_to_gates $violations
-        }
-        eco_time "input antennas"
-    }
     global_route -start_incremental
 
     # SHIFT HOLD
@@ -181,6 +195,33 @@ if {$eco_timing} {
     global_connect
     global_route -end_incremental -congestion_report_file $out/congestion_eco.rpt
     report_eco "global route"
+    eco_time "repair and global route"
+
+    # ANTENNAS OF THE ROUTED INPUT
+    # The route stage leaves its antenna nets to this stage (about 400 in each revision). Their diodes go in here,
+    # from the input's own wires, after the timing repair and before the one detailed route below, which carries
+    # them. Before this step, each antenna round after the ECO's route cost another whole detailed route (release-4's
+    # base: 399, 20, 3, 1 and 1 nets in five rounds, 2 h 05 min of the stage's 2 h 42 min). The diodes go in after
+    # the repair, not before it: repair_design counts a diode as a fanout, and with the input's diodes in place it
+    # split 41 and 43 nets with buffers timed without wire (run s5d; 14 and 20 nets with 1 and 2 buffers in
+    # release-4), which sign-off then read at 2.9 ns of slew against 2.5 and -0.094 ns of setup in the final.
+    # Nets that the repair changed have lost their wires and are checked in the rounds after the route. Off by
+    # default (settings.tcl): in this order the final's route stopped with DRT-1231 (s5e, s5f).
+    if {$eco_antenna_first} {
+        set input_violations [check_antennas -report_file $out/antenna_input.rpt]
+        puts "eco: antenna nets on the routed input: $input_violations"
+        if {$input_violations > 0} {
+            set violations [antenna_violations $out/antenna_input.rpt]
+            repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin
+            global_route -start_incremental
+            foreach net [antenna_diodes_to_gates $violations] {
+                if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+            }
+            global_connect
+            global_route -end_incremental -congestion_report_file $out/congestion_input_antennas.rpt
+        }
+        eco_time "input antennas"
+    }
 
     # Every data wire is removed and the router starts again from the updated guides. Patching the old wires left
     # 52 router markers in eco-1, and in s5a and s5b it routed clean but lost setup: +0.425 ns at slow in the
@@ -194,8 +235,7 @@ if {$eco_timing} {
         }
     }
     write_db $out/global_route.odb
-    eco_time "repair and global route"
-    detailed_route -output_drc $out/route_drc.rpt -droute_end_iter 64 -verbose 1
+    eco_detailed_route $out
     eco_time "detailed route"
 }
 
@@ -210,7 +250,7 @@ while {[check_antennas -report_file $out/antenna_round.rpt] > 0 && $rounds < $ec
     }
     global_connect
     global_route -end_incremental -congestion_report_file $out/congestion_antenna_$rounds.rpt
-    detailed_route -output_drc $out/route_drc.rpt -droute_end_iter 64 -verbose 1
+    eco_detailed_route $out
     incr rounds
     eco_time "antenna round $rounds"
 }
