@@ -614,3 +614,75 @@ produce the figure.
      - ``-``
      - ``-``
      - 50 (base) and 39 (final) antenna nets after the stage's route (release-4: 399, 362), 2 and 2 after the first round; route 48 and 50 min
+   * - sr4
+     - release-4's databases, ``signoff run --release`` in a copy of 3d4a644
+     - sign-off at the release bars (scratch)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - stopped after 12 min with 5 checks passed, to free the machine for s5d
+   * - s5d
+     - release-4's routed databases, ECO, finish and GDS of 3d4a644 (fc3377d's ECO), both revisions at 8 threads
+     - GDS (scratch)
+     - +0.354 / +0.191 (own extraction, base / final)
+     - 0
+     - +0.045 / +0.010 (slow), +0.024 / +0.024 (fast)
+     - ``-``
+     - ``-``
+     - ECO 1:28:01 and 1:28:25 (release-4 2:44:31, 2:11:05), two antenna rounds each: 398, 50, 2, 0 nets and 346, 39, 2, 0
+   * - rel-t
+     - s5d's databases, ``make signoff`` with ``signoff-run`` at ``--release --record``
+     - sign-off (scratch)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - "SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own"
+   * - s5so2
+     - s5d's databases: the final's whole sign-off run, the base's every check but drc; no record
+     - sign-off (scratch), stopped
+     - +0.173 / -0.094 (base / final)
+     - ``-``
+     - +0.053 / +0.058 (fast)
+     - ``-``
+     - not run
+     - final failed slack (3 endpoints) and electrical (9 pins over their slew, worst 2.916 ns against 2.507): fanout buffers that the ECO put on nets with diodes; base slack and electrical passed
+   * - s5e
+     - release-4's routed databases, ECO with the input diodes after the timing repair, finish and GDS, both revisions at 8 threads
+     - GDS (scratch); the final's ECO stopped
+     - +0.466 (base, own extraction)
+     - 0
+     - +0.039 (slow), +0.009 (fast)
+     - ``-``
+     - ``-``
+     - base ECO 1:00:06, 1 buffer in 14 nets, 397, 36, 0 antenna nets in one round; final's route stopped with DRT-1231 on delaybuf_45_core_clk/X
+   * - s5so3
+     - s5e's base, every sign-off check but drc, no record
+     - sign-off (scratch)
+     - +0.247
+     - ``-``
+     - +0.050 (fast)
+     - ``-``
+     - not run
+     - "SIGNOFF PARTIAL merope_rx (not signed off): 29 passed; ...; not run: drc"; own checks and views of the same layout pass
+   * - s5f
+     - release-4's routed database of the final, ECO of s5e with the route run again after DRT-1231, finish and GDS
+     - GDS (scratch)
+     - +0.512 (own extraction)
+     - 0
+     - -0.005 (slow), +0.043 (fast)
+     - ``-``
+     - ``-``
+     - ECO 1:29:39 (two routes 1:04:00), 33 antenna nets after the route, 0 after one round
+   * - s5so4
+     - s5f's final, every sign-off check but drc, no record
+     - sign-off (scratch)
+     - +0.289
+     - ``-``
+     - +0.074 (fast)
+     - ``-``
+     - not run
+     - failed parasitics and routing: clock net clknet_3_5__leaf_u_deinterleaver.u_write_clock_gate.gated_clk open after the rerun; slack, electrical, frozen, mutants, equivalence passed

@@ -59,8 +59,11 @@ the base's chain, from the start to its verdict, took 7 h 22 min (10:58 to 18:20
 Figures come from the run named in the last column. release-4 ran aa26614 from a clean clone, and
 the tables describe that commit. The commits after it change the bench, its cases and the reset
 section of the interface (89004d4), the ECO stage (115f20f, and fc3377d, which brought back the
-rerouting of every data wire) and `make signoff` (582b2fe, 2600904); they are judged only by the
-scratch runs and the CI run named in `runs/closure.rst` (section "Release time") and below. The base RTL was frozen at `54a799c` with the outline; it changed twice since, both
+rerouting of every data wire, and the commit after 3d4a644, which moves the routed input's antenna
+diodes after the timing repair behind a setting that is now off, so that the ECO's settings are
+release-4's again, and runs the stage's route again after DRT-1231) and `make signoff`
+(582b2fe, 2600904); they are judged only by the scratch runs and the CI run named in
+`runs/closure.rst` (sections "Release time" and "Release time, continued") and below. The base RTL was frozen at `54a799c` with the outline; it changed twice since, both
 named in `doc/plan.rst` (f3588c2, the equalizer's error computation; 2f27ffa, a readback fault).
 
 Base revision (`merope_rx`), release-4 at aa26614:
@@ -134,16 +137,22 @@ Closed (records in `runs/closure.rst`):
 Open:
 - the final revision is not signed off: no whole sign-off run has judged its release-4 layout (see
   "Sign-off state").
-- a release run that signs off both revisions, and with it release 1.0. `make signoff` is estimated
-  at about 8 h to 8 h 50 min with the staggered sign-off runs, so it was not started (`runs/closure.rst`, section "Release time"). The target of 5 h is not met: one sign-off
-  run takes about 2 h 40 min (DRC the last 2 h), two do not fit the machine's 47 GB together
-  (26.4 GB each at the peak, run s5so), and each detailed route costs 20 to 40 min.
-- the ECO stage as committed (fc3377d: the input's antenna diodes first, every data wire rerouted)
-  has run only as scratch run s5c, up to its second antenna round: 50 antenna nets on the base and
-  39 on the final after its route (release-4: 399 and 362), 2 and 2 after the first round. Its
-  timing has not been read. With only changed nets rerouted (s5a, s5b) the stage's route took 26
-  min in place of 48 and the stage routed clean, but lost setup, 0.15 ns on the base at sign-off
-  and about 0.49 ns on the final in the own extraction.
+- a release run that signs off both revisions, and with it release 1.0: blocked on this machine
+  kind. By the measured parts a release run takes about 9 h to 10 h, and at best about 7 h 20 min
+  had the faster ECO served both revisions (`runs/closure.rst`, section "Release time, continued"),
+  so it cannot end inside a session; the 5 h target is not met. The limit is the sign-off run: 2 h
+  41 min, of which the kit's extra DRC rules take over 2 h on one thread, and 26.4 GB at its peak,
+  so two cannot run together in 47 GB. The command's release bars (`--release`), which leave the
+  extra rules out for a block of this size, cannot write the record (run rel-t).
+- the ECO with the routed input's antenna diodes after the timing repair (`eco_antenna_first`, off):
+  the base's stage took 1:00:06 against 2:44:31 and passed every sign-off check that was run, DRC
+  not run (s5e, s5so3); the final's route stopped with DRT-1231, and its rerun in the same session
+  left a kept clock net open (s5f, s5so4). With the diodes before the repair (fc3377d, s5d), the
+  final failed slack (-0.094 ns) and slew, since `repair_design` counts diodes as fanouts. The
+  committed settings are release-4's (input diodes in the rounds after the route); the stage as
+  now written has not run with them since release-4.
+- the ECO stage leaves a file with an unreadable name in the checkout's root (a router congestion
+  report written during an antenna round; seen in s5d); it is not ignored by git.
 - sign-off's mutant run still counts one survivor, mutant 99 (`result_valid` inverted in the logic
   of `sym_rate`), because its own proof gives up. `make proof-mutant99` proves it equivalent at
   `llr_rate` and shows a counterexample for its control (`runs/mutants.rst`).
@@ -179,10 +188,11 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make r
 `make finish`, `make gds` (databases in `build/flow/<stage>/`), and the same with a `final-` prefix
 for the final revision (in `build/final_rev/flow/<stage>/`). `make signoff` rebuilds both revisions
 from a clean checkout, the two side by side (`scripts/signoff_all.sh`), one make call a stage. The
-revision that reaches its GDS first builds its views and runs its own checks while the other
-finishes. Both sign-off runs (`signoff run` with `--record` on `signoff/merope_rx.toml` and
-`signoff/merope_rx_final.toml`) then start together with nothing else beside them, and the other
-revision's views and own checks follow. It writes its wall time and commit to
+revision that reaches its GDS first starts its sign-off run (`signoff run` with `--record` on its
+configuration, `signoff/merope_rx.toml` or `signoff/merope_rx_final.toml`) at once and builds its
+views and runs its own checks after it. The other builds its views and runs its own checks, then
+starts its sign-off run when the first has ended or the machine has had 31 GB free for three
+minutes, since one sign-off run peaked at 26.4 GB (run s5so). It writes its wall time and commit to
 `build/signoff/merope_rx.time`, the stage table to `build/signoff/stages.rst`
 (`scripts/stage_table.py`) and the memory summary to `build/signoff/memory.rst`
 (`scripts/memory_summary.py`, from the sampler's `build/signoff/memory.log`); logs are in
