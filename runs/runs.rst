@@ -686,3 +686,12 @@ produce the figure.
      - ``-``
      - not run
      - failed parasitics and routing: clock net clknet_3_5__leaf_u_deinterleaver.u_write_clock_gate.gated_clk open after the rerun; slack, electrical, frozen, mutants, equivalence passed
+   * - ci6
+     - clean clone of 814e019, ``.ci/run`` with an empty HOME
+     - CI
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - "ci: 6 passed, 0 failed" after 1,673 s (function 327 s, flow 1,139 s, final-function 32 s, final-early 169 s, own-check cases 5 s)
