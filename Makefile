@@ -89,8 +89,18 @@ $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/route/$(DESIGN).odb flow/extract.tcl flow/e
 		EXTRACT_DB=$$input EXTRACT_SPEF=$$dir/route.spef $(OPENROAD) flow/extract.tcl > $(LOGS)/extract_$$round.log 2>&1 || exit 1; \
 		ECO_INPUT=$$input ECO_DIR=$$dir $(OPENROAD) flow/eco_shift.tcl 2>&1 | tee $(LOGS)/eco_shift_$$round.log \
 			| { grep -E '^(eco|shift|Error|\[ERROR)' || true; } || exit 1; \
+		rm -f $$dir/$(DESIGN).odb $$dir/route_retry*.tcl; \
 		ECO_INPUT=$$input ECO_DIR=$$dir $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco_$$round.log \
 			| { grep -E '^(eco|shift|clock repair|Error|\[ERROR)|DRT-0199|ANT-0002' || true; } || exit 1; \
+		for retry in 1 2; do \
+			[ -e $$dir/route_retry.tcl ] || break; \
+			mv $$dir/route_retry.tcl $$dir/route_retry_$$retry.tcl; \
+			ECO_INPUT=$$input ECO_DIR=$$dir ECO_RETRY=$$dir/route_retry_$$retry.tcl $(OPENROAD) flow/eco.tcl 2>&1 \
+				| tee $(LOGS)/eco_$${round}_retry$$retry.log \
+				| { grep -E '^(eco|shift|clock repair|Error|\[ERROR)|DRT-0199|ANT-0002' || true; } || exit 1; \
+		done; \
+		if [ -e $$dir/route_retry.tcl ] || [ ! -e $$dir/$(DESIGN).odb ]; then \
+			echo "eco: round $$round wrote no database (see $(LOGS)/eco_$$round*.log)"; exit 1; fi; \
 	done
 	cp $(@D)/round$(ECO_ROUNDS)/$(DESIGN).odb $@
 
@@ -138,15 +148,38 @@ $(VIEWS)/manifest.txt: $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).gds
 	python3 scripts/views_manifest.py $(VIEWS)
 
 # SIGN-OFF
-# Rebuilds every stage of both revisions through the GDS, runs each revision's sign-off configuration with
-# --record and the project's own checks on each, and keeps the wall time of the whole target with its commit.
-# The two revisions' chains run side by side (scripts/signoff_all.sh).
-.PHONY: signoff-run
+# A release is made in two steps (scripts/signoff_all.sh runs both revisions' chains side by side):
+# - make record, the recording runs: builds what is out of date in both revisions through the GDS, runs each
+#   revision's sign-off configuration with --record and every rule (the kit's extra DRC rules among them), builds the
+#   views and runs the own checks, and writes runs/signoff.csv and, for each revision that passed, the digests of its
+#   GDS and DEF in runs/layouts.txt. Both files are then committed.
+# - make signoff, the release run: from a clean clone, builds every stage of both revisions, compares each GDS and DEF
+#   with runs/layouts.txt, runs each configuration at the release bars (--release, whose record check compares the
+#   figures with runs/signoff.csv), builds the views and runs the own checks, and keeps the wall time with its commit.
+# signoff refuses --record together with --release, so the figures are recorded in runs of their own, and the
+# layout digests show that the release run built the layouts that those runs judged.
+.PHONY: signoff record signoff-run record-run layout-check layout-record
 signoff:
-	MAKE="$(MAKE)" bash scripts/signoff_all.sh
+	MAKE="$(MAKE)" bash scripts/signoff_all.sh release
+
+record:
+	MAKE="$(MAKE)" bash scripts/signoff_all.sh record
 
 signoff-run:
-	signoff run signoff/$(SIGNOFF_CONFIG).toml --record --out build/signoff/$(SIGNOFF_CONFIG)
+	signoff run signoff/$(SIGNOFF_CONFIG).toml --release --out build/signoff/$(SIGNOFF_CONFIG)
+
+record-run:
+	signoff run signoff/$(SIGNOFF_CONFIG).toml --record --out build/record/$(SIGNOFF_CONFIG)
+
+LAYOUT_RECORD ?= runs/layouts.txt
+RECORD_RUN    ?= make record
+layout-check:
+	python3 scripts/layout_digest.py check --revision $(SIGNOFF_CONFIG) --gds $(BUILD)/final/$(DESIGN).gds \
+		--def $(BUILD)/final/$(DESIGN).def --record $(LAYOUT_RECORD)
+
+layout-record:
+	python3 scripts/layout_digest.py record --revision $(SIGNOFF_CONFIG) --gds $(BUILD)/final/$(DESIGN).gds \
+		--def $(BUILD)/final/$(DESIGN).def --record $(LAYOUT_RECORD) --run "$(RECORD_RUN)"
 
 # POWER SOURCES
 # The [power] table of the sign-off configuration is generated from the floorplan; 200 um is the chip's assumed
@@ -289,6 +322,14 @@ test-own-checks:
 	if python3 scripts/lef_antenna.py annotate $(OWN_BUILD)/lef_antenna_bad.lef tests/cases/lef_antenna_bad.json \
 		> $(OWN_BUILD)/lef_antenna_bad.log 2>&1; then exit 1; fi
 	grep 'lef antenna: FAIL signal pin c of the LEF is not in' $(OWN_BUILD)/lef_antenna_bad.log
+	python3 scripts/layout_digest.py check --revision case --gds tests/cases/layout_a_later.gds --def tests/cases/layout_a.def \
+		--record tests/cases/layouts_a.txt
+	if python3 scripts/layout_digest.py check --revision case --gds tests/cases/layout_b.gds --def tests/cases/layout_a.def \
+		--record tests/cases/layouts_a.txt > $(OWN_BUILD)/layout_digest_bad_gds.log 2>&1; then exit 1; fi
+	grep 'layout: FAIL case gds differs' $(OWN_BUILD)/layout_digest_bad_gds.log
+	if python3 scripts/layout_digest.py check --revision case --gds tests/cases/layout_a.gds --def tests/cases/layout_b.def \
+		--record tests/cases/layouts_a.txt > $(OWN_BUILD)/layout_digest_bad_def.log 2>&1; then exit 1; fi
+	grep 'layout: FAIL case def differs' $(OWN_BUILD)/layout_digest_bad_def.log
 
 # The bad case of the own checks is generated; the header line names its generator.
 own-checks-bad-case:

@@ -11,6 +11,11 @@ set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
+set cts_start [clock seconds]
+# Elapsed time of each step of the stage, read by scripts/stage_table.py.
+proc cts_time {step} {
+    puts [format "cts: time %-22s %6d s" $step [expr {[clock seconds] - $::cts_start}]]
+}
 
 # TIE CELLS
 # Synthesis leaves one tie cell for every constant, so a single tielo reaches thousands of pins across the die.
@@ -18,6 +23,7 @@ foreach tie {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI} {
     set library [get_name [get_property [lindex [get_lib_cells [lindex [split $tie /] 0]] 0] library]]
     repair_tie_fanout -max_fanout $tie_max_fanout $library/$tie
 }
+cts_time "tie cells"
 
 # RESET TREE
 # Placement repair hung the core reset on strings of sg13g2_buf_1. They are taken out and the sinks are split into
@@ -108,6 +114,7 @@ puts "reset tree: [llength $old_buffers] buffers removed, $reset_tree_count plac
 estimate_parasitics -placement
 repair_design
 detailed_placement
+cts_time "reset tree"
 
 # SRAM CLOCK PINS
 # The macro clock pins are taken off the tree before it is built and come back on a branch of their own.
@@ -128,6 +135,7 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
     -distance_between_buffers $cts_buffer_distance -apply_ndr none -repair_clock_nets
+cts_time "clock tree"
 
 # SRAM BRANCH
 # The branch is drawn by hand from the clock port: a buffer per macro column, a buffer at each macro's clock pins.
@@ -207,6 +215,7 @@ repair_clock_nets
 
 detailed_placement
 write_db $out/tree.odb
+cts_time "sram branch"
 
 # PROPAGATED CLOCKS
 set ::clock_tree_built 1
@@ -301,6 +310,7 @@ dict for {short_name lead} [macro_leads] {
     puts [format "sram lead: %-18s %.3f ns at slow" $short_name $lead]
 }
 puts "sram lead: $delay_count delay cells"
+cts_time "sram lead"
 
 # HOST CLOCK LATENCY
 # In shift both ports carry one tester clock, so host_clk gets delay at its root until its registers arrive with
@@ -335,12 +345,14 @@ while {$host_gap > 0.1 && $host_delay_count < 16} {
 }
 global_connect
 puts [format "host clock: %d delay cells, core_clk leads host_clk by %.3f ns at slow" $host_delay_count $host_gap]
+cts_time "host clock"
 
 # CLOCK PINS
 estimate_parasitics -placement
 set clock_prefix cts_clock
 source $::env(FLOW_DIR)/clock_repair.tcl
 detailed_placement
+cts_time "clock pins"
 
 # REPAIR
 unset_case_analysis [get_ports scan_en]
@@ -348,19 +360,25 @@ set_max_transition $signal_slew_max [current_design]
 estimate_parasitics -placement
 foreach port $electrical_free_ports { unset_case_analysis [get_ports $port] }
 repair_design -cap_margin $cap_margin -slew_margin $slew_margin
+cts_time "repair design"
 foreach port $electrical_free_ports { set_case_analysis 0 [get_ports $port] }
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 20
+cts_time "repair setup"
 repair_timing -hold -hold_margin $hold_slack_margin -setup_margin $cts_setup_margin -max_buffer_percent 10
 detailed_placement
+cts_time "repair hold"
 
 # Legalizing the hold buffers moves cells on critical paths, so setup gets a second pass.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 20 -skip_buffer_removal
 detailed_placement
+cts_time "setup again"
 check_placement -verbose
 estimate_parasitics -placement
 global_connect
 
 write_db $out/merope_rx.odb
+cts_time "written"
 
 source $::env(FLOW_DIR)/report_clocks.tcl
+cts_time "clock report"

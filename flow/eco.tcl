@@ -1,9 +1,18 @@
 set ::view_corners {slow typ fast}
 source $::env(FLOW_DIR)/read_views.tcl
 # One round: ECO_INPUT is the routed database, ECO_DIR holds its extraction and this round's reports and database.
+# With ECO_RETRY set, the process only runs again a detailed route that stopped with DRT-1231 (see
+# eco_detailed_route): ECO_RETRY names the file that the stopped process wrote, which gives the database written
+# before that route, the antenna rounds done and the nets whose wires go.
 set out $::env(ECO_DIR)
+set eco_retry [info exists ::env(ECO_RETRY)]
 
-read_db $::env(ECO_INPUT)
+if {$eco_retry} {
+    source $::env(ECO_RETRY)
+    read_db $eco_retry_db
+} else {
+    read_db $::env(ECO_INPUT)
+}
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 source $::env(FLOW_DIR)/rc.tcl
@@ -21,9 +30,11 @@ proc eco_time {step} {
 # EXTRACTED TIMING
 # The routed database is extracted in a session of its own, because extraction drops the router's patches. Each
 # corner reads its own scaling of the extraction (extract.tcl).
-read_spef -corner slow $out/route_max.spef
-read_spef -corner typ $out/route.spef
-read_spef -corner fast $out/route_min.spef
+if {!$eco_retry} {
+    read_spef -corner slow $out/route_max.spef
+    read_spef -corner typ $out/route.spef
+    read_spef -corner fast $out/route_min.spef
+}
 proc report_eco {tag} {
     foreach corner {slow fast} {
         puts [format "eco: %s %s setup worst %.3f total %.3f, hold worst %.3f total %.3f" $tag $corner \
@@ -32,27 +43,32 @@ proc report_eco {tag} {
     }
 }
 set_case_analysis 0 [get_ports scan_en]
-report_eco routed
-report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -fields {slew capacitance fanout} \
-    > $out/routed_setup.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/routed_electrical.rpt
+if {!$eco_retry} {
+    report_eco routed
+    report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 \
+        -fields {slew capacitance fanout} > $out/routed_setup.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/routed_electrical.rpt
+}
 source $::env(FLOW_DIR)/antenna_diodes.tcl
 eco_time "read"
 
 # DETAILED ROUTE
-# A detailed route on a routed database can stop with DRT-1231 (a pin without an access point) when the router rips
-# up a net whose wires it had kept: in run s5e the final's route stopped so in its second iteration, on
-# delaybuf_45_core_clk/X of a clock net that the stage had not touched. The wires of each net named so are then
-# removed, and the route is run again from the same guides, at most twice. In s5f that rerun, in the same session,
-# ended without a marker, but sign-off found another kept clock net open (clknet_3_5__leaf_u_deinterleaver.
-# u_write_clock_gate.gated_clk), so a layout made through a rerun fails; release-4's settings never needed one.
-proc eco_detailed_route {out} {
+# Each detailed route of the stage starts from a database written just before it (DATABASE) and leaves no router
+# marker. A detailed route on a routed database can stop with DRT-1231 (a pin without an access point) when the
+# router rips up a net whose wires it had kept: in run s5e the final's route stopped so in its second iteration, on
+# delaybuf_45_core_clk/X of a clock net that the stage had not touched. Run again in the same session with that
+# net's wires removed (s5f), the route came back to the 5,354 markers that it had reached before the stop and kept
+# them through all 64 iterations, as did the antenna round after it, and sign-off found a kept clock net open
+# (clknet_3_5__leaf_u_deinterleaver.u_write_clock_gate.gated_clk, run s5so4). So the stopped process writes
+# route_retry.tcl (the database, the antenna rounds done, the nets named by DRT-1231) and ends without the stage's
+# database; the Makefile then starts a new process with ECO_RETRY, which reads that database, removes the named nets'
+# wires and runs the route again.
+proc eco_detailed_route {out database rounds} {
     set block [ord::get_db_block]
     set command [list detailed_route -output_drc $out/route_drc.rpt -droute_end_iter 64 -verbose 1]
-    for {set attempt 1} {1} {incr attempt} {
-        if {![catch {tee -variable route_log $command} message]} return
+    if {[catch {tee -variable route_log $command} message]} {
         set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
-        if {$attempt > 2 || ![llength $pins]} { error $message }
+        if {![llength $pins]} { error $message }
         set nets {}
         foreach {line pin} $pins {
             # The message escapes the brackets of a flattened register's name.
@@ -60,17 +76,38 @@ proc eco_detailed_route {out} {
             set iterm [$block findITerm $pin]
             if {$iterm eq "NULL"} { error "eco: DRT-1231 names $pin, which is not in the design" }
             set net [$iterm getNet]
-            if {$net ne "NULL" && $net ni $nets} { lappend nets $net }
+            if {$net ne "NULL" && [$net getName] ni $nets} { lappend nets [$net getName] }
         }
-        foreach net $nets {
-            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        }
-        puts "eco: route stopped with DRT-1231; wires of [llength $nets] nets removed ([join [lmap net $nets {$net getName}] {, }]), route $attempt run again"
+        if {[info exists ::eco_retry_nets]} { set nets [lsort -unique [concat $::eco_retry_nets $nets]] }
+        set file [open $out/route_retry.tcl w]
+        puts $file "# Written by flow/eco.tcl when a detailed route stopped with DRT-1231; read by a new process."
+        puts $file [list set eco_retry_db $database]
+        puts $file [list set eco_retry_rounds $rounds]
+        puts $file [list set eco_retry_nets $nets]
+        close $file
+        puts "eco: route stopped with DRT-1231 on [llength $nets] nets ([join $nets {, }]); route_retry.tcl written for a new process"
+        exit 0
     }
+    # A route that ends with markers is no layout: in s5f the stage went on to GDS with 5,354 of them.
+    set markers 0
+    set file [open $out/route_drc.rpt]
+    while {[gets $file line] >= 0} { if {[string match "violation type:*" $line]} { incr markers } }
+    close $file
+    if {$markers} { error "eco: the detailed route left $markers markers ($out/route_drc.rpt)" }
+}
+
+# The antenna repair's global route writes a congestion report under a name of its own in the working folder, so
+# it runs with the round's folder as that (out is absolute, from the Makefile).
+proc eco_repair_antennas {out} {
+    set here [pwd]
+    cd $out
+    set status [catch {repair_antennas $::antenna_diode -iterations 1 -ratio_margin $::antenna_ratio_margin} message]
+    cd $here
+    if {$status} { error $message }
 }
 
 # TIMING REPAIR
-if {$eco_timing} {
+if {$eco_timing && !$eco_retry} {
     # SNAPSHOT
     # Cells that the repairs do not touch stay locked where they are, and only nets whose pins change or move are
     # routed again.
@@ -212,7 +249,7 @@ if {$eco_timing} {
         puts "eco: antenna nets on the routed input: $input_violations"
         if {$input_violations > 0} {
             set violations [antenna_violations $out/antenna_input.rpt]
-            repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin
+            eco_repair_antennas $out
             global_route -start_incremental
             foreach net [antenna_diodes_to_gates $violations] {
                 if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
@@ -235,22 +272,41 @@ if {$eco_timing} {
         }
     }
     write_db $out/global_route.odb
-    eco_detailed_route $out
+    eco_detailed_route $out $out/global_route.odb 0
     eco_time "detailed route"
 }
 
-# ANTENNAS
+# ROUTE AGAIN IN A NEW PROCESS
 set rounds 0
+if {$eco_retry} {
+    set rounds $eco_retry_rounds
+    foreach name $eco_retry_nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "eco: route_retry.tcl names net $name, which is not in the design" }
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts "eco: route run again in a new process from $eco_retry_db, wires of [llength $eco_retry_nets] nets removed ([join $eco_retry_nets {, }])"
+    eco_detailed_route $out $eco_retry_db $rounds
+    if {$rounds} {
+        incr rounds
+        eco_time "antenna round $rounds"
+    } else {
+        eco_time "detailed route"
+    }
+}
+
+# ANTENNAS
 while {[check_antennas -report_file $out/antenna_round.rpt] > 0 && $rounds < $eco_antenna_rounds} {
     set violations [antenna_violations $out/antenna_round.rpt]
-    repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin
+    eco_repair_antennas $out
     global_route -start_incremental
     foreach net [antenna_diodes_to_gates $violations] {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     global_connect
     global_route -end_incremental -congestion_report_file $out/congestion_antenna_$rounds.rpt
-    eco_detailed_route $out
+    write_db $out/antenna_round_$rounds.odb
+    eco_detailed_route $out $out/antenna_round_$rounds.odb $rounds
     incr rounds
     eco_time "antenna round $rounds"
 }

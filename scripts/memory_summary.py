@@ -55,7 +55,7 @@ def read_steps(path):
     with open(path) as handle:
         for line in handle:
             fields = line.split()
-            if len(fields) >= 4 and fields[1] != "make-signoff":
+            if len(fields) >= 4 and fields[2] != "-":
                 key = (fields[1], fields[2])
                 if fields[0] == "start":
                     starts[key] = int(fields[3])

@@ -1,20 +1,30 @@
 #!/usr/bin/env bash
-# Whole sign-off of both revisions, called by make signoff.
-# The two revisions' stages run side by side, each stage as a make call of its own so that its wall time is kept in
-# build/signoff/steps.log. Each revision then runs its sign-off configuration with --record, builds its views and
-# runs its own checks. The two sign-off runs are staggered by memory (second_slot). The final's [frozen] check reads
-# the base's routed database. A sampler writes the resident memory of every process tree to build/signoff/memory.log
-# once a minute, summed up in build/signoff/memory.rst, and the stage times go to build/signoff/stages.rst. A failed
-# step does not stop the steps after it, and the own checks run with -k so that one failure does not hide the
-# others; the exit status is 1 when any step failed. Each revision's output goes to build/signoff/<revision>.log,
-# and the wall time of the whole run with its commit to build/signoff/merope_rx.time.
+# Whole sign-off of both revisions: scripts/signoff_all.sh release (make signoff, the release run) or record (make
+# record, the recording runs).
+# The two revisions' stages run side by side, each stage as a make call of its own (make builds only what is out of
+# date) so that its wall time is kept in OUT/steps.log. Each revision then runs its sign-off configuration, builds its
+# views and runs its own checks. A recording run uses --record with every rule and writes runs/signoff.csv; the
+# digests of each revision's GDS and DEF then go to runs/layouts.txt (scripts/layout_digest.py). A release run first
+# compares each revision's GDS and DEF with those digests, so that it is seen to have built the recorded layouts, and
+# then runs the configuration with --release, whose record check holds the figures to runs/signoff.csv. The two
+# sign-off runs are staggered by memory (second_slot). The final's [frozen] check reads the base's routed database.
+# A sampler writes the resident memory of every process tree to OUT/memory.log once a minute, summed up in
+# OUT/memory.rst, and the stage times go to OUT/stages.rst. A failed step does not stop the steps after it, and the
+# own checks run with -k so that one failure does not hide the others; the exit status is 1 when any step failed.
+# Each revision's output goes to OUT/<revision>.log, and the wall time of the whole run with its commit to
+# OUT/merope_rx.time. OUT is build/signoff for a release run and build/record for a recording run.
 set -u
 make_cmd=${MAKE:-make}
-out=build/signoff
+mode=${1:-release}
+case "$mode" in
+    release) out=build/signoff; run_target=signoff-run; label="make signoff" ;;
+    record) out=build/record; run_target=record-run; label="make record" ;;
+    *) echo "signoff_all: unknown mode $mode (release or record)"; exit 2 ;;
+esac
 mkdir -p "$out"
 rm -rf "$out"/*.step "$out"/*.routed "$out/steps.log" "$out/memory.log" "$out/signoff.first"
 start=$(date +%s)
-echo "start make-signoff - $start" > "$out/steps.log"
+echo "start $mode - $start" > "$out/steps.log"
 
 # STEPS
 # step REVISION NAME COMMAND...: runs the command and logs its start, end and status.
@@ -73,17 +83,30 @@ second_slot() {
     done
 }
 
+# SIGN-OFF RUN OF ONE REVISION
+# A recording run writes the layout's digests only when its verdict is SIGNOFF PASS.
+run_signoff() {
+    local revision=$1 prefix=$2
+    step "$revision" signoff $make_cmd "${prefix}${run_target}" || return 1
+    if [ "$mode" = record ]; then
+        step "$revision" layout-record $make_cmd "${prefix}layout-record" RECORD_RUN="$label of $(git log --format=%h -1)" || return 1
+    fi
+}
+
 chain() {
     local revision=$1 prefix=$2 status=0 routed=0 after
     stages "$revision" "$prefix" || status=1
     [ -e "$3" ] && routed=1
+    if [ "$mode" = release ] && [ $routed -eq 1 ]; then
+        step "$revision" layout-check $make_cmd "${prefix}layout-check" || status=1
+    fi
     touch "$out/$revision.routed"
     # The final's [frozen] check reads the base's routed database.
     if [ "$revision" = merope_rx_final ]; then
         while [ ! -e "$out/merope_rx.routed" ]; do sleep 20; done
     fi
     if mkdir "$out/signoff.first" 2>/dev/null; then
-        step "$revision" signoff $make_cmd "${prefix}signoff-run" || status=1
+        run_signoff "$revision" "$prefix" || status=1
         touch "$out/signoff.first/done"
         after=after
     else
@@ -98,7 +121,7 @@ chain() {
     fi
     if [ $after = before ]; then
         step "$revision" signoff-wait second_slot "$revision"
-        step "$revision" signoff $make_cmd "${prefix}signoff-run" || status=1
+        run_signoff "$revision" "$prefix" || status=1
     fi
     echo "signoff_all: $revision chain status $status"
     return $status
@@ -117,7 +140,7 @@ chain merope_rx_final final- build/final_rev/flow/final/merope_rx.gds > "$out/me
 final_pid=$!
 wait $base_pid || status=1
 wait $final_pid || status=1
-echo "end make-signoff - $(date +%s) $status" >> "$out/steps.log"
+echo "end $mode - $(date +%s) $status" >> "$out/steps.log"
 kill $sampler_pid 2>/dev/null
 wait $sampler_pid 2>/dev/null
 
@@ -125,11 +148,11 @@ for revision in merope_rx merope_rx_final; do
     echo "== $revision"
     grep -E '^(SIGNOFF|signoff_all:)' "$out/$revision.log" || echo "signoff_all: no verdict line in $out/$revision.log"
 done
-python3 scripts/stage_table.py --build build --run "make signoff of $(git log --format=%h -1)" --out "$out/stages.rst" || status=1
-python3 scripts/memory_summary.py --log "$out/memory.log" --steps "$out/steps.log" --run "make signoff of $(git log --format=%h -1)" \
+python3 scripts/stage_table.py --build build --signoff "$out" --run "$label of $(git log --format=%h -1)" --out "$out/stages.rst" || status=1
+python3 scripts/memory_summary.py --log "$out/memory.log" --steps "$out/steps.log" --run "$label of $(git log --format=%h -1)" \
     --out "$out/memory.rst" || status=1
 {
-    echo "$(( $(date +%s) - start )) s wall time of make signoff, status $status"
+    echo "$(( $(date +%s) - start )) s wall time of $label, status $status"
     git log --oneline -1
 } > "$out/merope_rx.time"
 cat "$out/merope_rx.time"
