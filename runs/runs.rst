@@ -676,7 +676,7 @@ produce the figure.
      - -0.005 (slow), +0.043 (fast)
      - ``-``
      - ``-``
-     - ECO 1:29:39 (two routes 1:04:00), 33 antenna nets after the route, 0 after one round
+     - ECO 1:29:39 (two routes 1:04:00), 33 antenna nets after the route, 0 after one round; the rerun and the antenna round's route each left 5,354 router markers after 64 iterations and the stage went on (corrected: this row first said the rerun ended clean)
    * - s5so4
      - s5f's final, every sign-off check but drc, no record
      - sign-off (scratch)

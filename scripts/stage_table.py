@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
 # Wall time of each stage of a make signoff or make record run, for each revision, as an RST table.
 #
-# A run of scripts/signoff_all.sh keeps the start and end of every step in build/signoff/steps.log, and the ECO
-# stage prints the elapsed time of its own steps ("eco: time"). For a run made before that log existed, --from-logs
-# takes each stage's end from the modification time of its last log file and its start from the end of the stage
-# before it, so waits between stages count into the later stage; the ECO's detailed routes are then read from the
-# router's elapsed-time lines. Each sign-off check's time is its "seconds" in the run's report.json.
+# A run of scripts/signoff_all.sh keeps the start and end of every step in OUT/steps.log, and the ECO and tree
+# stages print the elapsed time of their own steps ("eco: time", "cts: time"). For a run made before that log
+# existed, --from-logs takes each stage's end from the modification time of its last log file and its start from the
+# end of the stage before it, so waits between stages count into the later stage; the ECO's detailed routes are then
+# read from the router's elapsed-time lines. Each sign-off check's time is its "seconds" in the run's report.json.
 import argparse
 import datetime
 import json
@@ -142,6 +142,18 @@ def eco_steps_of(log):
     return rows
 
 
+def timed_steps(log, prefix):
+    """A stage's own steps from its "<prefix>: time <step> <seconds> s" lines (elapsed from the stage's start)."""
+    if not os.path.exists(log):
+        return []
+    rows = []
+    previous = 0
+    for step, seconds in re.findall(rf"^{prefix}: time (.+?)\s+(\d+) s$", open(log).read(), re.M):
+        rows.append((step.strip(), int(seconds) - previous))
+        previous = int(seconds)
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", required=True, help="the run's build folder")
@@ -191,6 +203,18 @@ def main():
             lines += ["No ECO log was found.", ""]
             continue
         lines += [".. csv-table::", "   :header: step, wall time", ""]
+        for name, seconds in rows:
+            lines.append(f"   {name}, {minutes(seconds)}")
+        lines.append("")
+
+    for revision, folder in REVISIONS.items():
+        rows = timed_steps(os.path.join(args.build, folder, "logs", "cts.log"), "cts")
+        title = f"Tree stage of {revision}"
+        lines += [title, "-" * len(title), ""]
+        if not rows:
+            lines += ["No \"cts: time\" lines in its log (the stage printed them from b0ed63e on).", ""]
+            continue
+        lines += [".. csv-table::", "   :header: step (time up to its end from the step before), wall time", ""]
         for name, seconds in rows:
             lines.append(f"   {name}, {minutes(seconds)}")
         lines.append("")
