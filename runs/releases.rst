@@ -52,6 +52,13 @@ yet, so no commit is release 1.0.
      - no verdict: the sign-off run had not ended when the machine stopped
      - over 26,547 s (the base's verdict came at 26,547 s)
      - attempt
+   * - b0ed63e
+     - t1
+     - 2026-12-22
+     - SIGNOFF PASS merope_rx: 30 passed (``--release``)
+     - SIGNOFF FAIL (not signed off): 28 passed; failed: routing, lvs, parasitics
+     - 9,478 s
+     - attempt, without recording runs
 
 Each verdict line lists also the checks that had nothing to judge (frozen, rebuilt, levels, faults,
 record for the base); the whole lines, the figures and the causes of each miss are in

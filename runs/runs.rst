@@ -695,3 +695,30 @@ produce the figure.
      - ``-``
      - ``-``
      - "ci: 6 passed, 0 failed" after 1,673 s (function 327 s, flow 1,139 s, final-function 32 s, final-early 169 s, own-check cases 5 s)
+   * - t1
+     - clean clone of b0ed63e, ``make signoff`` (``--release``), empty build link, 8 threads, new machine
+     - release run (attempt, no recording runs before it)
+     - see ``runs/t1_stages.rst``
+     - 0 (final: one clock net open)
+     - ``-``
+     - ``-``
+     - not run (extra rules not at ``--release``)
+     - 9,478 s; base "SIGNOFF PASS merope_rx: 30 passed"; final "SIGNOFF FAIL ... failed: routing, lvs, parasitics" (one open clock net)
+   * - x1
+     - t1's routed database of the final, ``flow/eco.tcl`` with probes, stopped after the input antenna step
+     - debug (scratch)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``repair_antennas`` gives wires to nets whose wires the stage had removed; the route keeps them on clock nets
+   * - ci8
+     - clean clone of 1add07c, ``.ci/run`` with an empty HOME
+     - CI
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - "ci: 6 passed, 0 failed" after 997 s

@@ -104,7 +104,9 @@ def main():
                         continue
                     step = current_step(args.steps, revision) if revision != "main" else "-"
                     total += rss
-                    lines.append(f"P {now} {revision} {step} {pid} {rss} {cwd} {command[:300]}\n")
+                    # A make recipe's command line holds newlines; the log keeps one line per process.
+                    one_line = " ".join(command[:300].split())
+                    lines.append(f"P {now} {revision} {step} {pid} {rss} {cwd} {one_line}\n")
                 log.write(f"T {now} {available} {total} {len(lines)}\n")
                 log.writelines(lines)
             except OSError as error:

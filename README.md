@@ -32,6 +32,17 @@ the final revision's sign-off run did.
 
 ## Sign-off state
 
+Latest run: t1, `make signoff` (release run, `--release`) on a clean clone of b0ed63e, on a new
+machine of the same kind (`runs/closure.rst`, section "Release run t1"; `runs/t1_stages.rst`). It took
+9,478 s. The base gave "SIGNOFF PASS merope_rx: 30 passed; not applicable: frozen, rebuilt, levels,
+faults" at the release bars, without the kit's extra DRC rules and with no recording run before it.
+The final gave "SIGNOFF FAIL merope_rx_final (not signed off): 28 passed; failed: routing, lvs,
+parasitics", all three on one open clock net. Its cause was found (debug run x1): the ECO's antenna
+repair of the routed input gives wires to nets whose wires the stage had removed, and the route keeps
+them on clock nets. The fix is not in the flow yet. No recording run has been made, so there is no
+release 1.0. The tables below still describe release-4 (aa26614).
+
+
 The closing run is release-4: `make signoff` on a clean clone of aa26614 with an empty build folder
 and 8 threads, both revisions (record in `runs/closure.rst`, section "Release run release-4";
 `runs/signoff.csv` is the file that this run's `--record` wrote (the base's rows are release-4's; the final's rows are still release-3's, since the final's sign-off run had not ended); worst path in `runs/worst_path_release-4.txt`; the final revision's views in `runs/views_final_release-4.txt`; the base's are built after its own checks).
@@ -144,7 +155,8 @@ Open:
   41 min, of which the kit's extra DRC rules take over 2 h on one thread, and 26.4 GB at its peak,
   so two cannot run together in 47 GB. The command's release bars (`--release`), which leave the
   extra rules out for a block of this size, cannot write the record (run rel-t).
-- the ECO with the routed input's antenna diodes after the timing repair (`eco_antenna_first`, off):
+- the ECO with the routed input's antenna diodes after the timing repair (`eco_antenna_first`, now
+  on since b0ed63e; the final's open clock net in t1 comes from it, see "Sign-off state"):
   the base's stage took 1:00:06 against 2:44:31 and passed every sign-off check that was run, DRC
   not run (s5e, s5so3); the final's route stopped with DRT-1231, and its rerun in the same session
   left a kept clock net open (s5f, s5so4). With the diodes before the repair (fc3377d, s5d), the
@@ -152,7 +164,8 @@ Open:
   committed settings are release-4's (input diodes in the rounds after the route); the stage as
   now written has not run with them since release-4.
 - the ECO stage leaves a file with an unreadable name in the checkout's root (a router congestion
-  report written during an antenna round; seen in s5d); it is not ignored by git.
+  report written during an antenna round; seen in s5d, and again in t1 and x1 after `repair_antennas`
+  was given the round's folder as its working folder); it is not ignored by git.
 - sign-off's mutant run still counts one survivor, mutant 99 (`result_valid` inverted in the logic
   of `sym_rate`), because its own proof gives up. `make proof-mutant99` proves it equivalent at
   `llr_rate` and shows a counterexample for its control (`runs/mutants.rst`).
