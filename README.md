@@ -193,9 +193,9 @@ match nothing, macro placement, supply connections, `signoff run --early` on the
 `scripts/check_floorplan.py`, which is also run on a bad case that it must reject); the final
 revision's `lock,design,bench,coverage,mutants` on its patched copy and `signoff run --early` on its
 synthesized netlist; and the own checks on their bad cases. `.ci/run` installs what is missing and
-calls it. On a clean clone of 814e019 with an empty HOME, with nothing beside it, it printed
-"ci: 6 passed, 0 failed" after 1,673 s (function 327 s, flow 1,139 s, final-function 32 s,
-final-early 169 s, own-check cases 5 s; run ci6).
+calls it. On a clean clone of 1add07c with an empty HOME it printed "ci: 6 passed, 0 failed" after
+997 s (run ci8; the commits after it change records, the README and the memory sampler, which CI does
+not run).
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`,
 `make finish`, `make gds` (databases in `build/flow/<stage>/`), and the same with a `final-` prefix
