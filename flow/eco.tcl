@@ -6,6 +6,16 @@ source $::env(FLOW_DIR)/read_views.tcl
 # before that route, the antenna rounds done and the nets whose wires go.
 set out $::env(ECO_DIR)
 set eco_retry [info exists ::env(ECO_RETRY)]
+# The stage runs in its round's folder: a global route during an antenna round wrote a congestion report under an
+# unreadable name in the working folder, which was the checkout's root (runs t1, x1) even with the repair itself run
+# from the round's folder. Every path that the stage reads or writes is absolute (the Makefile's ECO_DIR, ECO_INPUT,
+# ECO_RETRY and FLOW_DIR).
+foreach variable {ECO_DIR ECO_INPUT FLOW_DIR FUNC_SDC} {
+    if {[info exists ::env($variable)] && [file pathtype $::env($variable)] ne "absolute"} {
+        error "eco: $variable is not an absolute path: $::env($variable)"
+    }
+}
+cd $out
 
 if {$eco_retry} {
     source $::env(ECO_RETRY)
@@ -96,14 +106,31 @@ proc eco_detailed_route {out database rounds} {
     if {$markers} { error "eco: the detailed route left $markers markers ($out/route_drc.rpt)" }
 }
 
-# The antenna repair's global route writes a congestion report under a name of its own in the working folder, so
-# it runs with the round's folder as that (out is absolute, from the Makefile).
+# repair_antennas gives wires from the global route's guides to nets that have none, and keeps them. A net whose
+# wire the ECO removed (a net that the timing repair changed or moved) then reached the detailed route with those
+# guide wires. The route keeps clock wires (eco_reroute_all skips CLOCK nets), so it kept them too: in the final's
+# ECO of run t1 the clock repair's delaynet_45_core_clk and the moved flop's leaf clock net got wires this way (debug
+# run x1: no wire after the global route, a wire after repair_antennas), the route stopped with DRT-1231 on
+# delaybuf_45_core_clk/X, and sign-off found clknet_3_5__leaf_u_deinterleaver.u_write_clock_gate.gated_clk open.
+# So the nets without a wire before the repair lose the wires that it gave them, and the detailed route routes
+# them from their guides.
 proc eco_repair_antennas {out} {
-    set here [pwd]
-    cd $out
-    set status [catch {repair_antennas $::antenna_diode -iterations 1 -ratio_margin $::antenna_ratio_margin} message]
-    cd $here
-    if {$status} { error $message }
+    set block [ord::get_db_block]
+    set unwired {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] eq "NULL"} { lappend unwired $net }
+    }
+    repair_antennas $::antenna_diode -iterations 1 -ratio_margin $::antenna_ratio_margin
+    set cleared 0
+    set cleared_clock 0
+    foreach net $unwired {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+            if {[$net getSigType] eq "CLOCK"} { incr cleared_clock }
+        }
+    }
+    puts "eco: antenna repair: wires removed again from $cleared nets that had none before it ($cleared_clock clock nets)"
 }
 
 # TIMING REPAIR
