@@ -60,26 +60,15 @@ after_layout() {
 }
 
 # SIGN-OFF SLOT
-# One sign-off run peaked at 26.4 GB (run s5so), so two side by side would not fit the machine's 47 GB. The first
-# revision to get here starts its sign-off run at once and builds its views and runs its own checks after it. The
-# other builds its views and runs its own checks first, then starts its sign-off run when the first has ended or
-# when the machine has had SIGNOFF_SECOND_GB free in three samples running, one a minute, which the first run
-# leaves once only its last DRC deck is left.
-SIGNOFF_SECOND_GB=${SIGNOFF_SECOND_GB:-31}
+# The two sign-off runs do not overlap. The first revision to get here starts its sign-off run at once and builds its
+# views and runs its own checks after it. The other builds its views and runs its own checks first, then starts its
+# sign-off run when the first has ended. Until bb103b8 the second also started once the machine had had 31 GB free for
+# three minutes: in the recording runs rec-1 that let the final's run start beside the base's last DRC decks, the two
+# then held 43.2 GB together with 4.0 GB of the machine's 47 left (20:36 UTC), and one recording run alone peaked at
+# 29.1 GB (the final's), so that rule is gone.
 second_slot() {
-    local revision=$1 free_samples=0 available
     while [ ! -e "$out/signoff.first/done" ]; do
-        available=$(awk '/^MemAvailable:/ {print $2}' /proc/meminfo)
-        if [ -z "$available" ]; then
-            echo "signoff_all: MemAvailable not readable; $revision waits for the first sign-off run to end"
-            free_samples=0
-        elif [ "$available" -ge $((SIGNOFF_SECOND_GB * 1024 * 1024)) ]; then
-            free_samples=$((free_samples + 1))
-        else
-            free_samples=0
-        fi
-        [ $free_samples -ge 3 ] && break
-        sleep 60
+        sleep 30
     done
 }
 
