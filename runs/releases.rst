@@ -3,8 +3,8 @@ Releases
 
 A release is named by the commit from which its release run was made. A release run is ``make signoff``
 on a clean clone of that commit with an empty build folder, at 8 threads, both revisions. Tags are not
-relied on. Release 1.0 is the first commit whose release run signs off both revisions; no run has done so
-yet, so no commit is release 1.0.
+relied on. Release 1.0 is the first commit whose release run signs off both revisions against recording runs
+that also did; no run has done so yet, so no commit is release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -59,6 +59,32 @@ yet, so no commit is release 1.0.
      - SIGNOFF FAIL (not signed off): 28 passed; failed: routing, lvs, parasitics
      - 9,478 s
      - attempt, without recording runs
+
+Recording runs (``make record``, ``--record`` with every rule; they write ``runs/signoff.csv`` and
+``runs/layouts.txt``, which the release run of a later commit compares with):
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - recording runs
+     - date (UTC)
+     - merope_rx
+     - merope_rx_final
+     - wall time
+     - release run on them
+   * - bb103b8
+     - rec-1
+     - 2026-12-22
+     - SIGNOFF PASS merope_rx: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+     - SIGNOFF PASS merope_rx_final: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+     - 13,744 s
+     - none yet (release-5 is to be ``make signoff`` on a clean clone of the commit that holds these
+       records)
+
+``lock`` was not applicable in rec-1's clone, which lay outside the folder of the locked limits; it
+passed for both configurations in run lock-1. Release 1.0 is the commit whose release run first
+signs off both revisions against recording runs that also did: there is none yet.
 
 Each verdict line lists also the checks that had nothing to judge (frozen, rebuilt, levels, faults,
 record for the base); the whole lines, the figures and the causes of each miss are in

@@ -722,3 +722,30 @@ produce the figure.
      - ``-``
      - ``-``
      - "ci: 6 passed, 0 failed" after 997 s
+   * - rec-1
+     - clean clone of bb103b8, ``make record`` (``--record``, every rule), empty build link, 8 threads
+     - recording runs, both revisions
+     - base +0.279, final +0.263
+     - 0
+     - base +0.095, final +0.102 (slow); +0.047, +0.070 (fast)
+     - 0
+     - 0 markers with the extra rules, both
+     - 13,744 s; "SIGNOFF PASS merope_rx: 28 passed"; "SIGNOFF PASS merope_rx_final: 29 passed"; peak 43.2 GB with both sign-off runs
+   * - lock-1
+     - 4fb7340 in the repository's checkout, ``signoff run --only lock`` for each configuration
+     - lock
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - "PASS lock 2 of 2" (base), "PASS lock 1 of 1" (final)
+   * - ci9
+     - clean clone of 4fb7340, ``.ci/run`` with an empty HOME, beside rec-1's final sign-off run
+     - CI
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - "ci: 6 passed, 0 failed" after 1,176 s (function 269 s, flow 728 s, final-function 28 s, final-early 146 s, own-check cases 4 s)

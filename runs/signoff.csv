@@ -1,31 +1,31 @@
 name,figure,value
 merope_rx,bench_cycles,44530
 merope_rx,bench_iteration_cycles,517
-merope_rx,cell_area_um2,2.0912e+06
+merope_rx,cell_area_um2,2.09128e+06
 merope_rx,core_area_um2,6.67509e+06
 merope_rx,die_area_um2,6.79281e+06
 merope_rx,excepted_endpoints,192
 merope_rx,exceptions,10
-merope_rx,hold_slack_ns,0.062918
+merope_rx,hold_slack_ns,0.046504
 merope_rx,max_delays_ns,8
 merope_rx,period_ns,8.695
-merope_rx,power_mw,134.887
-merope_rx,setup_slack_ns,0.390944
+merope_rx,power_mw,134.9
+merope_rx,setup_slack_ns,0.279419
 merope_rx,synth_cells,75016
 merope_rx,timed_endpoints,98796
-merope_rx,wire_length_um,7.15198e+06
+merope_rx,wire_length_um,7.15104e+06
 merope_rx_final,bench_cycles,44530
 merope_rx_final,bench_iteration_cycles,517
-merope_rx_final,cell_area_um2,2.13967e+06
+merope_rx_final,cell_area_um2,2.13963e+06
 merope_rx_final,core_area_um2,6.67509e+06
 merope_rx_final,die_area_um2,6.79281e+06
 merope_rx_final,excepted_endpoints,192
 merope_rx_final,exceptions,10
-merope_rx_final,hold_slack_ns,0.059895
+merope_rx_final,hold_slack_ns,0.070467
 merope_rx_final,max_delays_ns,8
 merope_rx_final,period_ns,8.695
-merope_rx_final,power_mw,135.262
-merope_rx_final,setup_slack_ns,0.303105
+merope_rx_final,power_mw,135.285
+merope_rx_final,setup_slack_ns,0.263117
 merope_rx_final,synth_cells,76913
 merope_rx_final,timed_endpoints,101782
-merope_rx_final,wire_length_um,7.34194e+06
+merope_rx_final,wire_length_um,7.34149e+06

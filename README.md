@@ -16,126 +16,144 @@ base's sources in `build/final_rev/src`; the base's files stay as they are.
 
 ![Routed layout of the base](runs/routed.png)
 
-The picture is the routed base layout of the release run release-4 (clean clone of aa26614):
-standard cells between the SRAM columns and in the horizontal spine; the spine between the west and
-middle columns is empty in the base. The final revision's layout from the same run is in
-`runs/routed_final.png`, with the estimator in that spine.
+The picture is the routed base layout of the recording runs rec-1 (`make record` on a clean clone of
+bb103b8): standard cells between the SRAM columns and in the horizontal spine; the spine between the
+west and middle columns is empty in the base. The final revision's layout from the same run is in
+`runs/routed_final.png`, with the estimator in that spine. The release run, whose pictures these
+will be, has not been made yet (see "Releases").
 
 ## Releases
 
 A release is named by the commit from which its release run was made, in `runs/releases.rst`, with
-each revision's verdict line, the wall time and the date; tags are not relied on. Release 1.0 will be
-the commit of the first release run that signs off both revisions. No release run has done so yet, so
-there is no release 1.0. 9348bdf is a release candidate: its release run, release-2, signed off
-neither revision. The latest release run, release-4 (aa26614), signed off the base and ended before
-the final revision's sign-off run did.
+its recording runs, each revision's verdict line from both, the wall time and the date; tags are not
+relied on. Release 1.0 will be the commit whose release run first signs off both revisions against
+recording runs that also did. There is no release 1.0 yet: the recording runs rec-1 (bb103b8)
+signed off both revisions with every rule, and their records are committed, but the release run on
+the commit that holds them (release-5) has not been made.
+
+### How a release is made
+
+1. The recording runs, `make record`: builds both revisions through the GDS (whatever is out of
+   date), runs each revision's sign-off configuration with `--record` and every rule, the kit's
+   extra DRC rules among them, builds its views and runs its own checks. They write
+   `runs/signoff.csv` (the recorded figures) and, for each revision whose verdict is SIGNOFF PASS,
+   the digests of its GDS and DEF in `runs/layouts.txt`. Both files are committed.
+2. The release run, `make signoff` on a clean clone of the commit that holds those records, with an
+   empty build folder and nothing beside it: builds both revisions from their sources, compares
+   each revision's GDS and DEF with `runs/layouts.txt` (`make layout-check`), runs each sign-off
+   configuration at the command's release bars (`--release`), whose `record` check holds the
+   figures to `runs/signoff.csv`, builds the views and runs the own checks.
+
+Why two runs: `signoff run --release` leaves the kit's extra DRC rules out for a block of over
+10,000 cells, and it refuses `--record` ("CI and releases compare figures with the record; write it
+in a run of your own"). The extra rules therefore run in the recording runs, on the layouts that the
+release run must then show it has built again. The 2% of the `record` check does not show that, so
+the layouts are compared by digest: SHA-256 of the GDS with the dates of its BGNLIB and BGNSTR
+records set to zero (the writer stamps the time of writing there; every other byte counts), and of
+the DEF as written (`scripts/layout_digest.py`). `make test-own-checks` shows the comparison failing
+on a changed GDS and on a changed DEF (`tests/cases/layout_*`). The two revisions' sign-off runs are
+one after the other: in rec-1 the final's recording run started beside the base's last DRC decks
+(the rule then was 31 GB free for three minutes), the two held 43.2 GB with 4.0 GB of the machine's
+47 left, and the final's run alone peaked at 29.1 GB, so the second now starts when the first
+ends. Whether two builds of the same commit give equal digests has not been shown yet: release-5 is
+the first run that compares them.
 
 ## Sign-off state
 
-Latest run: t1, `make signoff` (release run, `--release`) on a clean clone of b0ed63e, on a new
-machine of the same kind (`runs/closure.rst`, section "Release run t1"; `runs/t1_stages.rst`). It took
-9,478 s. The base gave "SIGNOFF PASS merope_rx: 30 passed; not applicable: frozen, rebuilt, levels,
-faults" at the release bars, without the kit's extra DRC rules and with no recording run before it.
-The final gave "SIGNOFF FAIL merope_rx_final (not signed off): 28 passed; failed: routing, lvs,
-parasitics", all three on one open clock net. Its cause was found (debug run x1): the ECO's antenna
-repair of the routed input gives wires to nets whose wires the stage had removed, and the route keeps
-them on clock nets. The fix is not in the flow yet. No recording run has been made, so there is no
-release 1.0. The tables below still describe release-4 (aa26614).
+Latest runs: the recording runs rec-1, `make record` on a clean clone of bb103b8, 8 threads, both
+revisions, 13,744 s (`runs/closure.rst`, section "Recording runs rec-1"; stage table
+`runs/rec-1_stages.rst`, memory `runs/rec-1_memory.rst`). Verdict lines, every rule:
 
+- base: "SIGNOFF PASS merope_rx: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record"
+- final: "SIGNOFF PASS merope_rx_final: 29 passed; not applicable: lock, rebuilt, levels, faults, record"
 
-The closing run is release-4: `make signoff` on a clean clone of aa26614 with an empty build folder
-and 8 threads, both revisions (record in `runs/closure.rst`, section "Release run release-4";
-`runs/signoff.csv` is the file that this run's `--record` wrote (the base's rows are release-4's; the final's rows are still release-3's, since the final's sign-off run had not ended); worst path in `runs/worst_path_release-4.txt`; the final revision's views in `runs/views_final_release-4.txt`; the base's are built after its own checks).
-aa26614 differs from a1265e9 only in the README.
+`lock` had nothing to compare in the clone, which lay outside the folder of the locked limits; run
+from the repository's own checkout at the same sign-off files it passed for both configurations
+(run lock-1), and CI runs `signoff lock`. `runs/signoff.csv` holds the rows that these two runs wrote
+and no others, and `runs/layouts.txt` the digests of their layouts.
 
-**The base revision is signed off (SIGNOFF PASS, release-4). The final revision is not.**
-
-- Base: "SIGNOFF PASS merope_rx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record". Every check passes, DRC among them (0 markers), and every own check passes (run own-r4). Release-3's one antenna net is gone: the ECO stage of be8d097 and a1265e9 ended with 0 nets after 5 rounds, as in the scratch run eco-t3.
-- Final: not signed off. In release-4, `make signoff` ran the final revision's sign-off after the
-  base's, and the machine stopped before it ended. The final revision's layout of release-4 was built, and the same
-  sign-off configuration was run on it beside the base's sign-off (run r4-final-so, no record): it
-  was stopped after 821 s, when the two runs together held 43 of the machine's 47 GB, with 14 checks
-  passed and none failed, antenna (0 nets) and slack (42 of 42) among them; its DRC, LVS, IR drop,
-  equivalence, gate simulation and `frozen` did not run. Release-3 ran every check on the final
-  revision and failed only its antenna check, on a net that the ECO stage of be8d097 no longer
-  leaves.
-
-`make signoff` did not end within the session, so release-4 has no wall time of the whole target;
-the base's chain, from the start to its verdict, took 7 h 22 min (10:58 to 18:20 UTC, the verdict line; its sign-off run 9,659 s of it, DRC the last check). Release-3 took 20,821 s
-(5 h 47 min) for both revisions. Release-4's stage and check times are in
-`runs/release-4_stages.rst`.
+bb103b8 fixed the final's open clock net of t1 at its cause: the ECO's antenna repair gave wires
+from the global route's guides to nets whose wires the stage had removed, and the route kept them on
+clock nets (debug run x1). The stage now removes those wires again after each repair; in rec-1 no
+route stopped with DRT-1231 and no net was open. It also runs in its round's folder, and no file was
+written into the checkout.
 
 ## Targets and results
 
-Figures come from the run named in the last column. release-4 ran aa26614 from a clean clone, and
-the tables describe that commit. The commits after it change the bench, its cases and the reset
-section of the interface (89004d4), the ECO stage (115f20f, and fc3377d, which brought back the
-rerouting of every data wire, and the commit after 3d4a644, which moves the routed input's antenna
-diodes after the timing repair behind a setting that is now off, so that the ECO's settings are
-release-4's again, and runs the stage's route again after DRT-1231) and `make signoff`
-(582b2fe, 2600904); they are judged only by the scratch runs and the CI run named in
-`runs/closure.rst` (sections "Release time" and "Release time, continued") and below. The base RTL was frozen at `54a799c` with the outline; it changed twice since, both
-named in `doc/plan.rst` (f3588c2, the equalizer's error computation; 2f27ffa, a readback fault).
+Both tables take their figures from the recording runs rec-1 (`make record` on a clean clone of
+bb103b8, every rule), the same layouts in both revisions' rows, unless a row names another run. The
+release run on these layouts (release-5) has not been made. The commits after bb103b8 change only
+the memory summary's wording, the order of the two sign-off runs in `scripts/signoff_all.sh`,
+records and this README; no flow file. The base RTL was frozen at `54a799c` with the
+outline; it changed twice since, both named in `doc/plan.rst` (f3588c2, the equalizer's error
+computation; 2f27ffa, a readback fault).
 
-Base revision (`merope_rx`), release-4 at aa26614:
+Base revision (`merope_rx`), rec-1 at bb103b8:
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup with OCV, routed and extracted | 8.695 ns, WNS >= 0 | +0.391 ns slow, +1.551 typical, +1.993 fast; shift +17.844, +18.437, +18.769 | release-4 |
-| Hold at every corner, both modes | >= 0 | func +0.115 ns slow, +0.117 typical, +0.064 fast; shift +0.115, +0.090, +0.063 | release-4 |
-| Removal and recovery | >= 0 | met in both modes at every corner | release-4 |
-| Setup at each stage, slow, sign-off's RC | >= 0 before detailed routing | placement +0.195, tree +0.115, global route +0.100, routed -0.062 ns before the ECO and +0.607 after it (own extraction) | release-4 |
-| Cycles per rate-1/2 iteration at 8 node units | <= 600 | 517 from headers (516 steady state) | release-4 bench |
-| Sustained run length | < 50,000 cycles | 44,530 | release-4 bench |
-| Cells | about 31,000 (estimate) | 75,016 standard cells and 15 SRAMs synthesized (16,560 flip-flops); the same synthesized netlist in release-4 (size 2 of 2) | release-4 |
-| Outline | 1.4:1, 50% at RTL freeze, <= 54% with the final drop | die 3080.64 x 2205.00 um; 50.15% synthesized (own utilization check, own-r4); 60% routed with tree, repair and scan cells (finish stage, release-4) | release-4 |
-| Coverage | 90% lines and branches | pass, 3 of 3 items (release-3: 98.9% lines, 97.7% branches) | release-4 |
-| Mutants | 26 of 30, 14 of 20 | pass, 2 of 2 items; one survivor in control logic (`result_valid` inverted), as in release-3 (30 of 30, 19 of 20) | release-4 |
-| Routing | no overflow, marker, open or short | 0 overflow, 0 router markers, 0 opens and shorts | release-4 |
-| Antenna | clean | 0 nets (5 ECO rounds) | release-4 |
-| DRC (kit deck) | no marker | 0 markers (density not checked) | release-4 |
-| LVS | clean | clean, 12 of 12 (SRAMs as black boxes) | release-4 |
-| Static IR drop | 3% per rail, sources at the assumed TopMetal2 crossings | 0.105% (1.26 mV) on VDD, 0.10% (1.24 mV) on VSS, 2 of 2 items | release-4 |
-| Power on the workload | reported | 1.35e-01 W total (pass, 4 of 4 items; release-3: 134.9 mW at typical) | release-4 |
-| Electrical limits | Liberty and SDC | met, 19 of 19 items | release-4 |
-| Clock-pin slew | 150 ps at typical | met (clocks 16 of 16) | release-4 |
-| Equivalence, RTL, gate simulation, crossings | pass | pass | release-4 |
-| Own checks | pass | scan shift through 8 chains of 2,070 flops (16,560), four-state run, utilization 50.15% (75,016 cells), clock report at slow and fast (SRAM leads with means of 0.693 to 0.912 ns at slow, `fe_` registers -0.114 to -0.049 ns from the mean), hold cells (0 of 2,021 on macro inputs): all pass, on release-4's databases (run own-r4, with its own output folder; the base's chain runs them again after its sign-off run); each fails on its bad case (CI) | own-r4 (release-4 databases) |
+| Core clock, setup with OCV, routed and extracted | 8.695 ns, WNS >= 0 | +0.279 ns slow, +1.543 typical, +1.989 fast; shift +17.864, +18.463, +18.786 | rec-1 |
+| Hold at every corner, both modes | >= 0 | func +0.095 ns slow, +0.083 typical, +0.047 fast; shift +0.095, +0.083, +0.047 | rec-1 |
+| Removal and recovery | >= 0 | met in both modes at every corner (slack 42 of 42) | rec-1 |
+| Setup at each stage, slow, sign-off's RC | >= 0 before detailed routing | placement +0.195, tree +0.115, global route +0.100, routed -0.062 ns before the ECO and +0.452 after it (own extraction) | rec-1 |
+| Cycles per rate-1/2 iteration at 8 node units | <= 600 | 517 from headers (516 steady state) | rec-1 bench |
+| Sustained run length | < 50,000 cycles | 44,530 | rec-1 bench |
+| Cells | about 31,000 (estimate) | 75,031 standard cells and 15 SRAMs synthesized (Yosys; sign-off's record counts 75,016), 16,560 flip-flops | rec-1 |
+| Outline | 1.4:1, 50% at RTL freeze, <= 54% with the final drop | die 3080.64 x 2205.00 um; 50.15% synthesized (own utilization check); 60% routed with tree, repair and scan cells (finish stage) | rec-1 |
+| Coverage | 90% lines and branches | pass, 3 of 3 items | rec-1 |
+| Mutants | 26 of 30, 14 of 20 | pass, 2 of 2 items; one survivor in control logic (mutant 99, `result_valid` inverted) | rec-1 |
+| Routing | no overflow, marker, open or short | pass, 6 of 6 items; the ECO's route ended with 0 markers | rec-1 |
+| Antenna | clean | 0 nets (2 ECO rounds); sign-off's check 1 of 1 | rec-1 |
+| DRC (kit deck with its extra rules) | no marker | 0 markers, 3 of 3 items (density not checked; the SRAMs are black boxes) | rec-1 |
+| LVS | clean | clean, 12 of 12 (SRAMs as black boxes) | rec-1 |
+| Static IR drop | 3% per rail, sources at the assumed TopMetal2 crossings | 0.10% (1.26 mV) on VDD, 0.10% (1.24 mV) on VSS, 2 of 2 items | rec-1 |
+| Power on the workload | reported | 134.9 mW (pass, 4 of 4 items) | rec-1 |
+| Electrical limits | Liberty and SDC | met, 19 of 19 items | rec-1 |
+| Clock-pin slew | 150 ps at typical | met (clocks 16 of 16) | rec-1 |
+| Equivalence, RTL, gate simulation, crossings | pass | pass (6, 6, 24 and 7 items) | rec-1 |
+| Own checks | pass | scan shift through 8 chains (16,560 flops), four-state run, utilization 50.15%, clock report at slow and fast (SRAM leads with means of 0.693 to 0.912 ns at slow, `fe_` registers -0.114 to -0.049 ns from the mean), hold cells (0 of 2,021 on macro inputs): all pass; each fails on its bad case | rec-1 |
+| Views | abstract, netlists, Liberty and SPEF at three corners, SDC | 13 files, `runs/views_rec-1.txt` (manifest with SHA-256) | rec-1 |
 
-Final revision (`merope_rx_final`). Its release-4 layout was judged only by the partial sign-off
-run r4-final-so (stopped, see "Sign-off state"); rows from release-3 are of c2adbc8's layout, whose
-stages before the ECO are the same as release-4's and whose ECO had the earlier antenna step.
+Final revision (`merope_rx_final`), rec-1 at bb103b8:
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Bench, every base run with the bit clear and the estimator's directed runs | pass | 16 of 16 items | r4-final-so |
-| Cycles per iteration, sustained run | as the base | 517, 44,530 cycles | r4-final-so bench |
-| Coverage | 90% lines and branches | 98.9% lines, 97.8% branches | release-3 |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | release-3 |
-| Synthesized size | <= 54% of the core | 76,913 cells, 50.73% of the core with the SRAMs (own utilization check) | release-3 |
-| Estimator in the spine | between the west and middle columns | 1,523 of 1,523 fenced cells, x 922.56 to 1,135.68 um, y 574.56 to 1,398.60 um | release-3 (placement; the same placement in release-4) |
-| Global route | no overflow | 17 congested edges on the first pass, 0 on the second with less derating | release-4 |
-| Setup, routed and extracted | WNS >= 0 | +0.297 ns slow, +1.595 typical, +2.011 fast; shift +17.491, +18.196, +18.610 | r4-final-so |
-| Hold at every corner, both modes | >= 0 | func +0.097 ns slow, +0.103 typical, +0.063 fast; shift +0.179, +0.137, +0.063 | r4-final-so |
-| Antenna | clean | 0 nets (3 ECO rounds); sign-off's check passes | release-4; r4-final-so |
-| Electrical limits, macros, grid, crossings, placement, structure | clean | pass (electrical 19 of 19, macros 15 of 15) | r4-final-so |
-| Same outline and pins as the base | `[frozen]` pins, pin_order, outline | not run on release-4; pass, 3 of 3, against release-3's base database | release-3 |
-| Clock-pin slew, equivalence, RTL, gate simulation, power | pass | not run on release-4; pass in release-3 (135.3 mW) | release-3 |
-| DRC, LVS, IR drop | as the base | not run on release-4; release-3: DRC 0 markers (density not checked), LVS clean, IR drop 0.124% (1.48 mV) | release-3 |
-| Own checks | pass | not run on release-4; release-3: scan shift through 8 chains of 2,131 or 2,132 flops (17,052), four-state run, utilization 50.73%, clock report (SRAM leads 0.617 to 0.926 ns at slow), hold cells (1 of 1,630 on macro inputs): all pass | release-3 |
+| Bench, every base run with the bit clear and the estimator's directed runs | pass | 16 of 16 items | rec-1 |
+| Cycles per iteration, sustained run | as the base | 517, 44,530 cycles | rec-1 bench |
+| Coverage | 90% lines and branches | pass, 3 of 3 items | rec-1 |
+| Mutants | 26 of 30, 14 of 20 | pass, 2 of 2 items; the same survivor (mutant 99) | rec-1 |
+| Synthesized size | <= 54% of the core | 76,928 cells (Yosys; sign-off's record counts 76,913), 50.73% of the core with the SRAMs (own utilization check) | rec-1 |
+| Estimator in the spine | between the west and middle columns | 1,523 of 1,523 fenced cells, x 922.56 to 1,135.68 um, y 574.56 to 1,398.60 um | rec-1 (placement) |
+| Global route | no overflow | 17 congested edges on the first pass, 0 on the second with less derating | rec-1 |
+| Setup at each stage, slow | >= 0 before detailed routing | placement +0.220, tree +0.188, global route +0.066, routed -0.309 ns before the ECO and +0.490 after it (own extraction) | rec-1 |
+| Setup, routed and extracted | WNS >= 0 | +0.263 ns slow, +1.599 typical, +2.011 fast; shift +17.448, +18.173, +18.598 | rec-1 |
+| Hold at every corner, both modes | >= 0 | func +0.102 ns slow, +0.102 typical, +0.070 fast; shift +0.193, +0.146, +0.070 | rec-1 |
+| Routing | no overflow, marker, open or short | pass, 6 of 6 items; the ECO's route ended with 0 markers, no DRT-1231 | rec-1 |
+| Antenna | clean | 0 nets (1 ECO round); sign-off's check 1 of 1 | rec-1 |
+| Electrical limits, macros, grid, crossings, placement, structure | clean | pass (electrical 19 of 19, macros 15 of 15, grid 7 of 7, crossings 7 of 7) | rec-1 |
+| Same outline and pins as the base | `[frozen]` pins, pin_order, outline | pass, 3 of 3, against the base's routed database of the same run | rec-1 |
+| Clock-pin slew, equivalence, RTL, gate simulation | pass | pass (clocks 16 of 16, equiv 6, rtl 6, gatesim 24 items) | rec-1 |
+| Power on the workload | reported | 135.3 mW (pass, 4 of 4 items) | rec-1 |
+| DRC (kit deck with its extra rules) | no marker | 0 markers, 3 of 3 items (density not checked; the SRAMs are black boxes) | rec-1 |
+| LVS | clean | clean, 12 of 12 (SRAMs as black boxes) | rec-1 |
+| Static IR drop | 3% per rail | 0.11% (1.35 mV) on VDD, 0.12% (1.47 mV) on VSS | rec-1 |
+| Own checks | pass | scan shift through 8 chains (17,052 flops), four-state run, utilization 50.73%, clock report at slow and fast (SRAM leads with means of 0.617 to 0.926 ns at slow, `fe_` registers -0.136 to -0.076 ns from the mean), hold cells (1 of 1,630 on macro inputs): all pass | rec-1 |
+| Views | as the base | 13 files, `runs/views_final_rec-1.txt` | rec-1 |
 
 ## State
 
 Closed (records in `runs/closure.rst`):
-- the base revision: SIGNOFF PASS in release-4, from a clean checkout, with `--record`; every own check passes (own-r4);
+- both revisions signed off with every rule, the kit's extra DRC rules among them: SIGNOFF PASS in
+  the recording runs rec-1 (bb103b8), from a clean clone, with `--record`; every own check passes
+  and both revisions' views were built in the same run;
+- the final's open clock net of t1 (s5so4 before it): the ECO removes the wires that an antenna
+  repair gives to nets that had none (bb103b8); no route of rec-1 stopped with DRT-1231;
+- the file with an unreadable name that the ECO stage left in the checkout's root: the stage now
+  runs in its round's folder, and rec-1 left nothing in the clone's tree;
+- `make record` and `make signoff` as the two steps of a release, with the layout digests that the
+  release run compares (see "How a release is made");
 - setup and hold at every corner in both modes, removal and recovery, every electrical limit, the
-  clock-pin slew and the own clock report of both revisions (release-2, release-3; the base again in
-  release-4, the final's slack and electrical checks in r4-final-so);
-- antenna: be8d097 keeps every diode within reach of a gate of its net and gives each violating gate
-  its own, and a1265e9 allows 8 rounds; the base ends with 0 nets after 5 rounds and the final after
-  3 (release-4), and sign-off's antenna check passes on both (release-4, r4-final-so);
-- `make signoff` builds both revisions from a clean checkout side by side, records them, runs every
-  own check with `-k` and builds both revisions' views;
+  clock-pin slew and the own clock report of both revisions (rec-1);
 - the estimator fenced to the spine, and the final revision's global-route overflow (a second pass
   with less derating);
 - the abstract's antenna values: `make views` gives each signal pin of the LEF its gate and
@@ -146,26 +164,20 @@ Closed (records in `runs/closure.rst`):
   ends with a frame-end overrun that fails on `result_valid` inverted at `pass_done` (89004d4).
 
 Open:
-- the final revision is not signed off: no whole sign-off run has judged its release-4 layout (see
-  "Sign-off state").
-- a release run that signs off both revisions, and with it release 1.0: blocked on this machine
-  kind. By the measured parts a release run takes about 9 h to 10 h, and at best about 7 h 20 min
-  had the faster ECO served both revisions (`runs/closure.rst`, section "Release time, continued"),
-  so it cannot end inside a session; the 5 h target is not met. The limit is the sign-off run: 2 h
-  41 min, of which the kit's extra DRC rules take over 2 h on one thread, and 26.4 GB at its peak,
-  so two cannot run together in 47 GB. The command's release bars (`--release`), which leave the
-  extra rules out for a block of this size, cannot write the record (run rel-t).
-- the ECO with the routed input's antenna diodes after the timing repair (`eco_antenna_first`, now
-  on since b0ed63e; the final's open clock net in t1 comes from it, see "Sign-off state"):
-  the base's stage took 1:00:06 against 2:44:31 and passed every sign-off check that was run, DRC
-  not run (s5e, s5so3); the final's route stopped with DRT-1231, and its rerun in the same session
-  left a kept clock net open (s5f, s5so4). With the diodes before the repair (fc3377d, s5d), the
-  final failed slack (-0.094 ns) and slew, since `repair_design` counts diodes as fanouts. The
-  committed settings are release-4's (input diodes in the rounds after the route); the stage as
-  now written has not run with them since release-4.
-- the ECO stage leaves a file with an unreadable name in the checkout's root (a router congestion
-  report written during an antenna round; seen in s5d, and again in t1 and x1 after `repair_antennas`
-  was given the round's folder as its working folder); it is not ignored by git.
+- release 1.0: the release run release-5 (`make signoff` on a clean clone of the commit that holds
+  rec-1's records, nothing beside it) has not been made, so its verdicts at `--release`, its layout
+  comparison with `runs/layouts.txt`, its views and its wall time do not exist yet. Whether two
+  builds of one commit give equal digests has not been shown.
+- release time: the 5 h target is for the release run and has no measurement of its own yet. By
+  rec-1's stages (both GDS at 1:46) and t1's `--release` sign-off runs (1,442 s and 1,302 s), with
+  the two runs one after the other, release-5 would take about 2 h 40 min. The recording runs took
+  3 h 49 min (rec-1), 1 h 07 min and 1 h 11 min of it in the two sign-off runs; the kit's extra
+  DRC deck `extra0` took 3,378 s of the base's run.
+- each revision's data wires are still detailed-routed twice (route stage, then the ECO with
+  `eco_reroute_all 1`), and antenna rounds after the ECO's route cost about 10 min each (two in the
+  base in rec-1, where the route left 34 antenna nets against 5 in t1). Why keeping the route
+  stage's wires cost setup (s5a, s5b) has not been found. The tree stage's time is in its SRAM lead
+  and host clock delay loops (t1), not yet cut.
 - sign-off's mutant run still counts one survivor, mutant 99 (`result_valid` inverted in the logic
   of `sym_rate`), because its own proof gives up. `make proof-mutant99` proves it equivalent at
   `llr_rate` and shows a counterexample for its control (`runs/mutants.rst`).
@@ -174,6 +186,7 @@ Open:
 
 The block is flat, so there is no hierarchy for flat timing to join: the sign-off timing of the block
 is its flat timing.
+
 
 ## Tools
 
@@ -193,23 +206,22 @@ match nothing, macro placement, supply connections, `signoff run --early` on the
 `scripts/check_floorplan.py`, which is also run on a bad case that it must reject); the final
 revision's `lock,design,bench,coverage,mutants` on its patched copy and `signoff run --early` on its
 synthesized netlist; and the own checks on their bad cases. `.ci/run` installs what is missing and
-calls it. On a clean clone of 1add07c with an empty HOME it printed "ci: 6 passed, 0 failed" after
-997 s (run ci8; the commits after it change records, the README and the memory sampler, which CI does
-not run).
+calls it. On a clean clone of 4fb7340 with an empty HOME it printed "ci: 6 passed, 0 failed" after
+1,176 s (run ci9, beside the final's recording run of rec-1; the commits after it change records,
+the README and `scripts/signoff_all.sh`, which CI does not run).
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`,
 `make finish`, `make gds` (databases in `build/flow/<stage>/`), and the same with a `final-` prefix
 for the final revision (in `build/final_rev/flow/<stage>/`). `make signoff` rebuilds both revisions
 from a clean checkout, the two side by side (`scripts/signoff_all.sh`), one make call a stage. The
-revision that reaches its GDS first starts its sign-off run (`signoff run` with `--record` on its
-configuration, `signoff/merope_rx.toml` or `signoff/merope_rx_final.toml`) at once and builds its
-views and runs its own checks after it. The other builds its views and runs its own checks, then
-starts its sign-off run when the first has ended or the machine has had 31 GB free for three
-minutes, since one sign-off run peaked at 26.4 GB (run s5so). It writes its wall time and commit to
-`build/signoff/merope_rx.time`, the stage table to `build/signoff/stages.rst`
+revision that reaches its GDS first starts its sign-off run (`signoff run` with `--release` on its
+configuration, `signoff/merope_rx.toml` or `signoff/merope_rx_final.toml`; `--record` in `make
+record`) at once and builds its views and runs its own checks after it. The other builds its views
+and runs its own checks, then starts its sign-off run when the first has ended. It writes its wall
+time and commit to `build/signoff/merope_rx.time`, the stage table to `build/signoff/stages.rst`
 (`scripts/stage_table.py`) and the memory summary to `build/signoff/memory.rst`
 (`scripts/memory_summary.py`, from the sampler's `build/signoff/memory.log`); logs are in
-`build/signoff/<revision>.log`. `make views` and `make final-views` write the hand-off views of a
+`build/signoff/<revision>.log` (`build/record/` for `make record`). `make views` and `make final-views` write the hand-off views of a
 revision to its `views/` folder. `make power-sources` writes the `[power]` table of
 `signoff/merope_rx.common.toml`, and `make pin-table` writes `doc/pins.rst`. `make proof-mutant99`
 proves the one surviving mutant equivalent at `llr_rate` and requires a counterexample from its
