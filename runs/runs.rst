@@ -731,6 +731,15 @@ produce the figure.
      - 0
      - 0 markers with the extra rules, both
      - 13,744 s; "SIGNOFF PASS merope_rx: 28 passed"; "SIGNOFF PASS merope_rx_final: 29 passed"; peak 43.2 GB with both sign-off runs
+   * - d1
+     - clean clone of bb103b8 with rec-1's databases through the route stage, ``make gds final-gds``, 8 threads each, then the layout checks
+     - ECO, finish and GDS built again
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - both revisions' GDS and DEF equal to rec-1's digests in ``runs/layouts.txt``; ECO 2,559 s and 2,027 s to the antenna check
    * - lock-1
      - 4fb7340 in the repository's checkout, ``signoff run --only lock`` for each configuration
      - lock

@@ -55,8 +55,9 @@ on a changed GDS and on a changed DEF (`tests/cases/layout_*`). The two revision
 one after the other: in rec-1 the final's recording run started beside the base's last DRC decks
 (the rule then was 31 GB free for three minutes), the two held 43.2 GB with 4.0 GB of the machine's
 47 left, and the final's run alone peaked at 29.1 GB, so the second now starts when the first
-ends. Whether two builds of the same commit give equal digests has not been shown yet: release-5 is
-the first run that compares them.
+ends. A second build of the ECO, finish and GDS stages from rec-1's routed databases (run d1) gave
+both revisions' GDS and DEF equal to the recorded digests; a whole second build from the sources has
+not been compared yet, and release-5 is the first run that will.
 
 ## Sign-off state
 
@@ -166,8 +167,9 @@ Closed (records in `runs/closure.rst`):
 Open:
 - release 1.0: the release run release-5 (`make signoff` on a clean clone of the commit that holds
   rec-1's records, nothing beside it) has not been made, so its verdicts at `--release`, its layout
-  comparison with `runs/layouts.txt`, its views and its wall time do not exist yet. Whether two
-  builds of one commit give equal digests has not been shown.
+  comparison with `runs/layouts.txt`, its views and its wall time do not exist yet. Only the ECO,
+  finish and GDS stages have been built a second time and found equal (run d1); a whole build from
+  the sources has not been compared with the digests.
 - release time: the 5 h target is for the release run and has no measurement of its own yet. By
   rec-1's stages (both GDS at 1:46) and t1's `--release` sign-off runs (1,442 s and 1,302 s), with
   the two runs one after the other, release-5 would take about 2 h 40 min. The recording runs took
