@@ -170,7 +170,8 @@ Open:
   comparison with `runs/layouts.txt`, its views and its wall time do not exist yet. Only the ECO,
   finish and GDS stages have been built a second time and found equal (run d1); a whole build from
   the sources has not been compared with the digests.
-- release time: the 5 h target is for the release run and has no measurement of its own yet. By
+- release time: the 5 h target is for the release run, and release-5 has not been timed. The
+  release run t1 of b0ed63e took 9,478 s (2 h 38 min) on this machine kind, with the final failing. By
   rec-1's stages (both GDS at 1:46) and t1's `--release` sign-off runs (1,442 s and 1,302 s), with
   the two runs one after the other, release-5 would take about 2 h 40 min. The recording runs took
   3 h 49 min (rec-1), 1 h 07 min and 1 h 11 min of it in the two sign-off runs; the kit's extra
