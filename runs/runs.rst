@@ -758,3 +758,12 @@ produce the figure.
      - ``-``
      - ``-``
      - "ci: 6 passed, 0 failed" after 1,176 s (function 269 s, flow 728 s, final-function 28 s, final-early 146 s, own-check cases 4 s)
+   * - ci10
+     - clean clone of f29e3a4, ``.ci/run`` with an empty HOME, nothing beside it
+     - CI
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - "ci: 6 passed, 0 failed" after 972 s (function 221 s, flow 632 s, final-function 20 s, final-early 95 s, own-check cases 3 s)
