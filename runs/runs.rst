@@ -767,3 +767,12 @@ produce the figure.
      - ``-``
      - ``-``
      - "ci: 6 passed, 0 failed" after 972 s (function 221 s, flow 632 s, final-function 20 s, final-early 95 s, own-check cases 3 s)
+   * - release-5
+     - clean clone of 17b789e beside the repository's checkout, ``make signoff`` (``--release``), empty build link, 8 threads, nothing beside it
+     - release run, both revisions
+     - base +0.279, final +0.263
+     - 0
+     - base +0.095, final +0.102 (slow); +0.047, +0.070 (fast)
+     - 0
+     - 0 markers without the extra rules (``--release``), both
+     - 9,015 s; "SIGNOFF PASS merope_rx: 30 passed"; "SIGNOFF PASS merope_rx_final: 31 passed"; both layouts equal to rec-1's digests; peak 25.6 GB
