@@ -776,3 +776,12 @@ produce the figure.
      - 0
      - 0 markers without the extra rules (``--release``), both
      - 9,015 s; "SIGNOFF PASS merope_rx: 30 passed"; "SIGNOFF PASS merope_rx_final: 31 passed"; both layouts equal to rec-1's digests; peak 25.6 GB
+   * - ci11
+     - clean clone of 451a402, ``.ci/run`` with an empty HOME, nothing beside it
+     - CI
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - "ci: 6 passed, 0 failed" after 916 s (function 213 s, flow 582 s, final-function 17 s, final-early 99 s, own-check cases 3 s)
