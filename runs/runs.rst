@@ -785,3 +785,12 @@ produce the figure.
      - ``-``
      - ``-``
      - "ci: 6 passed, 0 failed" after 916 s (function 213 s, flow 582 s, final-function 17 s, final-early 99 s, own-check cases 3 s)
+   * - w1
+     - clone of 74f2b83 with ``eco_reroute_all 0`` in the clone only, release-5's base databases through the route stage, ``make -o build/flow/route/merope_rx.odb finish gds``, then ``signoff run --only parasitics,slack,corners``; 8 threads, nothing beside it
+     - ECO keeping the route stage's wires (scratch)
+     - +0.223 (release-5: +0.279)
+     - 0
+     - +0.071 slow, +0.031 fast (release-5: +0.095, +0.047)
+     - ``-``
+     - ``-``
+     - ECO 1,254 s to the antenna check (release-5: 2,450 s), 1 antenna round (2); own extraction hold at fast -0.012 ns on 7 scan-input endpoints; "SIGNOFF PARTIAL" (3 checks run, 3 passed)

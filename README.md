@@ -193,9 +193,14 @@ Open:
   again.
 - each revision's data wires are still detailed-routed twice (route stage, then the ECO with
   `eco_reroute_all 1`), and antenna rounds after the ECO's route cost about 10 min each (two in the
-  base in rec-1, where the route left 34 antenna nets against 5 in t1). Why keeping the route
-  stage's wires cost setup (s5a, s5b) has not been found. The tree stage's time is in its SRAM lead
-  and host clock delay loops (t1), not yet cut.
+  base in rec-1 and release-5, where the route left 34 antenna nets). Scratch run w1 kept the route
+  stage's wires on release-5's base: the ECO took 1,254 s against 2,450 s, and sign-off's timing
+  read +0.223 ns of setup (-0.057) and +0.031 ns of hold at fast (-0.016), both met; the loss sits
+  on one path of weak drivers on long nets (a `mux2_1` driving 254 fF into `deint_bank2`), and the
+  own extraction read -0.012 ns of hold at fast on seven scan inputs of `g_capture[2]`
+  (`runs/closure.rst`, section "Scratch run w1"). Not taken: it needs the repair to reach that path
+  and new recording and release runs. The tree stage's time is in its SRAM lead and host clock
+  delay loops (5:07 and 4:04 of the base's in release-5), not yet cut.
 - sign-off's mutant run still counts one survivor, mutant 99 (`result_valid` inverted in the logic
   of `sym_rate`), because its own proof gives up. `make proof-mutant99` proves it equivalent at
   `llr_rate` and shows a counterexample for its control (`runs/mutants.rst`).
