@@ -794,3 +794,12 @@ produce the figure.
      - ``-``
      - ``-``
      - ECO 1,254 s to the antenna check (release-5: 2,450 s), 1 antenna round (2); own extraction hold at fast -0.012 ns on 7 scan-input endpoints; "SIGNOFF PARTIAL" (3 checks run, 3 passed)
+   * - ci12
+     - clean clone of 1e89f0d, ``.ci/run`` with an empty HOME, nothing beside it
+     - CI
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - "ci: 6 passed, 0 failed" after 1,038 s (function 231 s, flow 672 s, final-function 20 s, final-early 110 s, own-check cases 4 s)

@@ -229,8 +229,8 @@ match nothing, macro placement, supply connections, `signoff run --early` on the
 `scripts/check_floorplan.py`, which is also run on a bad case that it must reject); the final
 revision's `lock,design,bench,coverage,mutants` on its patched copy and `signoff run --early` on its
 synthesized netlist; and the own checks on their bad cases. `.ci/run` installs what is missing and
-calls it. On a clean clone of 451a402 with an empty HOME it printed "ci: 6 passed, 0 failed" after
-916 s (run ci11; the commits after it change only this README and records).
+calls it. On a clean clone of 1e89f0d with an empty HOME it printed "ci: 6 passed, 0 failed" after
+1,038 s (run ci12; the commits after it change only this README and records).
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`,
 `make finish`, `make gds` (databases in `build/flow/<stage>/`), and the same with a `final-` prefix
