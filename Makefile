@@ -52,10 +52,10 @@ $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/synth/$(DESIGN).v flow/floorplan.tcl 
 	mkdir -p $(@D) $(LOGS)
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/floorplan.log | { grep -E '^(outline|Error|\[ERROR)' || true; }
 
-$(BUILD)/place/$(DESIGN).odb: $(BUILD)/floorplan/$(DESIGN).odb flow/place.tcl flow/scan_stitch.tcl flow/clock_source.tcl flow/report_place.tcl \
-		flow/floorplan_facts.tcl flow/read_views.tcl flow/rc.tcl flow/settings.tcl $(FUNC_SDC) $(SHIFT_SDC)
+$(BUILD)/place/$(DESIGN).odb: $(BUILD)/floorplan/$(DESIGN).odb flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/clock_source.tcl \
+		flow/report_place.tcl flow/floorplan_facts.tcl flow/read_views.tcl flow/rc.tcl flow/settings.tcl $(FUNC_SDC) $(SHIFT_SDC)
 	mkdir -p $(@D) $(LOGS)
-	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/place.log | { grep -E '^(slack|sram|estimator|Error|\[ERROR)' || true; }
+	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/place.log | { grep -E '^(slack|sram|estimator|spares|Error|\[ERROR)' || true; }
 
 cts: $(BUILD)/cts/$(DESIGN).odb
 route: $(BUILD)/route/$(DESIGN).odb

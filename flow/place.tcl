@@ -166,6 +166,11 @@ puts "sram pins: $moved_cells cells moved to macro pin edges, $pin_buffers pin b
 
 # SCAN CHAINS
 source $::env(FLOW_DIR)/scan_stitch.tcl
+
+# SPARE CELLS
+# Clusters go in after global placement and the chains, so that no spare joins a chain, and are legalized with
+# the rest below.
+source $::env(FLOW_DIR)/spares.tcl
 global_connect
 
 write_db $out/stitched.odb

@@ -6,7 +6,7 @@ set dbu [$block getDbUnitsPerMicron]
 set band [expr {round(40.0 * $dbu)}]
 set domains {}
 foreach inst [$block getInsts] {
-    if {![string match $scan_flop_pattern [[$inst getMaster] getName]]} continue
+    if {![string match $scan_flop_pattern [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     set domain [clock_source [[$inst findITerm CLK] getNet]]
     set box [$inst getBBox]
     set row [expr {[$box yMin] / $band}]

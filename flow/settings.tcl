@@ -72,6 +72,39 @@ set estimator_pattern u_noise.*  ;# the final revision's estimator, fenced to th
 set sram_pin_distance_max 60     ;# um from a macro pin to its capture register or input driver, about 12 fF of wire at slow against the 64 fF pin limit
 set sram_pin_buffer sg13g2_buf_4
 
+# SPARE CELLS
+# One cluster a grid point. Four ties, because Liberty's default_max_fanout of 8 binds them and the cluster has 25
+# tied inputs (doc/plan.rst, spare cells).
+set spare_pitch 200.0            ;# um
+set spare_pin_channel 60.0       ;# um kept clear in front of a macro's pin edge, as sram_pin_distance_max
+set spare_cluster_width 30.0     ;# um, the box whose corners must lie on rows
+set spare_cluster_height 11.0
+set spare_domain_radius 100.0    ;# um around a grid point in which its flops' clock decides the spare flop's
+set spare_dense_pattern u_demapper.* ;# final revision: the grid is doubled from the fence to these registers
+set spare_resets {core_clk u_reset_core.released host_clk u_reset_host.released}
+set spare_ties {
+    lo0 sg13g2_tielo L_LO
+    lo1 sg13g2_tielo L_LO
+    hi0 sg13g2_tiehi L_HI
+    hi1 sg13g2_tiehi L_HI
+}
+set spare_gates {
+    flop0  sg13g2_sdfrbp_1  {D lo0 SCD lo0 SCE lo0}
+    buf0   sg13g2_buf_4     {A lo0}
+    inv0   sg13g2_inv_2     {A lo0}
+    inv1   sg13g2_inv_2     {A lo0}
+    xor0   sg13g2_xor2_1    {A lo0 B lo0}
+    mux0   sg13g2_mux2_2    {A0 lo1 A1 lo1 S lo1}
+    nor0   sg13g2_nor2_2    {A lo1 B lo1}
+    nor1   sg13g2_nor2_2    {A lo1 B lo1}
+    nand0  sg13g2_nand2_2   {A hi0 B hi0}
+    nand1  sg13g2_nand2_2   {A hi0 B hi0}
+    a21oi0 sg13g2_a21oi_1   {A1 hi0 A2 hi0 B1 hi1}
+    o21ai0 sg13g2_o21ai_1   {A1 hi1 A2 hi1 B1 hi1}
+    diode0 sg13g2_antennanp {}
+    diode1 sg13g2_antennanp {}
+}
+
 # CLOCK TREE
 set tie_max_fanout 8
 set cts_cluster_size 8         ;# the Liberty fanout limit
