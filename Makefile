@@ -30,6 +30,7 @@ export CLOCK_PERIOD_PS   := 8695
 export RTL_FILES
 export BUILD_DIR         := $(CURDIR)/$(BUILD)
 export MACROS
+export REVISION          := $(SIGNOFF_CONFIG)
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
 SHELL := /bin/bash
@@ -69,11 +70,11 @@ $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/place/$(DESIGN).odb flow/cts.tcl flow/clock
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log | { grep -E '^(reset tree|sram lead|host clock|clock repair|clocks|slack|area|Error|\[ERROR)' || true; }
 
 $(BUILD)/route/$(DESIGN).odb: $(BUILD)/cts/$(DESIGN).odb flow/route.tcl flow/route_shift.tcl flow/shift_list.tcl flow/shift_read.tcl \
-		flow/shift_pad.tcl flow/read_views.tcl \
+		flow/shift_pad.tcl flow/read_views.tcl flow/decap.tcl flow/decap_charge_$(SIGNOFF_CONFIG).tcl \
 		flow/rc.tcl flow/settings.tcl $(FUNC_SDC) $(SHIFT_SDC)
 	mkdir -p $(@D) $(LOGS)
 	$(OPENROAD) flow/route_shift.tcl 2>&1 | tee $(LOGS)/route_shift.log | { grep -E '^(shift|Error|\[ERROR)' || true; }
-	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/route.log | { grep -E '^(antenna|slack|step|shift|sram|route|Error|\[ERROR)|GRT-0096|DRT-0199|ANT-0002' || true; }
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/route.log | { grep -E '^(antenna|slack|step|shift|sram|route|decap|Error|\[ERROR)|GRT-0096|DRT-0199|ANT-0002' || true; }
 
 # The ECO stage runs rounds on the routed database. Each round extracts its input, lists the shift-mode hold misses
 # and repairs, reroutes and mends antennas; the last round's database is the stage's.

@@ -145,6 +145,12 @@ repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_slack_margin -setup_margin $route_setup_margin -max_buffer_percent 2
 route_changes final
 
+# DECOUPLING CELLS
+# Decaps go in before detailed routing, so that the router sees their Metal1; placed after it they broke the Metal1
+# spacing rule.
+source $::env(FLOW_DIR)/decap.tcl
+global_connect
+
 # ANTENNAS
 # Diodes placed from the global routes cost 1.0 ns of setup at slow for 266 estimated violations (run route-b1),
 # so antennas are mended only after detailed routing, on the real wires, by the ECO stage's rounds.

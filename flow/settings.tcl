@@ -118,6 +118,13 @@ set clock_slew_buffer sg13g2_buf_4
 set clock_fanout_buffer sg13g2_buf_8
 set clock_max_fanout 8           ;# the Liberty fanout limit, which binds clock nets too
 
+# DECOUPLING CELLS
+set decap_cells {sg13g2_decap_8 35.5 sg13g2_decap_4 17.9} ;# fF between the rails at typical, ngspice with the kit's models
+set decap_droop 0.12             ;# V, 10% of the supply, for one cycle's switched charge of a tile
+set decap_reserve 0.25           ;# share of every gap left free for the ECO
+set decap_spare_keepout 10.0     ;# um around each spare cluster
+set decap_eco_margin 2.0         ;# um beside a new or resized cell in which the ECO removes decap
+
 # ROUTING
 set antenna_diode sg13g2_antennanp
 set antenna_ratio_margin 10
