@@ -163,8 +163,48 @@ if {$eco_timing && !$eco_retry} {
     source $::env(FLOW_DIR)/shift_pad.tcl
 
     # CLOCK PINS
+    # The clock repair puts a buffer beside each flagged sink, on an extracted net whose SPEF has no node for the
+    # buffer's input. STA then gives that pin no wire delay and an ideal slew, and the hold repair sees the capture
+    # clock early: in w1 the scan inputs behind g_capture[2]'s clock gate read +0.14 ns at the repair and -0.012 ns
+    # routed. Each sink's own wire delay and slew, by corner, go to its buffer's input until the next extraction.
+    set clock_wires {}
+    foreach pin [get_pins -hierarchical {*/CLK */A_CLK */B_CLK */GATE */GATE_N}] {
+        if {[get_property $pin slew_max] <= $clock_slew_max} continue
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+        with_output_to_variable edges [list report_edges -from $driver -to $pin -digits 4]
+        set delays {}
+        foreach line [split $edges \n] {
+            if {[regexp {^\s*\^ -> \^ (\S+)} $line -> values]} { set delays [split $values :] }
+        }
+        set slews {}
+        foreach corner $::view_corners {
+            with_output_to_variable text [list report_slews -scenes $corner -digits 4 $pin]
+            if {![regexp {\^ (\S+):(\S+)} $text -> slew_min slew_max]} { error "eco: no slew read for [get_full_name $pin]" }
+            lappend slews $slew_min $slew_max
+        }
+        if {[llength $delays] != 2 * [llength $::view_corners]} {
+            error "eco: wire delays of [get_full_name $pin] not read ($delays)"
+        }
+        lappend clock_wires [list [get_full_name $pin] $delays $slews]
+    }
     set clock_prefix eco_clock
     source $::env(FLOW_DIR)/clock_repair.tcl
+    foreach entry $clock_wires {
+        lassign $entry name delays slews
+        set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+        set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
+        set input [get_pins -of_objects $buffer -filter "direction==input"]
+        set driver [get_pins -of_objects [get_nets -of_objects $input] -filter "direction==output"]
+        set index 0
+        foreach corner $::view_corners {
+            set_assigned_delay -net -rise -fall -scene $corner -min -from $driver -to $input [lindex $delays [expr {2 * $index}]]
+            set_assigned_delay -net -rise -fall -scene $corner -max -from $driver -to $input [lindex $delays [expr {2 * $index + 1}]]
+            set_assigned_transition -rise -fall -scene $corner -min [lindex $slews [expr {2 * $index}]] $input
+            set_assigned_transition -rise -fall -scene $corner -max [lindex $slews [expr {2 * $index + 1}]] $input
+            incr index
+        }
+    }
+    puts "eco: clock repair: [llength $clock_wires] sinks' wire delay and slew carried to their new buffers"
 
     # FUNC REPAIR
     # Slew, capacitance and long wires first, then setup, then hold, with scan_en free so that the scan paths are
@@ -172,6 +212,12 @@ if {$eco_timing && !$eco_retry} {
     unset_case_analysis [get_ports scan_en]
     foreach port $electrical_free_ports { unset_case_analysis [get_ports $port] }
     repair_design -cap_margin $cap_margin -slew_margin $slew_margin
+
+    # The flow's own limit on data nets applies from here, to the driver sizing below only, with the slew margin
+    # for the reroute: repair_design's buffers would be timed without wire on these routes. Without it the ECO
+    # judged slew by the Liberty limit alone, and release-5 handed on a mux2_1 driving 241.6 fF into deint_bank2
+    # at 1.52 ns, the worst setup path at slow.
+    set_max_transition [expr {$signal_slew_max * (1 - $slew_margin / 100.0)}] [current_design]
 
     # On the extracted routes repair_design changes nothing (EST-0027: it judges the nets by wire load and finds
     # them met; five SRAM A_BM pins stayed at 0.64-0.72 ns against 0.595 in eco-8). So the driver of each pin still
@@ -221,16 +267,87 @@ if {$eco_timing && !$eco_retry} {
     set_case_analysis 0 [get_ports scan_en]
 
     # LEGALIZE
+    # A decap under a new or resized cell, or within decap_eco_margin of it, is removed by name so that the cell can
+    # be legalized there. The decaps are LOCKED, so legalization moves none of them and puts no cell over one.
+    set changed_boxes [dict create]
+    set changed_count 0
+    set margin [expr {round($decap_eco_margin * [$block getDbUnitsPerMicron])}]
+    set row_y0 [[[lindex [$block getRows] 0] getBBox] yMin]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
             if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+            set box [$inst getBBox]
+            set first [expr {([$box yMin] - $row_y0) / $row_height}]
+            set last [expr {([$box yMax] - 1 - $row_y0) / $row_height}]
+            for {set row $first} {$row <= $last} {incr row} {
+                dict lappend changed_boxes $row [list [expr {[$box xMin] - $margin}] [expr {[$box xMax] + $margin}]]
+            }
+            incr changed_count
+        }
+    }
+    set decaps_before 0
+    set freed {}
+    foreach inst [$block getInsts] {
+        if {![string match decap_* [$inst getName]]} continue
+        incr decaps_before
+        set box [$inst getBBox]
+        set row [expr {([$box yMin] - $row_y0) / $row_height}]
+        if {![dict exists $changed_boxes $row]} continue
+        foreach changed [dict get $changed_boxes $row] {
+            if {[$box xMax] > [lindex $changed 0] && [$box xMin] < [lindex $changed 1]} {
+                lappend freed [list [$box yMin] [$box xMin] [$box xMax] [$inst getOrient]]
+                odb::dbInst_destroy $inst
+                break
+            }
         }
     }
     detailed_placement
     foreach inst $locked {
         if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
     }
+
+    # Decap goes back only into freed sites that legalization left empty.
+    set occupied [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+    set put_back 0
+    foreach span $freed {
+        lassign $span y x0 x1 orient
+        set taken {}
+        if {[dict exists $occupied $y]} {
+            foreach other [dict get $occupied $y] {
+                if {[lindex $other 1] > $x0 && [lindex $other 0] < $x1} { lappend taken $other }
+            }
+        }
+        set cursor $x0
+        foreach other [concat [lsort -integer -index 0 $taken] [list [list $x1 $x1]]] {
+            set gap_end [expr {min([lindex $other 0], $x1)}]
+            foreach {name capacitance} $decap_cells {
+                set master [[ord::get_db] findMaster $name]
+                while {$cursor + [$master getWidth] <= $gap_end} {
+                    while {[$block findInst decap_eco_[incr ::decap_eco_count]] ne "NULL"} {}
+                    set decap [odb::dbInst_create $block $master decap_eco_$::decap_eco_count]
+                    $decap setOrient $orient
+                    $decap setLocation $cursor $y
+                    $decap setPlacementStatus LOCKED
+                    incr cursor [$master getWidth]
+                    incr put_back
+                }
+            }
+            set cursor [expr {max($cursor, [lindex $other 1])}]
+            if {$cursor >= $x1} break
+        }
+    }
+    set decaps_after 0
+    foreach inst [$block getInsts] {
+        if {[string match decap_* [$inst getName]]} { incr decaps_after }
+    }
+    puts "eco: decaps: $decaps_before before the repair, [llength $freed] removed for $changed_count new or resized cells, $put_back put back in freed sites left empty, $decaps_after after"
     check_placement -verbose
 
     # REROUTE
@@ -298,6 +415,12 @@ if {$eco_timing && !$eco_retry} {
             if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
         }
     }
+    set reroute 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr reroute }
+    }
+    puts "eco: detailed route of $reroute nets without wires (eco_reroute_all $eco_reroute_all)"
     write_db $out/global_route.odb
     eco_detailed_route $out $out/global_route.odb 0
     eco_time "detailed route"

@@ -137,7 +137,7 @@ set route_setup_margin 0.2       ;# ns at slow
 # ECO
 set eco_timing 1                 ;# timing repair on the routed database, rerouted from the guides
 set eco_antenna_rounds 8          ;# three left 2 nets (run signoff-3); eco-t3 ended the base's last net in the fifth of five; the loop stops at none, so a layout that is clean sooner is unchanged
-set eco_reroute_all 1             ;# route every signal net again from the guides; keeping the old wires cost 0.15 to 0.49 ns of setup (runs s5a, s5b)
+set eco_reroute_all 0             ;# only the nets that the stage changed or moved are routed again (doc/plan.rst, ECO routing)
 set eco_antenna_first 1           ;# the routed input's antenna diodes after the timing repair, before the stage's route (base ECO 1:00:06 against 2:44:31, runs s5e, s5so3); the final's route then stops with DRT-1231 and is run again in a new process (eco.tcl)
 set eco_setup_margin 0.05        ;# ns, new nets are timed without wire until the next extraction
 set shift_hold_margin 0.05       ;# ns, hold and removal in shift
