@@ -153,9 +153,9 @@ $(VIEWS)/manifest.txt: $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).gds
 # - make record, the recording runs: builds what is out of date in both revisions through the GDS, runs each
 #   revision's sign-off configuration with --record and every rule (the kit's extra DRC rules among them), builds the
 #   views and runs the own checks, and writes runs/signoff.csv and, for each revision that passed, the digests of its
-#   GDS and DEF in runs/layouts.txt. Both files are then committed.
+#   GDS and DEF in runs/layouts_$(RELEASE).txt. Both files are then committed.
 # - make signoff, the release run: from a clean clone, builds every stage of both revisions, compares each GDS and DEF
-#   with runs/layouts.txt, runs each configuration at the release bars (--release, whose record check compares the
+#   with runs/layouts_$(RELEASE).txt, runs each configuration at the release bars (--release, whose record check compares the
 #   figures with runs/signoff.csv), builds the views and runs the own checks, and keeps the wall time with its commit.
 # signoff refuses --record together with --release, so the figures are recorded in runs of their own, and the
 # layout digests show that the release run built the layouts that those runs judged.
@@ -172,7 +172,10 @@ signoff-run:
 record-run:
 	signoff run signoff/$(SIGNOFF_CONFIG).toml --record --out build/record/$(SIGNOFF_CONFIG)
 
-LAYOUT_RECORD ?= runs/layouts.txt
+# Each release keeps its digests in a file of its own, so that a later release can show that its start is the
+# released layout.
+RELEASE       ?= 1.1
+LAYOUT_RECORD ?= runs/layouts_$(RELEASE).txt
 RECORD_RUN    ?= make record
 layout-check:
 	python3 scripts/layout_digest.py check --revision $(SIGNOFF_CONFIG) --gds $(BUILD)/final/$(DESIGN).gds \

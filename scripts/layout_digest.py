@@ -5,8 +5,8 @@ The release run must build the layouts that the recording runs judged. Each revi
 the dates of its BGNLIB and BGNSTR records set to zero, since the GDS writer stamps the time of writing there; every
 other byte counts. The DEF, which carries no date, is hashed as written.
 
-    layout_digest.py record --revision NAME --gds FILE --def FILE --record runs/layouts.txt --run RUN
-    layout_digest.py check  --revision NAME --gds FILE --def FILE --record runs/layouts.txt
+    layout_digest.py record --revision NAME --gds FILE --def FILE --record runs/layouts_1.1.txt --run RUN
+    layout_digest.py check  --revision NAME --gds FILE --def FILE --record runs/layouts_1.1.txt
 
 'record' writes or replaces the revision's line in the record file. 'check' exits 0 only when both digests equal the
 recorded ones, and 1 when either differs, the revision has no line, or a file cannot be read or parsed.

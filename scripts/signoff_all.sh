@@ -3,15 +3,15 @@
 # record, the recording runs).
 # The two revisions' stages run side by side, each stage as a make call of its own (make builds only what is out of
 # date) so that its wall time is kept in OUT/steps.log. Each revision then runs its sign-off configuration, builds its
-# views and runs its own checks. A recording run uses --record with every rule and writes runs/signoff.csv; the
-# digests of each revision's GDS and DEF then go to runs/layouts.txt (scripts/layout_digest.py). A release run first
-# compares each revision's GDS and DEF with those digests, so that it is seen to have built the recorded layouts, and
-# then runs the configuration with --release, whose record check holds the figures to runs/signoff.csv. The two
-# sign-off runs are staggered by memory (second_slot). The final's [frozen] check reads the base's routed database.
+# views and runs its own checks. A recording run uses --record with every rule and writes runs/signoff.csv; the digests
+# of each revision's GDS and DEF then go to the release's runs/layouts_RELEASE.txt (scripts/layout_digest.py). A release
+# run first compares each revision's GDS and DEF with those digests, so that it is seen to have built the recorded
+# layouts, and then runs the configuration with --release, whose record check holds the figures to runs/signoff.csv. The
+# two sign-off runs are staggered by memory (second_slot). The final's [frozen] check reads the base's routed database.
 # A sampler writes the resident memory of every process tree to OUT/memory.log once a minute, summed up in
-# OUT/memory.rst, and the stage times go to OUT/stages.rst. A failed step does not stop the steps after it, and the
-# own checks run with -k so that one failure does not hide the others; the exit status is 1 when any step failed.
-# Each revision's output goes to OUT/<revision>.log, and the wall time of the whole run with its commit to
+# OUT/memory.rst, and the stage times go to OUT/stages.rst. A failed step does not stop the steps after it, and the own
+# checks run with -k so that one failure does not hide the others; the exit status is 1 when any step failed. Each
+# revision's output goes to OUT/<revision>.log, and the wall time of the whole run with its commit to
 # OUT/merope_rx.time. OUT is build/signoff for a release run and build/record for a recording run.
 set -u
 make_cmd=${MAKE:-make}
