@@ -124,6 +124,7 @@ views: $(VIEWS)/manifest.txt
 
 $(VIEWS)/manifest.txt: $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).gds flow/views_layout.tcl flow/views_timing.tcl \
 		flow/views_sdc.tcl flow/extract.tcl flow/read_views.tcl flow/settings.tcl scripts/views_manifest.py scripts/lef_antenna.py \
+		scripts/spare_list.tcl \
 		$(FUNC_SDC) $(SHIFT_SDC)
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS) $(LOGS)
@@ -146,6 +147,8 @@ $(VIEWS)/manifest.txt: $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).gds
 		VIEW_MODE=$$mode $(OPENROAD) flow/views_sdc.tcl 2>&1 | tee $(LOGS)/views_$$mode.log \
 			| { grep -E '^(views|Error|\[ERROR)' || true; } || exit 1; \
 	done
+	DATABASE=$(CURDIR)/$< SPARE_LIST=$(CURDIR)/$(VIEWS)/$(DESIGN)_spares.csv $(OPENROAD) scripts/spare_list.tcl 2>&1 \
+		| tee $(LOGS)/views_spares.log | { grep -E '^(spares|spare list|Error|\[ERROR)' || true; }
 	python3 scripts/views_manifest.py $(VIEWS)
 
 # SIGN-OFF
@@ -264,9 +267,10 @@ SRAM_LEAD_MIN   ?= 0.6
 SRAM_LEAD_MAX   ?= 1.0
 HOLD_CELL_LIMIT ?= 200
 
-.PHONY: own-checks scan-shift-sim four-state-sim utilization clock-report hold-cells test-own-checks own-checks-bad-case
+.PHONY: own-checks scan-shift-sim four-state-sim utilization clock-report hold-cells spare-check decap-report test-own-checks \
+	own-checks-bad-case spare-check-bad-case
 
-own-checks: four-state-sim scan-shift-sim utilization clock-report hold-cells
+own-checks: four-state-sim scan-shift-sim utilization clock-report hold-cells spare-check decap-report
 
 scan-shift-sim: $(DATABASE)
 	mkdir -p $(OWN_BUILD)
@@ -276,13 +280,16 @@ four-state-sim: $(RTL_FILES)
 	mkdir -p $(OWN_BUILD)
 	python3 scripts/four_state_sim.py --rtl $(RTL_DIR) --out $(OWN_BUILD)/four_state 2>&1 | tee $(OWN_BUILD)/four_state.log
 
-# The outline rule is judged on the synthesized netlist (standard cells plus SRAMs over the core); the routed
-# database's utilization, with scan, tree and repair cells, is reported by the sign-off run.
+# The outline rule is judged on the synthesized netlist (standard cells plus SRAMs over the core) with the spare
+# clusters of the placed database; the routed database's utilization, with scan, tree and repair cells, is reported
+# by the sign-off run.
 UTILIZATION_DATABASE ?= $(BUILD)/floorplan/unscanned.odb
+SPARE_DATABASE       ?= $(BUILD)/place/$(DESIGN).odb
 
-utilization: $(UTILIZATION_DATABASE)
+utilization: $(UTILIZATION_DATABASE) $(SPARE_DATABASE)
 	mkdir -p $(OWN_BUILD)
-	DATABASE=$< UTILIZATION_MIN=$(UTILIZATION_MIN) UTILIZATION_MAX=$(UTILIZATION_MAX) $(OWN_TIMEOUT) \
+	DATABASE=$< SPARE_DATABASE=$(SPARE_DATABASE) UTILIZATION_MIN=$(UTILIZATION_MIN) UTILIZATION_MAX=$(UTILIZATION_MAX) \
+		$(OWN_TIMEOUT) \
 		$(OPENROAD) scripts/utilization.tcl 2>&1 | tee $(OWN_BUILD)/utilization.log | grep -E '^(utilization|Error|\[ERROR)'
 
 # The SRAM lead is judged at the slow corner only, where the branch was tuned.
@@ -300,6 +307,17 @@ hold-cells: $(DATABASE)
 	mkdir -p $(OWN_BUILD)
 	DATABASE=$< HOLD_CELL_LIMIT=$(HOLD_CELL_LIMIT) $(OWN_TIMEOUT) \
 		$(OPENROAD) scripts/hold_cells.tcl 2>&1 | tee $(OWN_BUILD)/hold_cells.log | grep -E '^(hold cells|Error|\[ERROR)'
+
+spare-check: $(DATABASE)
+	mkdir -p $(OWN_BUILD)
+	DATABASE=$< $(OWN_TIMEOUT) $(OPENROAD) scripts/spare_check.tcl 2>&1 | tee $(OWN_BUILD)/spare_check.log \
+		| grep -E '^(spare check|Error|\[ERROR)'
+
+# The decaps by tile of the charge table, with their share of each tile's free row area.
+decap-report: $(DATABASE)
+	mkdir -p $(OWN_BUILD)
+	DATABASE=$< DECAP_REPORT=$(OWN_BUILD)/decap_tiles.csv $(OWN_TIMEOUT) $(OPENROAD) scripts/decap_report.tcl 2>&1 \
+		| tee $(OWN_BUILD)/decap_report.log | grep -E '^(decap report|Error|\[ERROR)'
 
 # Every check must fail on its bad input, and for the expected reason.
 test-own-checks:
@@ -334,8 +352,22 @@ test-own-checks:
 	if python3 scripts/layout_digest.py check --revision case --gds tests/cases/layout_a.gds --def tests/cases/layout_b.def \
 		--record tests/cases/layouts_a.txt > $(OWN_BUILD)/layout_digest_bad_def.log 2>&1; then exit 1; fi
 	grep 'layout: FAIL case def differs' $(OWN_BUILD)/layout_digest_bad_def.log
+	if DATABASE=$(SPARE_BAD) $(OWN_TIMEOUT) $(OPENROAD) scripts/spare_check.tcl > $(OWN_BUILD)/spare_check_bad.log 2>&1; then exit 1; fi
+	grep 'spare check: FAIL spare_1_nand0/A is on net low driven by tie_low/L_LO, not by a tie of cluster 1' $(OWN_BUILD)/spare_check_bad.log
+	grep 'spare check: FAIL spare_1_xor0/B is floating' $(OWN_BUILD)/spare_check_bad.log
+	grep 'spare check: FAIL spare output spare_2_nor0/Y has a load' $(OWN_BUILD)/spare_check_bad.log
+	grep 'spare check: FAIL spare_3_flop0/SCD is on a scan chain' $(OWN_BUILD)/spare_check_bad.log
+	grep 'spare check: FAIL spare_4_flop0/CLK is tied off' $(OWN_BUILD)/spare_check_bad.log
+	grep 'spare check: FAIL cluster 5 has no spare_5_diode1' $(OWN_BUILD)/spare_check_bad.log
 
-# The bad case of the own checks is generated; the header line names its generator.
+# The bad cases of the own checks are generated; the header line names the generator.
+SPARE_BAD := tests/cases/spare_check_bad.def
+
+spare-check-bad-case:
+	mkdir -p $(OWN_BUILD)/spare_bad
+	cd $(OWN_BUILD)/spare_bad && $(OPENROAD) $(CURDIR)/tests/make_spare_bad.tcl > make_bad.log 2>&1
+	{ echo '# generated by tests/make_spare_bad.tcl (make spare-check-bad-case)'; cat $(OWN_BUILD)/spare_bad/spare_bad.def; } > $(SPARE_BAD)
+
 own-checks-bad-case:
 	mkdir -p $(OWN_BUILD)/bad
 	cd $(OWN_BUILD)/bad && python3 $(CURDIR)/tests/make_own_checks_bad.py

@@ -55,21 +55,32 @@ proc is_macro {inst} {
     return [string match RM_* [get_property $inst ref_name]]
 }
 
+proc is_spare {inst} {
+    return [string match spare_* [get_full_name $inst]]
+}
+
 # Ports among the start and end points are skipped, since they have no instance.
 proc register_clock_pin {pin} {
     if {[get_property $pin is_port]} { return "" }
     set inst [get_cells -of_objects $pin]
-    if {[is_macro $inst]} { return "" }
+    if {[is_macro $inst] || [is_spare $inst]} { return "" }
     return [get_pins -quiet [get_full_name $inst]/CLK]
 }
 
 # INSERTION DELAY
+# Spare flops are listed apart and leave the means, against which the fe_ registers are judged.
 set failures 0
+set spare_arrivals [dict create]
 foreach clock {core_clk host_clk} {
     set times {}
     foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-        if {[is_macro [get_cells -of_objects $pin]]} continue
+        set inst [get_cells -of_objects $pin]
+        if {[is_macro $inst]} continue
         set time [arrival $pin]
+        if {[is_spare $inst]} {
+            dict set spare_arrivals [get_full_name $inst] [list $clock $time]
+            continue
+        }
         dict set register_arrival([get_full_name $pin]) $clock $time
         lappend times $time
     }
@@ -77,6 +88,44 @@ foreach clock {core_clk host_clk} {
     set clock_mean($clock) [mean $times]
     puts [format "clock report: %s %s insertion delay mean %.3f min %.3f max %.3f ns over %d registers" $clock $corner \
         $clock_mean($clock) [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [llength $times]]
+}
+
+# SPARE FLOPS
+# A spare flop's clock pin is on a clock-tree net when the net is of type CLOCK and a buffer, inverter or clock
+# gate drives it; spare_check.tcl judges it, this report only lists it.
+set spare_flops {}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} { lappend spare_flops [list [$inst getName] $inst] }
+}
+set spare_flops [lmap pair [lsort -dictionary -index 0 $spare_flops] {lindex $pair 1}]
+foreach clock {core_clk host_clk} {
+    set times {}
+    set tree_count 0
+    foreach inst $spare_flops {
+        set name [$inst getName]
+        if {![dict exists $spare_arrivals $name] || [lindex [dict get $spare_arrivals $name] 0] ne $clock} continue
+        set time [lindex [dict get $spare_arrivals $name] 1]
+        lappend times $time
+        set net [[$inst findITerm CLK] getNet]
+        set driver [$net getFirstOutput]
+        if {[$net getSigType] eq "CLOCK" && $driver ne "NULL" && \
+                [regexp {^sg13g2_(buf|inv|slgcp|lgcp)} [[[$driver getInst] getMaster] getName]]} {
+            incr tree_count
+            set place "on clock-tree net [$net getName]"
+        } else {
+            set place "not on a clock-tree net, on [$net getName]"
+        }
+        puts [format "clock report: spare %s/CLK %s arrival %.3f ns at %s, %s" $name $clock $time $corner $place]
+    }
+    if {[llength $times]} {
+        puts [format "clock report: %s %s %d spare flops, arrival min %.3f max %.3f ns, %d on clock-tree nets" $clock $corner \
+            [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $tree_count]
+    } else {
+        puts "clock report: $clock $corner 0 spare flops"
+    }
+}
+foreach inst $spare_flops {
+    if {![dict exists $spare_arrivals [$inst getName]]} { puts "clock report: spare [$inst getName]/CLK is a sink of neither clock" }
 }
 
 # FE PORT REGISTERS

@@ -14,14 +14,21 @@ set block [ord::get_db_block]
 
 # HOLD CELLS
 # repair_timing -hold names its buffers and delay cells hold<N>, in the clock tree stage and in the ECO alike.
+# Spare and decap cells are left out by name, whatever their master.
 proc is_hold_cell {inst} {
+    if {[regexp {^(spare|decap)_} [$inst getName]]} { return 0 }
     return [expr {[regexp {^hold[0-9]+$} [$inst getName]] && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]}]
 }
 
 set design_count 0
+set spare_count 0
+set decap_count 0
 foreach inst [$block getInsts] {
     if {[is_hold_cell $inst]} { incr design_count }
+    if {[string match spare_* [$inst getName]]} { incr spare_count }
+    if {[string match decap_* [$inst getName]]} { incr decap_count }
 }
+puts "hold cells: $spare_count spare and $decap_count decap cells left out"
 
 # MACRO INPUTS
 # Each macro input is followed back through the hold cells that drive it. A cell shared by several inputs counts once.

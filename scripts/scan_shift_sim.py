@@ -13,6 +13,7 @@ SRAM_MODELS = os.path.join(KIT, "sg13g2_sram", "verilog")
 SRAMS = ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist"]
 CHAINS = 8
 SCAN_FLOP = re.compile(r"sg13g2_sdf\w+$")
+SPARE = re.compile(r"spare_\d+_")
 EXTRA_CYCLES = 256
 SHIFT_PERIOD = 40.0    # ns, the 25 MHz tester clock
 
@@ -123,6 +124,9 @@ def trace_chains(instances, sinks):
         inverted = 0
         while True:
             ends = next_stage(net, instances, sinks)
+            for kind, target, _ in ends:
+                if kind == "flop" and SPARE.match(target):
+                    fail("chain %d: spare flop %s is on the chain after %d flops at net %s" % (chain, target, length, net))
             if len(ends) != 1:
                 fail("chain %d: %d successors after %d flops at net %s" % (chain, len(ends), length, net))
             kind, target, flip = ends[0]
@@ -139,10 +143,40 @@ def trace_chains(instances, sinks):
             if net is None:
                 fail("chain %d: %s has no Q net" % (chain, target))
         chains.append((length, inverted))
-    flops = sum(1 for cell, pins in instances.values() if SCAN_FLOP.match(cell))
+    flops = sum(1 for name, (cell, pins) in instances.items() if SCAN_FLOP.match(cell) and not SPARE.match(name))
     if len(used) != flops:
         fail("%d of %d scan flops are on no chain" % (flops - len(used), flops))
     return chains
+
+
+# SPARE FLOPS
+# A spare flop is left out of the chains and must stay off them: its scan enable is not on the scan_en tree and
+# its outputs reach no scan input.
+def check_spares(instances, sinks):
+    enable_nets = set()
+    pending = ["scan_en"]
+    while pending:
+        net = pending.pop()
+        if not net or net in enable_nets:
+            continue
+        enable_nets.add(net)
+        for name, pin in sinks.get(net, []):
+            cell, pins = instances[name]
+            if re.match(r"sg13g2_(buf|dlygate)", cell) and pin == "A":
+                pending.append(pins.get("X"))
+            elif cell.startswith("sg13g2_inv") and pin == "A":
+                pending.append(pins.get("Y"))
+    spares = sorted(name for name, (cell, pins) in instances.items() if SCAN_FLOP.match(cell) and SPARE.match(name))
+    for name in spares:
+        pins = instances[name][1]
+        if pins.get("SCE") in enable_nets:
+            fail("spare flop %s has its scan enable on the scan_en net %s" % (name, pins["SCE"]))
+        for output in ("Q", "Q_N"):
+            if not pins.get(output):
+                continue
+            for kind, target, _ in next_stage(pins[output], instances, sinks):
+                fail("spare flop %s/%s reaches %s" % (name, output, "scan_out[%d]" % target if kind == "port" else target + "/SCD"))
+    return len(spares)
 
 
 # SIMULATION
@@ -219,6 +253,7 @@ def main():
     chains = trace_chains(instances, sinks)
     for chain, (length, inverted) in enumerate(chains):
         print("chain %d: %d flops%s" % (chain, length, ", inverting" if inverted else ""))
+    print("spare flops: %d left out, on no chain" % check_spares(instances, sinks))
 
     # PATTERNS
     cycles = max(length for length, _ in chains) + EXTRA_CYCLES

@@ -19,13 +19,17 @@ proc microns {value} {
 }
 
 # CELL AREA
-# Fill, tap and end cells are physical only and leave the figure.
+# Fill, decap, tap and end cells are physical only and leave the figure. With a spare database the spares are
+# counted from it alone.
+set spare_path ""
+if {[info exists ::env(SPARE_DATABASE)]} { set spare_path $::env(SPARE_DATABASE) }
 set cell_area 0.0
 set sram_area 0.0
 set cell_count 0
 set sram_count 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[string match decap_* [$inst getName]] || ($spare_path ne "" && [string match spare_* [$inst getName]])} continue
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
     if {[$master isBlock]} {
         set sram_area [expr {$sram_area + $area}]
@@ -35,6 +39,41 @@ foreach inst [$block getInsts] {
     } else {
         set cell_area [expr {$cell_area + $area}]
         incr cell_count
+    }
+}
+
+# SPARE CLUSTERS
+# The synthesized netlist has no spares yet, so they are taken from the placed database, read into a database of
+# its own beside the netlist's.
+set spare_area 0.0
+set spare_count 0
+set spare_clusters {}
+if {$spare_path ne ""} {
+    if {![file exists $spare_path]} {
+        puts "utilization: FAIL no spare database $spare_path"
+        exit 1
+    }
+    set spare_db [odb::dbDatabase_create]
+    if {[string match *.def $spare_path]} {
+        odb::read_lef $spare_db $::env(TECH_LEF)
+        odb::read_lef $spare_db $::env(STDCELL_LEF)
+        foreach lef $::env(MACRO_LEFS) { odb::read_lef $spare_db $lef }
+        odb::read_def [$spare_db getTech] $spare_path
+    } else {
+        odb::read_db $spare_db $spare_path
+    }
+    set spare_block [[$spare_db getChip] getBlock]
+    set spare_dbu [expr {double([$spare_block getDbUnitsPerMicron])}]
+    foreach inst [$spare_block getInsts] {
+        if {![regexp {^spare_([0-9]+)_} [$inst getName] -> cluster]} continue
+        set master [$inst getMaster]
+        set spare_area [expr {$spare_area + [$master getWidth] / $spare_dbu * [$master getHeight] / $spare_dbu}]
+        incr spare_count
+        if {$cluster ni $spare_clusters} { lappend spare_clusters $cluster }
+    }
+    if {!$spare_count} {
+        puts "utilization: FAIL no spare cells in $spare_path"
+        exit 1
     }
 }
 
@@ -58,8 +97,28 @@ puts [format "utilization: %d standard cells %.4f mm2, %d SRAMs %.4f mm2" $cell_
 
 set low $::env(UTILIZATION_MIN)
 set high $::env(UTILIZATION_MAX)
-if {$utilization < $low || $utilization > $high} {
-    puts [format "utilization: FAIL %.2f%% of the core, outside %s%% to %s%%" $utilization $low $high]
-    exit 1
+if {!$spare_count} {
+    if {$utilization < $low || $utilization > $high} {
+        puts [format "utilization: FAIL %.2f%% of the core, outside %s%% to %s%%" $utilization $low $high]
+        exit 1
+    }
+    puts [format "utilization: PASS %.2f%% of the core, within %s%% to %s%%" $utilization $low $high]
+    exit 0
 }
-puts [format "utilization: PASS %.2f%% of the core, within %s%% to %s%%" $utilization $low $high]
+
+# The netlist alone must reach the floor, and the spare clusters count against the ceiling.
+set total [expr {100.0 * ($cell_area + $sram_area + $spare_area) / $core_area}]
+puts [format "utilization: %d spare cells in %d clusters %.4f mm2, from %s" $spare_count [llength $spare_clusters] \
+    [expr {$spare_area * 1e-6}] $spare_path]
+set failed 0
+if {$utilization < $low} {
+    puts [format "utilization: FAIL %.2f%% of the core without the spare clusters, below %s%%" $utilization $low]
+    set failed 1
+}
+if {$total > $high} {
+    puts [format "utilization: FAIL %.2f%% of the core with the spare clusters, above %s%%" $total $high]
+    set failed 1
+}
+if {$failed} { exit 1 }
+puts [format "utilization: PASS %.2f%% of the core with the spare clusters, %.2f%% without, within %s%% to %s%%" \
+    $total $utilization $low $high]
