@@ -6,8 +6,9 @@ The architecture was reviewed before design work by readers who had no part in i
 requirements and the architecture plan. Each worked concrete cases through the plan and reported only
 faults that a case could show. R1 to R7 come from that round, R8 to R12 from a second round on
 the specification, R13 and R14 from the model and unit runs, and R15 and R16 from the review of the
-final revision's noise estimator before its RTL. Every fix below is in ``plan.rst`` and
-``interface.rst``.
+final revision's noise estimator before its RTL. S1 to S4 come from the review of the spare cells,
+decoupling cells and ECO routing of release 1.1, whose reader had the requirements and the whole plan
+and hunted all three kinds of failure. Every fix below is in ``plan.rst`` and ``interface.rst``.
 
 Bench runs are named by their ``test=`` argument. Flow runs are named by their stage.
 
@@ -195,6 +196,46 @@ The estimator's specification and model were worked through before any RTL, with
        The base ignores the bit, and with the bit at 0 the packet is that of the base.
      - ``test=noise_channels``, ``test=noise_bound``, ``test=noise_table_ends``, and the noise word
        in every other ``noise_`` case
+   * - S1
+     - Release 1.2's metal-only change starts from 1.1 built again by make. If a tool update or a
+       flow edit moves one cell, ``[frozen] base_layers`` compares 1.2 with that same rebuild and
+       passes, while the metal masks fit a placement that was never released.
+     - high
+     - 1.2's start must first equal 1.1's recorded GDS and DEF digests. Each release keeps its
+       digests in a file of its own, ``runs/layouts_1.0.txt`` and ``runs/layouts_1.1.txt``, and
+       ``make layout-check`` compares with the current release's.
+     - ``make test-own-checks`` (the digest comparison fails on a changed GDS and on a changed DEF,
+       ``tests/cases/layout_*``); 1.1's release run against ``runs/layouts_1.1.txt``
+   * - S2
+     - The kit's decap cells are CORE SPACER like fill. A plain fill removal at the start of the ECO
+       takes every decap, and refilling after the route puts decap beside kept wires, where 1.0 saw
+       Metal1 spacing errors. In 1.2 decap would come back at other sites and ``base_layers`` would
+       fail.
+     - medium
+     - Decaps are placed LOCKED before detailed routing. The ECO removes by name only the decaps
+       under or beside a new or resized cell, and puts decap back only into freed sites left empty,
+       before its route. A metal-only change removes no fill and no decap.
+     - The ECO stage's decap counts before and after in each revision's record, and DRC with the
+       kit's extra rules in the recording runs
+   * - S3
+     - 1.2 needs one register. With a tied clock, the nearest spare flop's CLK must join a leaf that
+       may already drive 8 sinks (the Liberty fanout limit), or a branch the tree never balanced,
+       which eats the +0.047 ns of hold at fast.
+     - medium
+     - Spare flops are on ``core_clk`` (``host_clk`` among the host interface's registers) before
+       clock-tree synthesis, with the domain's synchronized reset, D, SCD and SCE tied low and
+       scan enable low, on no chain, and free of ``dont_touch``.
+     - Clock report with the spare flops among the sinks, the own spare check (clock pin on a tree
+       net, off the chains), hold at fast in both revisions
+   * - S4
+     - No spare antenna diode. A 230 um Metal4 run to a spare ``mux2_2`` input (0.2262 um2 of gate)
+       gives a ratio of 203 against the kit's 200, the ECO's repair inserts ``sg13g2_antennanp``,
+       a new cell in the base layers, and ``base_layers`` fails.
+     - medium
+     - Two ``sg13g2_antennanp`` in each cluster, unconnected and ``dont_touch``, for the metal-only
+       change's antenna repair.
+     - Cluster completeness in the own spare check; 1.2's antenna check with ``base_layers``
+       unchanged
 
 The following were worked and held:
 

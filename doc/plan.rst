@@ -775,6 +775,142 @@ synchronizer's first stage. In the ``shift`` mode both clock ports carry a 25 MH
 ``scan_mode`` = 1 holds the SRAM enables off and takes the reset synchronizers out of the path.
 
 
+Spare cells, decoupling cells and ECO routing
+=============================================
+
+From release 1.1 both revisions are ready for a change in the metal layers alone. A late fix of the
+final revision's estimator, which is still being qualified on fading channels, must then only rewire
+cells that are already placed. Three things serve that: spare clusters, decoupling cells placed
+before detailed routing, and an ECO stage that routes only the nets that it changes.
+
+Spare clusters
+--------------
+
+A cluster holds the following cells:
+
+============================ ===== ==============================================
+Cell                         Count Use
+============================ ===== ==============================================
+``sg13g2_inv_2``             2     spare gate
+``sg13g2_nand2_2``           2     spare gate
+``sg13g2_nor2_2``            2     spare gate
+``sg13g2_xor2_1``            1     spare gate
+``sg13g2_mux2_2``            1     spare gate
+``sg13g2_a21oi_1``           1     spare gate
+``sg13g2_o21ai_1``           1     spare gate
+``sg13g2_buf_4``             1     spare gate
+``sg13g2_sdfrbp_1``          1     spare flop
+``sg13g2_antennanp``         2     spare antenna diode, unconnected
+``sg13g2_tielo``             2     ties the inputs
+``sg13g2_tiehi``             2     ties the inputs
+============================ ===== ==============================================
+
+The 12 spare gates and the flop have 25 inputs to tie. Liberty's ``default_max_fanout`` of 8 binds a
+tie cell as any other driver, so a cluster needs four ties where the first sketch had two, and each
+drives at most 8 inputs (the map is ``spare_gates`` in ``flow/settings.tcl``). The spare ties keep
+7 loads in hand, so that a change can take a constant of either polarity without a new cell. A cluster
+is 234 um2. The diodes are there because a metal-only change cannot add a cell, and a new wire of
+about 200 um to a spare input reaches the kit's antenna ratio.
+
+Every cell is named ``spare_<cluster>_<role>`` (``spare_12_nand1``, the ties ``spare_12_tielo0`` on net
+``spare_12_lo0``), so that the scan stitching, the scan-shift simulation, the utilization check, the
+clock report and the spare check find them or leave them out by name.
+
+- Gate inputs go to the cluster's ties and outputs stay open. Gates, diodes and ties are
+  ``dont_touch``. Their supplies are joined before that is set, because ``global_connect`` skips a
+  ``dont_touch`` cell.
+- The flop is left free, since a ``dont_touch`` flop stops the tree builder (ODB-0370). Its clock
+  pin is on ``core_clk`` before clock-tree synthesis, or on ``host_clk`` where most flops within
+  100 um are host-clock flops, so that the tree balances it and a change can use it without a new
+  clock branch. Its reset is the domain's synchronized reset after the scan-mode bypass
+  (``core_local_rst_n``, ``host_local_rst_n``), from which the tree stage builds the reset tree. D, SCD
+  and SCE are tied low, and the flop is on no scan chain.
+
+``flow/spares.tcl`` inserts the clusters in the place stage, after global placement and the scan
+chains and before legalization. Grid points lie 200 um apart from the core's corner. A point takes a
+cluster when rows lie under all four corners of a 30 x 11 um box around it and no corner falls in a
+keep-out: a macro with its 10 um halo, the 60 um pin channel in front of a macro's pin edge (where the
+capture registers, input drivers and hold buffers of its pins sit, as ``sram_pin_distance_max``), or a
+placement blockage. In the final revision the grid is doubled, with points at the centres of the grid
+squares as well, over the box from the estimator's fence to the demapper's registers (the middle 80%
+of ``u_demapper`` cells), where a late change of the estimator or of the equalizer-to-demapper path
+would land. Clusters inside the fence join the estimator's group.
+
+=========================== ========== ========== ==========
+Figure (place stage)        Base       Final      Plan
+=========================== ========== ========== ==========
+Grid points free            90         98 + 17    about 110
+Clusters on core_clk        87         112
+Clusters on host_clk        3          3
+Spare gates and flops       1,080      1,380      about 1,300
+Cells in clusters           1,620      2,070
+Area                        21,065 um2 26,917 um2
+Share of the core           0.32%      0.40%      0.35%
+=========================== ========== ========== ==========
+
+The base has fewer clusters than planned, because the pin channels and the spine blockage (8 grid
+points in the base) keep out more of the core than the plan's estimate of 4.5 mm2 of standard-cell
+area allowed. The spares count in utilization and in the cell count: the final revision's
+synthesized 50.73% (rec-1) plus 0.40% of spares stays under 54%. A hand-off list of each revision's
+spares (name, cell, place, orientation, tie nets) is one of the views.
+
+Decoupling cells
+----------------
+
+``sg13g2_decap_8`` and ``sg13g2_decap_4`` go into free sites in the route stage, after the repairs at
+global route and before detailed routing, so that the router sees their Metal1. Placed after routing
+they broke the Metal1 spacing rule. They are placed LOCKED, because the kit's decap cells are CORE
+SPACER like fill: a fill removal or a legalization would otherwise take or move them.
+
+Between the rails a ``decap_8`` holds 35.5 fF and a ``decap_4`` 17.9 fF at typical (ngspice with the
+kit's models, 1.20 V, 25 C; 33.8 and 17.1 fF at slow, 36.9 and 18.6 fF at fast), and they leak 0.79
+and 0.40 nW (Liberty, typical).
+
+The amount follows the switched charge per core cycle of each 200 um tile. ``scripts/decap_charge.py``
+sums the internal and switching power of the standard cells in each tile from the per-instance power
+of sign-off's power check on the bench's workload (run release-5, 890 pC per cycle in the base and 893
+in the final), divided by 1.2 V and 115 MHz, and writes ``flow/decap_charge_<revision>.tcl``. A tile's
+target is its charge over a droop of 10% of the supply (0.12 V), which no busy tile can hold: the
+busiest tiles switch 16 to 17 pC per cycle, a target of about 140 pF, while all their free sites
+would hold about 40 pF. The rule is therefore:
+
+- every gap between cells gives a quarter of its sites to the ECO, half at each end, beside the cells
+  whose repairs would need them;
+- no decap within 10 um of a spare cluster, so that a metal-only change finds room for its wiring and
+  diodes;
+- in a tile whose target is below the capacity of the remaining sites, each gap takes only the share
+  that the target needs;
+- tiles without switched charge (rows far from the logic at the west and east edges) take none.
+
+The decaps of the busiest tiles therefore sit in the gaps of the equalizer lanes, the decoder's
+posterior path and the clock-tree leaves around them, where the charge is switched. In the route stage
+of scratch run s11a the base took 77,098 decaps (0.894 mm2, 2,461 pF against a target of 7,418 pF, 38%
+of the free row area), and 106 of its 151 tiles with switched charge were limited by their free sites;
+the busiest tiles took 22 to 25 pF, 57% to 60% of their free row area. The final revision took 79,426
+(0.919 mm2, 2,528 pF). ``scripts/decap_report.tcl`` (``make decap-report``, one of the own checks)
+writes each tile's charge, decap area, capacitance and share of the free row area, and
+``runs/decap_*.png`` shows where the decaps and spare clusters sit.
+
+ECO routing
+-----------
+
+The ECO stage detailed-routes only the nets that it changed or moved (``eco_reroute_all`` 0), and every
+other wire of the route stage stays, so that the die is detailed-routed once. A metal-only change needs
+the same: it must route its own nets and leave all others as they are. The stage prints the number of
+nets that its detailed route routes and its time.
+
+Its repairs need sites. A decap under a new or resized cell, or within 2 um of it, is removed by name
+before legalization, and legalization, which treats the LOCKED decaps as obstacles, places the cell in
+the freed sites or in the gaps' reserve. Decap then goes back only into freed sites that are still
+empty, before the route, and plain fill takes every other free site after it. The stage prints the
+decap count before and after. A metal-only change removes no fill and no decap.
+
+Release 1.2, the metal-only change, will compare its layout with release 1.1's by ``[frozen] keep =
+["base_layers", "pins", "pin_order", "outline"]``. Its start is 1.1 built again from 1.1's sources,
+and that build must first equal 1.1's layout digests (``runs/layouts_1.1.txt``), so that the change is
+checked against the layout that was released. Each release keeps its digests in a file of its own.
+
+
 Verification
 ============
 

@@ -104,3 +104,61 @@ the release bars, left them out, as ``signoff run --release`` does for a block o
 Each verdict line lists also the checks that had nothing to judge (frozen, rebuilt, levels, faults,
 record for the base); the whole lines, the figures and the causes of each miss are in
 ``runs/closure.rst`` under the run's name.
+
+Release 1.0
+-----------
+
+Release 1.0 is 17b789e. Its figures come from two runs on the same layouts:
+
+- The recording runs rec-1 are ``make record`` on a clean clone of bb103b8, whose flow files 17b789e
+  keeps unchanged, at 8 threads, both revisions, every rule, 13,744 s. They signed off both revisions
+  with ``--record`` and every rule, the kit's extra DRC rules among them. Every own check passed, and
+  both revisions' views were built in the same run. The run is described in ``runs/closure.rst``,
+  section "Recording runs rec-1 (bb103b8)", with its stage table in ``runs/rec-1_stages.rst`` and its
+  memory summary in ``runs/rec-1_memory.rst``.
+- The release run release-5 is ``make signoff`` on a clean clone of 17b789e with an empty build
+  folder, at 8 threads, nothing beside it. It signed off both revisions at ``--release`` with ``lock``
+  and ``record`` passing, and it built both revisions' views and ran their own checks. It was the first
+  whole build from the sources compared with recorded digests, and both revisions' GDS and DEF were
+  equal to rec-1's. It took 9,015 s (2:30:15), within the 5 h target. The critical chain is the base
+  to its GDS (1:50:15), the base's sign-off run (18:55) and then the final's (20:50). Peak memory was
+  25.6 GB. The run is described in ``runs/closure.rst``, section "Release run release-5 (17b789e):
+  release 1.0", with its stage table in ``runs/release-5_stages.rst`` and its memory summary in
+  ``runs/release-5_memory.rst``.
+
+``runs/signoff.csv`` holds the rows that rec-1's two sign-off runs wrote and no others, and
+``runs/layouts_1.0.txt`` (``runs/layouts.txt`` at 17b789e) the digests of their layouts. The routed pictures ``runs/routed.png`` and
+``runs/routed_final.png`` are byte for byte rec-1's, and release-5's pictures are equal to them.
+
+The commits from bb103b8 to 17b789e change only the memory summary's wording, the order of the two
+sign-off runs in ``scripts/signoff_all.sh``, records and the README, and no flow file. The base RTL
+was frozen at 54a799c with the outline. It has changed twice since, both times as named in
+``doc/plan.rst`` (f3588c2, the equalizer's error computation, and 2f27ffa, a readback fault).
+
+bb103b8 fixed the final's open clock net of t1 at its cause. The ECO's antenna repair gave wires from
+the global route's guides to nets whose wires the stage had removed, and the route kept them on clock
+nets (debug run x1). The stage now removes those wires again after each repair. In rec-1 no route
+stopped with DRT-1231 and no net was open.
+
+Closed for release 1.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+Besides the release itself, its release time and the sign-off with every rule (above), these items
+were closed for release 1.0 (records in ``runs/closure.rst``):
+
+- The final's open clock net of t1 (s5so4 before it), fixed at its cause in bb103b8 as above.
+- The file with an unreadable name that the ECO stage left in the checkout's root. Since bb103b8 the
+  stage runs in its round's folder, and rec-1 left nothing in the clone's tree.
+- ``make record`` and ``make signoff`` as the two steps of a release, with the layout digests that the
+  release run compares ("Making a release", ``doc/releasing.rst``).
+- Setup and hold at every corner in both modes, removal and recovery, every electrical limit, the
+  clock-pin slew and the own clock report of both revisions (rec-1, release-5).
+- The estimator fenced to the spine, and the final revision's global-route overflow, which a second
+  pass with less derating removes (rec-1).
+- The abstract's antenna values. ``make views`` gives each signal pin of the LEF its gate and
+  diffusion area and its metal inside the block (1b79786, described in ``doc/integration.rst``).
+- The first ``core_clk`` edge that takes a sample and the ``host_clk`` edge at which ``host_in_ready``
+  rises after each reset. Both are stated in ``doc/interface.rst`` (section "First cycle after a
+  reset") and checked by ``core_reset`` and ``host_reset`` at that edge and one before it.
+  ``interference`` now ends with a frame-end overrun that fails on ``result_valid`` inverted at
+  ``pass_done`` (89004d4).
