@@ -267,8 +267,12 @@ if {$eco_timing && !$eco_retry} {
     set_case_analysis 0 [get_ports scan_en]
 
     # LEGALIZE
-    # A decap under a new or resized cell, or within decap_eco_margin of it, is removed by name so that the cell can
-    # be legalized there. The decaps are LOCKED, so legalization moves none of them and puts no cell over one.
+    # Decaps are removed by name from a window around each new or resized cell, so that the cell can be legalized
+    # beside its place: its own row and the rows above and below, over its width plus decap_eco_margin on each
+    # side. The decaps are LOCKED, so legalization moves none of them and puts no cell over one. Removing only the
+    # decaps under the cell was not enough: a flop sized up beside its locked neighbours found no gap of its width
+    # nearby, and legalization moved u_deinterleaver.g_queue[0].value[18] 174 um from the clock buffer that the
+    # clock repair had put beside it (192 ps of clock-pin slew at typical, run rec-2).
     set changed_boxes [dict create]
     set changed_count 0
     set margin [expr {round($decap_eco_margin * [$block getDbUnitsPerMicron])}]
@@ -279,10 +283,11 @@ if {$eco_timing && !$eco_retry} {
         if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
             if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
             set box [$inst getBBox]
-            set first [expr {([$box yMin] - $row_y0) / $row_height}]
-            set last [expr {([$box yMax] - 1 - $row_y0) / $row_height}]
+            set reach [expr {[$box xMax] - [$box xMin] + $margin}]
+            set first [expr {([$box yMin] - $row_y0) / $row_height - 1}]
+            set last [expr {([$box yMax] - 1 - $row_y0) / $row_height + 1}]
             for {set row $first} {$row <= $last} {incr row} {
-                dict lappend changed_boxes $row [list [expr {[$box xMin] - $margin}] [expr {[$box xMax] + $margin}]]
+                dict lappend changed_boxes $row [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
             }
             incr changed_count
         }
@@ -303,7 +308,44 @@ if {$eco_timing && !$eco_retry} {
             }
         }
     }
+    set unlegalized [dict create]
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} { dict set unlegalized $inst [$inst getLocation] }
+    }
     detailed_placement
+    set moves {}
+    dict for {inst place} $unlegalized {
+        lassign $place x y
+        lassign [$inst getLocation] new_x new_y
+        lappend moves [list [expr {abs($new_x - $x) + abs($new_y - $y)}] [$inst getName] [[$inst getMaster] getName]]
+    }
+    set moves [lsort -integer -decreasing -index 0 $moves]
+    puts "eco: legalization of [dict size $unlegalized] cells, farthest moves:"
+    foreach move [lrange $moves 0 4] {
+        puts [format "eco:   %.1f um %s (%s)" [ord::dbu_to_microns [lindex $move 0]] [lindex $move 1] [lindex $move 2]]
+    }
+
+    # A cell sized up where its neighbours leave no room for the larger master is legalized far away, which
+    # costs more than the sizing gains: u_deinterleaver.g_queue[0].value[18], a flop sized up for the slew limit,
+    # went 174 um from the clock buffer that the clock repair had put beside it (192 ps of clock-pin slew at
+    # typical, run rec-2). Such a cell takes its old master and place back, and the rest is legalized again.
+    set reverted 0
+    set move_max [ord::microns_to_dbu $eco_resize_move_max]
+    foreach move $moves {
+        lassign $move distance name
+        if {$distance <= $move_max} break
+        if {![dict exists $before $name]} continue
+        set inst [$block findInst $name]
+        lassign [dict get $before $name] master place
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        $inst setLocation {*}$place
+        $inst setPlacementStatus LOCKED
+        incr reverted
+    }
+    if {$reverted} {
+        detailed_placement
+    }
+    puts "eco: $reverted sized cells moved over $eco_resize_move_max um by legalization, set back to their old master and place"
     foreach inst $locked {
         if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
     }

@@ -123,7 +123,7 @@ set decap_cells {sg13g2_decap_8 35.5 sg13g2_decap_4 17.9} ;# fF between the rail
 set decap_droop 0.12             ;# V, 10% of the supply, for one cycle's switched charge of a tile
 set decap_reserve 0.25           ;# share of every gap left free for the ECO
 set decap_spare_keepout 10.0     ;# um around each spare cluster
-set decap_eco_margin 2.0         ;# um beside a new or resized cell in which the ECO removes decap
+set decap_eco_margin 2.0         ;# um added to a new or resized cell's width on each side of the ECO's decap window
 
 # ROUTING
 set antenna_diode sg13g2_antennanp
@@ -140,6 +140,7 @@ set eco_antenna_rounds 8          ;# three left 2 nets (run signoff-3); eco-t3 e
 set eco_reroute_all 0             ;# only the nets that the stage changed or moved are routed again (doc/plan.rst, ECO routing)
 set eco_antenna_first 1           ;# the routed input's antenna diodes after the timing repair, before the stage's route (base ECO 1:00:06 against 2:44:31, runs s5e, s5so3); the final's route then stops with DRT-1231 and is run again in a new process (eco.tcl)
 set eco_setup_margin 0.05        ;# ns, new nets are timed without wire until the next extraction
+set eco_resize_move_max 10.0     ;# um, a sized cell that legalization moves farther goes back to its old master
 set shift_hold_margin 0.05       ;# ns, hold and removal in shift
 set shift_delay_cell sg13g2_dlygate4sd3_1
 set shift_delay_fast_ns 0.22     ;# ns, the cell's least delay at the fast corner is 0.24 (Liberty)
