@@ -889,7 +889,8 @@ of the free row area), and 106 of its 151 tiles with switched charge were limite
 the busiest tiles took 22 to 25 pF, 57% to 60% of their free row area. The final revision took 79,426
 (0.919 mm2, 2,528 pF). ``scripts/decap_report.tcl`` (``make decap-report``, one of the own checks)
 writes each tile's charge, decap area, capacitance and share of the free row area, and
-``runs/decap_*.png`` shows where the decaps and spare clusters sit.
+``runs/decap.png`` and ``runs/decap_final.png`` show where the decaps (blue) and spare clusters (red)
+sit.
 
 ECO routing
 -----------

@@ -162,3 +162,14 @@ were closed for release 1.0 (records in ``runs/closure.rst``):
   reset") and checked by ``core_reset`` and ``host_reset`` at that edge and one before it.
   ``interference`` now ends with a frame-end overrun that fails on ``result_valid`` inverted at
   ``pass_done`` (89004d4).
+
+Release 1.1 (not yet made)
+--------------------------
+
+Release 1.1 adds spare clusters, decaps before detailed routing and an ECO that routes only the nets
+that it changes (``doc/plan.rst``). No recording run of its candidate has signed off yet: rec-2
+(``make record`` of 4d1fe4d, base only) ended "SIGNOFF FAIL merope_rx (not signed off): 28 passed;
+failed: clocks", and the flow of fb77b11 that mends it passed sign-off's timing and clock checks in
+both revisions but fails the base's electrical check on two SRAM pins (so-s11b, ``runs/closure.rst``,
+section "Release 1.1 candidate"). Its digests will go to ``runs/layouts_1.1.txt``; release 1.0's stay
+in ``runs/layouts_1.0.txt``.

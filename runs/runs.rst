@@ -803,3 +803,48 @@ produce the figure.
      - ``-``
      - ``-``
      - "ci: 6 passed, 0 failed" after 1,038 s (function 231 s, flow 672 s, final-function 20 s, final-early 110 s, own-check cases 4 s)
+   * - s11a
+     - working checkout, flow of 4d1fe4d (spares, decaps, ECO of f097889), 8 threads, stages by ``make``
+     - place to ECO (scratch)
+     - base +0.195 place, +0.173 tree, +0.188 global route; final +0.147, +0.218, -0.004
+     - 0
+     - +0.050 fast at global route, both
+     - base 0; final 89 on the first pass, 0 on the second
+     - 0 router markers
+     - base 90 spare clusters, 77,098 decaps (0.894 mm2); final 115 clusters, 79,426 decaps (0.919 mm2); base ECO 2,516 s, 1,332 nets routed
+   * - rec-2
+     - ``make record`` of 4d1fe4d in a clone beside the checkout, with s11a's build copied in; base only (the final's chain stopped in its ECO)
+     - sign-off with every rule (base)
+     - +0.394 (release-5: +0.279)
+     - 0
+     - +0.077 fast (+0.047)
+     - 0
+     - 0 with the extra rules
+     - "SIGNOFF FAIL merope_rx: 28 passed; failed: clocks" (191.79 ps of clock-pin slew at typical on a flop that legalization moved 174 um); 136.51 mW, decap leakage 0.0547 mW
+   * - s11b
+     - working checkout, flow of fb77b11 on s11a's routed databases, 8 threads
+     - ECO, finish, GDS (scratch)
+     - own extraction base +0.523, final +0.302
+     - 0
+     - own extraction base +0.054 fast, final +0.039 fast and -0.028 slow
+     - ``-``
+     - 0 router markers, 0 antenna nets after 2 rounds each
+     - ECO base 2,373 s (1,332 nets routed, 16 sized cells set back), final 2,607 s (1,155 nets, 25 set back)
+   * - so-s11b
+     - ``signoff run --only parasitics,corners,slack,clocks,electrical`` on s11b, each revision
+     - sign-off timing and electrical (scratch)
+     - base +0.337, final +0.167 (worst over modes and corners)
+     - 0
+     - base +0.077, final +0.070
+     - ``-``
+     - ``-``
+     - base: clocks 16 of 16, electrical FAIL on deint_bank0 A_BM[54] and [55] (0.6015 ns against 0.5952 at slow); final: all 5 checks pass
+   * - ci13
+     - clean clone of fb77b11, ``.ci/run`` with an empty HOME
+     - CI
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - "ci: 6 passed, 0 failed" after 876 s (function 210 s, flow 556 s, final-function 17 s, final-early 89 s, own-check cases 3 s)
