@@ -133,9 +133,9 @@ Ports
      - The host takes the word in this cycle
 
 The west edge has 37 inputs and 37 outputs, the east edge 68 host pins and the south edge 22 pins.
-Each ``fe_`` input and output has a flop at the pin with no logic on either side. The ``host_in_``
-inputs are registered at the pins and the ``host_out_`` outputs come straight from flops.
-``host_in_ready`` and ``host_out_valid`` are driven by host-domain flops. The parameter ``NODE_UNITS``
+Each ``fe_`` input and output has a flop at the pin with no logic on either side. The host link's
+inputs are registered at the pins. ``host_in_ready`` comes straight from a flop, and the other
+``host_out_`` outputs come from host-domain flops through the select of a two-word output buffer. The parameter ``NODE_UNITS``
 (6 or 8, default 8) selects the decoder width and changes no port.
 
 
@@ -143,7 +143,8 @@ Front-end ports
 ===============
 
 A sample is taken in each cycle with ``fe_sample_valid`` high. There is no ready. The samples of a
-channel are numbered by arrival, and channels may interleave in any order. Samples of a disabled
+channel are numbered by arrival, and channels may interleave in any order (the accepted rate under
+Rates and backpressure holds for a fixed cyclic order). Samples of a disabled
 channel are ignored.
 
 A correction leaves as a one-cycle pulse on ``fe_corr_valid`` for each probe end reached by a locked
@@ -156,7 +157,10 @@ defined in ``plan.rst`` (gain and frequency estimators).
 Host link
 =========
 
-Both directions transfer a word in each ``host_clk`` cycle with valid and ready high. Bit 31 is the
+Both directions transfer a word in each ``host_clk`` cycle with valid and ready high. A word once
+offered holds, with its valid high and its data unchanged, until a cycle with ready high, and ready may
+wait for valid. The block keeps this rule on ``host_out_`` and sends a word in every cycle while the
+host holds ``host_out_ready`` high and words wait. Bit 31 is the
 start flag and is set only in the first word of a packet. The other words carry 31 bits of payload in
 [30:0]. A receiver restarts packet parsing whenever bit 31 is set, which lets either side find the
 next packet after a reset of the other.
@@ -337,14 +341,17 @@ Readback packets
    * - Word
      - Contents
    * - 0
-     - [31] = 1, [30:28] = 2, [27:24] channel, [23:16] rejected-packet counter, [15:8] = 192,
-       [7:0] = 0
+     - [31] = 1, [30:28] = 2, [27:24] channel, [23:16] rejected-packet counter when the readback
+       starts, [15:8] = 192, [7:0] = 0
    * - 1 to 64
      - Feedforward taps k = 0 to 31, two words each, I then Q
    * - 65 to 128
      - Feedback taps k = 0 to 31, two words each, I then Q
    * - 129 to 192
      - The channel's last 32 decisions, oldest first, two words each, I then Q
+
+A readback request that arrives while the memories are cleared after a core reset (First cycle after
+a reset) waits until the clearing ends, so it shows the reset defaults.
 
 Each value word is ``{16'b0, value[15:0]}``. A readback of a channel that takes no sample after the
 request starts when the channel has no pass in flight and shows all updates applied so far. The update
@@ -403,8 +410,11 @@ Requests meet in the following places. The outcome is fixed unless the order is 
 Rates and backpressure
 ======================
 
-The block accepts one sample every 35 core cycles on average, summed over all channels. The lane's
-raw capacity is one every 32, and the margin drains the extra pass of a phase move at acquisition. A
+The block accepts one sample every 35 core cycles on average, summed over all channels, when the
+channels send in a fixed cyclic order, as the channelizer does. A channel's staged samples leave when
+its pass starts in the lane, and passes start in arrival order, one every 64 cycles. In another order
+at that rate, a channel whose next sample comes while its pass still waits behind other channels'
+passes finds its staging full. The lane's raw capacity is one every 32, and the margin drains the extra pass of a phase move at acquisition. A
 single channel at one sample every 32 cycles works until its first lock moves its phase, which then
 overruns its staging and loses that frame (the channel locks again at the next frame). The decoder
 accepts one codeword per iteration limit times the cycles per iteration of its code. The lower of the
@@ -421,6 +431,8 @@ two sets the accepted input rate (see ``plan.rst``, input rate limit).
        codeword is freed and counted in the channel's drop counter.
    * - A sample arrives while 15 passes wait in the pass queue, whatever its channel's staging holds
      - As for a full staging. This takes input far above the accepted rate for about 1,000 cycles.
+       A pass joins the queue at the third ``core_clk`` edge after its sample, so the passes of the
+       samples taken at the two edges before do not count.
    * - A codeword needs a page and none is free
      - The codeword is dropped, its pages freed, the rest of its frame ignored and the drop counted.
        The channel stays locked, so its next frame is received normally.
@@ -429,9 +441,10 @@ two sets the accepted input rate (see ``plan.rst``, input rate limit).
    * - Host holds ``host_out_ready`` low
      - The outbound FIFO (16 words) fills, the arbiter and the unloader wait, the decoder stops once
        both banks are finished, and codewords collect in the page pool until pages run out. Then
-       codewords are dropped and counted. Configuration packets are still taken unless a readback
-       request waits ahead of them, and readback packets wait. Nothing deadlocks, and traffic resumes
-       when the host takes words again.
+       codewords are dropped and counted. Configuration packets are still taken. The readback
+       engine holds one readback request and the sequencer one more. A further readback request
+       waits at the input, so the inbound FIFO fills behind it and ``host_in_ready`` falls. Nothing
+       deadlocks, and traffic resumes when the host takes words again.
    * - Inbound FIFO full (16 words)
      - ``host_in_ready`` is low until the sequencer has taken a word.
    * - Inbound FIFO empty, outbound FIFO empty
@@ -445,7 +458,10 @@ Resets
 
 Both resets are asserted asynchronously and released through two flops in their own domain. While
 either domain is in reset, and until its release has been seen by the other domain, ``host_in_ready``
-and ``host_out_valid`` are low, so no host link port accepts or offers a transfer. The ``fe_`` ports
+and ``host_out_valid`` are low, so no host link port accepts or offers a transfer. The host side sees
+``core_rst_n`` only through its synchronizer, so both fall at the third ``host_clk`` edge after
+``core_rst_n`` falls (the fourth if the synchronizer resolves late). Words taken before that are lost
+with the inbound FIFO. The ``fe_`` ports
 take no sample and give no correction while the core is in reset.
 
 .. list-table::
@@ -464,8 +480,8 @@ take no sample and give no correction while the core is in reset.
        its settings again.
    * - ``host_rst_n`` alone
      - Both host FIFOs and any packet in progress on either side
-     - The core sees ``link_down``. The sequencer drops a partial packet and keeps the settings it
-       has. The arbiter takes and discards source words until a packet's last word has passed with
+     - The core sees ``link_down``. The sequencer drops a partial packet without counting it and keeps
+       the settings it has. The arbiter takes and discards source words until a packet's last word has passed with
        ``link_down`` low, so the host never receives a packet without its first word. Equalization,
        lock and decoding go on. Words pushed toward the host while its side is closed are dropped,
        and codewords lost this way show as a gap in the sequence numbers.

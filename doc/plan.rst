@@ -33,7 +33,8 @@ Data flows west to east:
 - ``ldpc_decoder`` loads a queued codeword into a posterior bank, decodes it for its iteration limit,
   checks parity and sends the codeword packet.
 - ``host_out_arbiter`` merges codeword packets and readback packets, whole packets at a time.
-- ``host_interface`` holds the two asynchronous FIFOs of the host link.
+- ``host_interface`` holds the two asynchronous FIFOs of the host link and a two-word buffer at the
+  ``host_out_`` pins.
 - ``sequencer`` parses configuration packets and holds the per-channel settings.
 
 .. list-table:: Units
@@ -275,7 +276,9 @@ until the channel's next pass.
 
 A pass and the update it carries need up to 34 samples, while the sample ring holds 32 per channel.
 New samples therefore wait in a staging buffer of 2 samples and 1 decision per channel, for all 16
-channels, and are written to the ring once the slots that they replace have been read. A sample that
+channels, and are written to the ring once the slots that they replace have been read. A channel's
+staged samples leave when its pass starts in the lane, and passes start in arrival order, one every 64
+cycles, so the accepted rate holds for channels that send in a fixed cyclic order. A sample that
 finds its channel's staging full is dropped. The channel counts an overrun and becomes UNLOCKED, and
 its frame is lost.
 
@@ -312,7 +315,8 @@ without rounding, with ref_sign +1 for pattern bit 0 and -1 for bit 1. At the pr
    fe_corr_freq   = sat16((C16_Q * C16prev_I - C16_I * C16prev_Q) >>> 15)
 
 fe_corr_freq is 0 when the channel has no previous probe result since it became locked. After the
-probe end C16prev takes C16 and C is cleared. Each probe end gives one ``fe_corr`` pulse. Pulses of
+probe end C16prev takes C16 and C is cleared. A TENTATIVE entry starts C afresh with the entry pass.
+Each probe end gives one ``fe_corr`` pulse. Pulses of
 different channels leave in order, at most one per cycle.
 
 
@@ -623,7 +627,8 @@ With the port register's clock within 0.3 ns of the mean, 2.37 ns remain for clo
 wire, about 2 ns of it for the wire. Inputs see the same budget for wire and setup. Each ``fe_`` pin
 therefore has a register within about 100 um of the west edge and no logic on either side.
 
-The host link has 20 - 9 - 0.6 = 10.4 ns each way and is registered at the pins as well.
+The host link has 20 - 9 - 0.6 = 10.4 ns each way. Its inputs are registered at the pins as well, and
+its outputs come from flops through the output buffer's slot select.
 
 Timing margins by stage
 -----------------------

@@ -181,46 +181,56 @@ module host_interface (
     );
 
     // HOST OUT PINS
-    // host_out_ready is registered at the pin, so a word is shown for one
-    // cycle and the next cycle checks the captured ready. A word is shown
-    // again until it is taken, which limits the link to one word every two
-    // host cycles.
-    reg        out_valid_reg;
-    reg [31:0] out_data_reg;
-    reg        out_holding;
-    reg        out_ready_reg;
+    // An offered word holds until it is taken: host_out_valid and host_out_data stay until a host_clk cycle in
+    // which host_out_ready is high, and host_out_ready may wait for host_out_valid. host_out_ready is registered
+    // at the pin, so the block learns one cycle late whether the word offered in a cycle was taken. The words
+    // therefore wait in a buffer of two slots: the slot at the head is offered, and the other takes the next
+    // word from the FIFO, so that a taken word is followed by the next in the following cycle. The outputs are
+    // the head slot, selected by flops alone.
+    reg [31:0] out_slot0;
+    reg [31:0] out_slot1;
+    reg  [1:0] out_full;            // slot holds a word not yet taken
+    reg        out_head;            // slot offered, before this cycle's acknowledge
+    reg        out_offered;         // host_out_valid in the previous cycle
+    reg        out_ready_reg;       // host_out_ready in the previous cycle
 
-    wire out_taken = out_holding & ~out_valid_reg & out_ready_reg;
-    wire out_free = ~out_holding | out_taken;
+    // The word offered in the previous cycle was taken at its end.
+    wire       out_ack = out_offered & out_ready_reg;
+    wire       head_now = out_head ^ out_ack;
+    wire [1:0] full_now = out_full & ~({out_ack & out_head, out_ack & ~out_head});
+    wire       offer = head_now ? full_now[1] : full_now[0];
+    // The FIFO's word goes to the head slot when both are empty, else to the other one.
+    wire       fill_slot = offer ? ~head_now : head_now;
 
-    assign out_pop = host_active & ~out_valid_reg & out_free & ~out_empty;
+    assign out_pop = host_active & ~out_empty & ~(full_now[0] & full_now[1]);
 
     always @(posedge host_clk or negedge host_rst_n) begin
         if (!host_rst_n) begin
             out_ready_reg <= 1'b0;
-            out_valid_reg <= 1'b0;
-            out_holding <= 1'b0;
-            out_data_reg <= 32'd0;
+            out_offered <= 1'b0;
+            out_full <= 2'b00;
+            out_head <= 1'b0;
+            out_slot0 <= 32'd0;
+            out_slot1 <= 32'd0;
         end else begin
             out_ready_reg <= host_out_ready;
             if (!host_active) begin
-                out_valid_reg <= 1'b0;
-                out_holding <= 1'b0;
-            end else if (out_valid_reg) begin
-                out_valid_reg <= 1'b0;
-            end else if (out_pop) begin
-                out_valid_reg <= 1'b1;
-                out_holding <= 1'b1;
-                out_data_reg <= out_word;
-            end else if (out_holding & ~out_ready_reg) begin
-                out_valid_reg <= 1'b1;
+                out_offered <= 1'b0;
+                out_full <= 2'b00;
             end else begin
-                out_holding <= 1'b0;
+                out_offered <= offer;
+                out_head <= head_now;
+                out_full <= full_now | {out_pop & fill_slot, out_pop & ~fill_slot};
+                if (out_pop & ~fill_slot)
+                    out_slot0 <= out_word;
+                if (out_pop & fill_slot)
+                    out_slot1 <= out_word;
             end
         end
     end
 
-    assign host_out_valid = out_valid_reg;
-    assign host_out_data = out_data_reg;
+    // While the link is down the slots are empty, so nothing is offered.
+    assign host_out_valid = offer;
+    assign host_out_data = head_now ? out_slot1 : out_slot0;
 
 endmodule

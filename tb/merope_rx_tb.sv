@@ -555,6 +555,7 @@ module merope_rx_tb;
         case (ready_mode)
             0: host_out_ready <= 1'b1;
             1: host_out_ready <= 1'b0;
+            3: host_out_ready <= host_out_valid;       // a flop copying valid, one cycle late
             default: host_out_ready <= (int'(ready_lfsr[7:0]) < ready_threshold);
         endcase
     end
@@ -572,6 +573,41 @@ module merope_rx_tb;
             if ((!host_rst_n || (!core_rst_n && host_cycles_in_core_reset >= 8)) && host_out_valid)
                 report_error("host_out_valid high while a domain is in reset");
         end
+    end
+
+    // OFFERED WORD HOLDS
+    // A word offered with host_out_ready low must still stand after the edge, valid and unchanged. It is
+    // judged at the next edge, from the values before that edge, unless a reset has fallen in between. A
+    // core reset reaches the host side through the link synchronizer and clears host_out_valid at the third
+    // or fourth host_clk edge after its fall, so offers up to that edge are not judged either.
+    localparam int RESET_REACH_EDGES = 4;
+
+    int          epoch_seen = 0;
+    int          host_edges_in_epoch = 0;      // host_clk edges since the last reset fall
+    bit          offer_waiting = 1'b0;
+    int          offer_epoch = 0;
+    logic [31:0] offer_data = 32'd0;
+
+    always @(posedge host_clk) begin
+        if (reset_epoch != epoch_seen) begin
+            epoch_seen = reset_epoch;
+            host_edges_in_epoch = 1;
+        end else begin
+            host_edges_in_epoch++;
+        end
+
+        if (offer_waiting && reset_epoch == offer_epoch && core_rst_n && host_rst_n) begin
+            if (!host_out_valid)
+                report_error($sformatf("host_out_valid fell with word %h offered and host_out_ready low", offer_data));
+            else if (host_out_data != offer_data)
+                report_error($sformatf("host_out_data changed from %h to %h with host_out_ready low", offer_data,
+                                       host_out_data));
+        end
+
+        offer_waiting = host_reset_seen && core_reset_seen && core_rst_n && host_rst_n
+                        && host_edges_in_epoch > RESET_REACH_EDGES && host_out_valid && !host_out_ready;
+        offer_epoch = reset_epoch;
+        offer_data = host_out_data;
     end
 
     always @(posedge core_clk)

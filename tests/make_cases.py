@@ -40,7 +40,7 @@ MAY_DROP = 1 << 5
 RAN_ON = 1 << 6
 MAY_SLIP = 1 << 54
 
-READY_HIGH, READY_LOW, READY_RANDOM = 0, 1, 2
+READY_HIGH, READY_LOW, READY_RANDOM, READY_FOLLOW = 0, 1, 2, 3
 HOST_TO_CORE = 20.0 / 8.695
 INIT_CYCLES = 700
 LAST_IGNORED = 512        # core_clk edges after core_rst_n rises, counted from 1
@@ -839,10 +839,33 @@ def backpressure():
     case.minimum_drops = 1
     case.check_last_sample = False
     case.extra_watchdog = 60000
+
+    # both resets once every packet above has left, then a host whose host_out_ready copies host_out_valid
+    # one host_clk cycle late, so that it takes a word only if the offer holds into the next cycle
+    case.idle(6000)
+    case.core_reset(0)
+    case.host_reset(0)
+    case.idle(30)
+    case.core_reset(1)
+    case.host_reset(1)
+    reset_end = case.cycle
+    case.ready(READY_FOLLOW)
+    configure(case, 3, QAM64, RATE_1_2, 1)
+    configure(case, 13, QAM64, RATE_1_2, 4)
+    case.idle(reset_end + INIT_CYCLES - case.cycle)
+    three, _ = channel_samples(case.rng, [frame(QAM64, RATE_1_2)], lead_symbols=3)
+    thirteen, _ = channel_samples(case.rng, [frame(QAM64, RATE_1_2)], lead_symbols=6, lead_samples=1)
+    case.play({3: three, 13: thirteen})
+    case.idle(400)
+    case.host_words(readback_request(8))
+
     outputs = case.write()
     check_decoded(outputs, 6, 28)
     nine_drops = [output["words"][1] >> 24 for output in check_decoded(outputs, 9, 2)]
     assert nine_drops == [1, 0], "channel 9 drops %s" % nine_drops
+    check_decoded(outputs, 3, 1)
+    check_decoded(outputs, 13, 1)
+    assert any(output["kind"] == "readback" and output["channel"] == 8 for output in outputs), "no readback of channel 8"
 
 
 def config():
