@@ -359,6 +359,14 @@ test-own-checks:
 	grep 'spare check: FAIL spare_3_flop0/SCD is on a scan chain' $(OWN_BUILD)/spare_check_bad.log
 	grep 'spare check: FAIL spare_4_flop0/CLK is tied off' $(OWN_BUILD)/spare_check_bad.log
 	grep 'spare check: FAIL cluster 5 has no spare_5_diode1' $(OWN_BUILD)/spare_check_bad.log
+	! grep -E 'spare check: FAIL .*(spare_[06]_|cluster [06] )' $(OWN_BUILD)/spare_check_bad.log
+	if python3 scripts/scan_shift_sim.py $(SPARE_BAD) --out $(OWN_BUILD)/scan_shift_spare_bad > $(OWN_BUILD)/scan_shift_spare_bad.log 2>&1; then exit 1; fi
+	grep 'scan shift: FAIL chain 3: spare flop spare_3_flop0 is on the chain' $(OWN_BUILD)/scan_shift_spare_bad.log
+	if DATABASE=$(OWN_BAD) SPARE_DATABASE=$(SPARE_BAD) UTILIZATION_MIN=$(UTILIZATION_MIN) UTILIZATION_MAX=$(UTILIZATION_MAX) \
+		$(OWN_TIMEOUT) $(OPENROAD) scripts/utilization.tcl > $(OWN_BUILD)/utilization_spare_bad.log 2>&1; then exit 1; fi
+	grep 'utilization: FAIL .* with the spare clusters, above' $(OWN_BUILD)/utilization_spare_bad.log
+	if bash scripts/signoff_all.sh verdict tests/cases/record_verdict_open.json > $(OWN_BUILD)/record_verdict_bad.log 2>&1; then exit 1; fi
+	grep 'signoff_all: verdict OPEN in tests/cases/record_verdict_open.json' $(OWN_BUILD)/record_verdict_bad.log
 
 # The bad cases of the own checks are generated; the header line names the generator.
 SPARE_BAD := tests/cases/spare_check_bad.def

@@ -30,8 +30,7 @@ step function signoff run signoff/merope_rx.toml --only lock,design,bench,covera
 step flow make ci-flow
 
 # FINAL REVISION: FUNCTION AND EARLY SIGN-OFF ON ITS SYNTHESIZED NETLIST
-# Its mutants run in make signoff, which keeps CI near 20 minutes.
-step final-function bash -c "make final-src && signoff run signoff/merope_rx_final.toml --only lock,design,bench,coverage --out build/signoff-ci-final"
+step final-function bash -c "make final-src && signoff run signoff/merope_rx_final.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-final"
 step final-early bash -c "make final-synth && signoff run signoff/merope_rx_final.toml --early build/final_rev/flow/synth/merope_rx.v --out build/signoff-early-final"
 
 # OWN CHECKS ON THEIR BAD CASES

@@ -16,6 +16,13 @@
 set -u
 make_cmd=${MAKE:-make}
 mode=${1:-release}
+# A recording run's verdict, read from its report.json: exits 0 only for SIGNOFF PASS.
+if [ "$mode" = verdict ]; then
+    verdict=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' "${2:-}" 2>/dev/null)
+    echo "signoff_all: verdict ${verdict:-unread} in ${2:-no report}"
+    [ "$verdict" = PASS ]
+    exit
+fi
 case "$mode" in
     release) out=build/signoff; run_target=signoff-run; label="make signoff" ;;
     record) out=build/record; run_target=record-run; label="make record" ;;
@@ -73,11 +80,16 @@ second_slot() {
 }
 
 # SIGN-OFF RUN OF ONE REVISION
-# A recording run writes the layout's digests only when its verdict is SIGNOFF PASS.
+# A recording run writes the layout's digests only when its verdict is SIGNOFF PASS. SIGNOFF OPEN and SIGNOFF
+# PARTIAL exit 0 as well, so the verdict is read from the run's report.json.
 run_signoff() {
     local revision=$1 prefix=$2
     step "$revision" signoff $make_cmd "${prefix}${run_target}" || return 1
     if [ "$mode" = record ]; then
+        if ! bash "$0" verdict "$out/$revision/report.json"; then
+            echo "signoff_all: $revision is not SIGNOFF PASS: no layout digests recorded"
+            return 1
+        fi
         step "$revision" layout-record $make_cmd "${prefix}layout-record" RECORD_RUN="$label of $(git log --format=%h -1)" || return 1
     fi
 }
