@@ -337,6 +337,8 @@ if {$eco_timing && !$eco_retry} {
         if {![dict exists $before $name]} continue
         set inst [$block findInst $name]
         lassign [dict get $before $name] master place
+        puts [format "eco:   set back %s (%s to %s), moved %.1f um" $name [[$inst getMaster] getName] $master \
+            [ord::dbu_to_microns $distance]]
         $inst swapMaster [[ord::get_db] findMaster $master]
         $inst setLocation {*}$place
         $inst setPlacementStatus LOCKED
