@@ -156,6 +156,29 @@ Two things stay unchecked. A pass that takes one sample and is queued at the req
 to the last read if the channel takes no further sample, and meanwhile it stops the whole pass queue.
 No case builds that state. The final revision's own readback case was not run on this RTL.
 
+bench-8 (RTL of e032915, cases of the same commit): 12 of 12 runs pass in both revisions, 16.6 s
+together in the base and 24.2 s in the final. The bench gains a host whose ``host_out_ready`` copies
+``host_out_valid`` one ``host_clk`` cycle late (``ready_mode`` 3), and a check in every run that a word
+offered with ``host_out_ready`` low still stands, valid and unchanged, after the edge. The check skips
+the four ``host_clk`` edges after a reset falls, because a core reset reaches ``host_out_valid`` only
+through the link synchronizer. The ``backpressure`` case ends with a phase for that host: both resets,
+settings for channels 3 and 13 (64-QAM, rate 1/2, 1 and 4 iterations), one clean frame on each and a
+readback of channel 8. It grows from 485,717 to 526,352 cycles and from 28 to 31 packets.
+
+On the released RTL (17b789e's ``host_interface``) the check fails three runs:
+
+::
+
+   test=backpressure  ERROR at core cycle 42055: host_out_valid fell with word 96013158 offered and host_out_ready low
+   test=core_reset    ERROR at core cycle 39916: host_out_valid fell with word af00c000 offered and host_out_ready low
+   test=host_reset    ERROR at core cycle 21720: host_out_valid fell with word af00c000 offered and host_out_ready low
+
+With the check switched off in a scratch copy, the new phase alone fails ``backpressure``: no word of
+it is ever taken, and the watchdog ends the run with the codewords of channels 3 and 13 and the readback
+of channel 8 open (``watchdog: 3 expected records still open``). On e032915 sign-off's lock, design,
+bench, coverage and mutants pass in both revisions (runs fn-base and fn-final), with survivor 99 as
+before and no survivor in ``host_interface``.
+
 Final revision
 ==============
 
@@ -328,5 +351,5 @@ The following are not checked:
   does any BPSK scale of 2 or more at these levels. Those values rest on the noise word and the model.
 - A single missed probe, lock lost at a probe end, a disable at a frame start and an update that meets
   another channel's lookup in one cycle have no directed case.
-- A readback during the 512 cycles in which the equalizer clears its memories after a core reset is left
-  out, because the specification does not say what it shows.
+- A readback during the 512 cycles in which the equalizer clears its memories after a core reset has no
+  directed case. It waits for the clearing to end and shows the reset defaults.
