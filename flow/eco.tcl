@@ -139,8 +139,10 @@ if {$eco_timing && !$eco_retry} {
     # Cells that the repairs do not touch stay locked where they are, and only nets whose pins change or move are
     # routed again.
     set before [dict create]
+    set before_orient [dict create]
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+        dict set before_orient [$inst getName] [$inst getOrient]
     }
     set net_pins [dict create]
     foreach net [$block getNets] {
@@ -328,7 +330,10 @@ if {$eco_timing && !$eco_retry} {
     # A cell sized up where its neighbours leave no room for the larger master is legalized far away, which
     # costs more than the sizing gains: u_deinterleaver.g_queue[0].value[18], a flop sized up for the slew limit,
     # went 174 um from the clock buffer that the clock repair had put beside it (192 ps of clock-pin slew at
-    # typical, run rec-2). Such a cell takes its old master and place back, and the rest is legalized again.
+    # typical, run rec-2). Such a cell takes its old master, place and orientation back, and the rest is
+    # legalized again. Without the orientation, a cell that legalization had moved to a flipped row came back
+    # upside down in its own row, its supply pins on the wrong rails (rec-3: 146 VDD pins cut off, a VDD to
+    # VSS short).
     set reverted 0
     set move_max [ord::microns_to_dbu $eco_resize_move_max]
     foreach move $moves {
@@ -340,6 +345,7 @@ if {$eco_timing && !$eco_retry} {
         puts [format "eco:   set back %s (%s to %s), moved %.1f um" $name [[$inst getMaster] getName] $master \
             [ord::dbu_to_microns $distance]]
         $inst swapMaster [[ord::get_db] findMaster $master]
+        $inst setOrient [dict get $before_orient $name]
         $inst setLocation {*}$place
         $inst setPlacementStatus LOCKED
         incr reverted
