@@ -848,3 +848,12 @@ produce the figure.
      - ``-``
      - ``-``
      - "ci: 6 passed, 0 failed" after 876 s (function 210 s, flow 556 s, final-function 17 s, final-early 89 s, own-check cases 3 s)
+   * - fn-base, fn-final
+     - working checkout at e032915, ``signoff run --only lock,design,bench,coverage,mutants``, each revision
+     - function (RTL of the host-link repair)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - both pass 5 of 5 checks; bench 12 of 12 runs (bench-8); mutants 2 of 2 items in 320 s (base) and 385 s (final), survivor 99 as before
