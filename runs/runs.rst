@@ -857,3 +857,21 @@ produce the figure.
      - ``-``
      - ``-``
      - both pass 5 of 5 checks; bench 12 of 12 runs (bench-8); mutants 2 of 2 items in 320 s (base) and 385 s (final), survivor 99 as before
+   * - ci14
+     - clean clone of 711046c, ``.ci/run`` with HOME unset, beside the base's recording run rec-3
+     - CI
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - "ci: 6 passed, 0 failed", the steps 1,467 s together (function 265 s, flow 738 s, final-function 349 s with the final's mutants, final-early 110 s, own-check cases 5 s)
+   * - rec-3
+     - ``make record`` of d3715d1 in a clean clone beside the checkout, 8 threads a chain
+     - place to sign-off with every rule
+     - base +0.388 place, +0.240 tree, +0.169 global route, +0.477 own extraction; final +0.298, +0.217, +0.102, +0.672
+     - 0
+     - own extraction +0.041 fast (base), +0.026 fast (final)
+     - 0
+     - ``-``
+     - stopped in the base's DRC: grid, routing and LVS failed on set-back cells left upside down (fixed in b453b42); electrical 19 of 19, slack 42 of 42, clocks 16 of 16
