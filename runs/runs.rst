@@ -875,3 +875,12 @@ produce the figure.
      - 0
      - ``-``
      - stopped in the base's DRC: grid, routing and LVS failed on set-back cells left upside down (fixed in b453b42); electrical 19 of 19, slack 42 of 42, clocks 16 of 16
+   * - rec-4
+     - ``make record`` of b453b42 in rec-3's clone, from the ECO on, 8 threads a chain
+     - ECO to sign-off with every rule
+     - base +0.461 (worst over modes at slow; rec-1 +0.279)
+     - 0
+     - base +0.076 fast (rec-1 +0.047)
+     - 0
+     - 0 with the extra rules (base)
+     - base "SIGNOFF PASS merope_rx: 29 passed", 135.77 mW, digests recorded; final's views and own checks pass, its sign-off stopped before it ended

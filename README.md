@@ -13,7 +13,7 @@ base's sources in `build/final_rev/src`).
 
 ![Routed layout of the base](runs/routed_small.png)
 
-The picture shows the routed base of the release 1.1 candidate (fb77b11, scratch run s11b). The
+The picture shows the routed base of the release 1.1 candidate (b453b42, recording run rec-4). The
 spine between the west and middle columns holds the estimator in the final revision. The full-size
 pictures are `runs/routed.png` and `runs/routed_final.png`, and `runs/decap.png` and
 `runs/decap_final.png` show where the decaps (blue) and spare clusters (red) sit. Release 1.0's
@@ -26,87 +26,90 @@ clean clone of bb103b8, whose flow files 17b789e keeps unchanged, every rule) an
 release-5 (`make signoff` on a clean clone of 17b789e, `--release`). The two runs built the same
 layouts (equal GDS and DEF digests) and read the same slack at every corner. A row names rec-1 alone
 where the figure needs every rule (DRC with the kit's extra rules) or was read from that run's
-reports. Release 1.1 adds spare clusters, decaps placed before detailed routing and an ECO that
-routes only the nets that it changes. Its column gives the candidate's scratch runs (`runs/closure.rst`,
-section "Release 1.1 candidate"): s11a (place to ECO), rec-2 (a recording run of the base on an earlier
-ECO, stopped for the final) and s11b with so-s11b (ECO, finish, sign-off's timing and electrical
-checks). Release 1.1 has no recording or release run yet.
+reports. Release 1.1 adds spare clusters, decaps placed before detailed routing, an ECO that routes
+only the nets that it changes, and host out pins that hold an offered word until it is taken
+(e032915). Its column gives the recording run rec-4 (`make record` of b453b42 in a clean clone,
+`runs/closure.rst`, section "Host-link repair"). The base's sign-off there gave SIGNOFF PASS with every
+rule. The final's sign-off run was stopped before it ended, so its column has only flow figures.
 
 Base revision (`merope_rx`):
 
-| Target | Specification | Release 1.0 (17b789e) | Run | Release 1.1 candidate (fb77b11, scratch) | Run |
+| Target | Specification | Release 1.0 (17b789e) | Run | Release 1.1 candidate (b453b42, recording run) | Run |
 |---|---|---|---|---|---|
-| Core clock, setup with OCV, routed and extracted | 8.695 ns, WNS >= 0 | func +0.279 ns slow, +1.543 typical, +1.989 fast, shift +17.864, +18.463, +18.786 | rec-1, release-5 | func +0.337 ns, worst over modes and corners; rec-2 (earlier ECO): +0.394 slow, +1.509 typical, +1.970 fast, shift +18.035, +18.590, +18.889 | so-s11b, rec-2 |
-| Hold at every corner, both modes, removal and recovery | >= 0 | hold func +0.095 ns slow, +0.083 typical, +0.047 fast, shift +0.095, +0.083, +0.047. Removal and recovery met in both modes at every corner (slack 42 of 42) | rec-1, release-5 | +0.077 ns, worst over modes and corners; rec-2: +0.190 slow, +0.141 typical, +0.077 fast | so-s11b, rec-2 |
-| Setup at each stage, slow, sign-off's RC | >= 0 before detailed routing | placement +0.195, tree +0.115, global route +0.100, routed -0.062 ns before the ECO and +0.452 after it (own extraction) | rec-1 | placement +0.195, tree +0.173, global route +0.188, routed -0.078 before the ECO and +0.523 after it (own extraction) | s11a, s11b |
-| Cycles per rate-1/2 iteration at 8 node units, sustained run length | <= 600, < 50,000 cycles | 517 from headers (516 steady state), run length 44,530 | rec-1, release-5 bench | not yet measured | none yet |
-| Cells | about 31,000 (estimate) | 75,031 standard cells and 15 SRAMs synthesized (Yosys, sign-off's record counts 75,016), 16,560 flip-flops | rec-1, release-5 | not yet measured | none yet |
-| Outline | 1.4:1, 50% at RTL freeze, <= 54% with the final drop | die 3080.64 x 2205.00 um, 50.15% synthesized (own utilization check), 60% routed with tree, repair and scan cells (finish stage) | rec-1, release-5 | 50.46% with the spare clusters (own utilization check) | s11b |
-| Coverage and mutants | 90% lines and branches, mutants 26 of 30 and 14 of 20 | coverage pass, 3 of 3 items. Mutants pass, 2 of 2 items, with one survivor in control logic (mutant 99, `result_valid` inverted) | rec-1, release-5 | not yet measured | none yet |
-| Routing and antenna | no overflow, marker, open or short, antenna clean | routing pass, 6 of 6 items, the ECO's route ended with 0 markers. Antenna 0 nets (2 ECO rounds), sign-off's check 1 of 1 | rec-1, release-5 | ECO route 0 markers, 1,332 nets routed, 0 antenna nets after 2 rounds | s11b |
-| DRC (kit deck with its extra rules) | no marker | 0 markers with the extra rules, 3 of 3 items (rec-1), and 3 of 3 without them at `--release` (release-5). Density not checked, SRAMs as black boxes | rec-1, release-5 | 0 markers with the extra rules, 3 of 3, on rec-2's earlier ECO | rec-2 |
-| LVS | clean | clean, 12 of 12 (SRAMs as black boxes) | rec-1, release-5 | clean, 12 of 12, decaps and spares in the layout, on rec-2's earlier ECO | rec-2 |
-| Static IR drop | 3% per rail, sources at the assumed TopMetal2 crossings | 0.10% (1.26 mV) on VDD, 0.10% (1.24 mV) on VSS, 2 of 2 items | rec-1, release-5 | 2 of 2, on rec-2's earlier ECO | rec-2 |
-| Power on the workload | reported | 134.9 mW (pass, 4 of 4 items) | rec-1, release-5 | 136.51 mW, of which decap leakage 0.055 mW and spare cells 0.438 mW, on rec-2's earlier ECO | rec-2 |
-| Electrical limits, clock-pin slew | Liberty and SDC, 150 ps at typical | met, 19 of 19 items, clocks 16 of 16 | rec-1, release-5 | FAIL, 2 of 19: deint_bank0 A_BM[54], [55] at 0.6015 ns against 0.5952 (pending). Clocks 16 of 16 (rec-2: FAIL, 191.79 ps on a moved flop) | so-s11b |
-| Equivalence, RTL, gate simulation, crossings | pass | pass (6, 6, 24 and 7 items) | rec-1, release-5 | not yet measured | none yet |
-| Own checks | pass | all pass and each fails on its bad case. Scan shift through 8 chains (16,560 flops), four-state run, utilization 50.15%, clock report at slow and fast (SRAM leads with means of 0.693 to 0.912 ns at slow, `fe_` registers -0.114 to -0.049 ns from the mean), hold cells (0 of 2,021 on macro inputs) | rec-1, release-5 | all pass: spare check (90 clusters), scan shift 16,560 flops with 90 spare flops off the chains, utilization 50.46%, clock report, hold cells, decap report (76,898 decaps, 0.891 mm2, 2,454 pF) | s11b |
-| Views | abstract, netlists, Liberty and SPEF at three corners, SDC | 13 files in `runs/views_release-5.txt` (manifest with SHA-256). rec-1's `runs/views_rec-1.txt` lists the same files but for the GDS's dates and the SPEF's `*DATE` line | rec-1, release-5 | not yet measured | none yet |
+| Core clock, setup with OCV, routed and extracted | 8.695 ns, WNS >= 0 | func +0.279 ns slow, +1.543 typical, +1.989 fast, shift +17.864, +18.463, +18.786 | rec-1, release-5 | func +0.461 ns slow, +1.613 typical, +2.029 fast, shift +17.863, +18.456, +18.784 | rec-4 |
+| Hold at every corner, both modes, removal and recovery | >= 0 | hold func +0.095 ns slow, +0.083 typical, +0.047 fast, shift +0.095, +0.083, +0.047. Removal and recovery met in both modes at every corner (slack 42 of 42) | rec-1, release-5 | hold func +0.172 ns slow, +0.106 typical, +0.076 fast, shift +0.255, +0.160, +0.083. Removal and recovery met (slack 42 of 42) | rec-4 |
+| Setup at each stage, slow, sign-off's RC | >= 0 before detailed routing | placement +0.195, tree +0.115, global route +0.100, routed -0.062 ns before the ECO and +0.452 after it (own extraction) | rec-1 | placement +0.388, tree +0.240, global route +0.169, routed +0.194 before the ECO and +0.477 after it (own extraction) | rec-3, rec-4 |
+| Cycles per rate-1/2 iteration at 8 node units, sustained run length | <= 600, < 50,000 cycles | 517 from headers (516 steady state), run length 44,530 | rec-1, release-5 bench | 517 from headers, run length 44,528 | rec-4 bench |
+| Cells | about 31,000 (estimate) | 75,031 standard cells and 15 SRAMs synthesized (Yosys, sign-off's record counts 75,016), 16,560 flip-flops | rec-1, release-5 | 75,108 standard cells synthesized (sign-off's count), 74,757 logic cells, 16,594 registers | rec-4 |
+| Outline | 1.4:1, 50% at RTL freeze, <= 54% with the final drop | die 3080.64 x 2205.00 um, 50.15% synthesized (own utilization check), 60% routed with tree, repair and scan cells (finish stage) | rec-1, release-5 | same die, 60.6% routed (sign-off), spare clusters included | rec-4 |
+| Coverage and mutants | 90% lines and branches, mutants 26 of 30 and 14 of 20 | coverage pass, 3 of 3 items. Mutants pass, 2 of 2 items, with one survivor in control logic (mutant 99, `result_valid` inverted) | rec-1, release-5 | coverage 3 of 3 (98.9% lines, 97.8% branches), mutants 2 of 2 with survivor 99 | rec-4 |
+| Routing and antenna | no overflow, marker, open or short, antenna clean | routing pass, 6 of 6 items, the ECO's route ended with 0 markers. Antenna 0 nets (2 ECO rounds), sign-off's check 1 of 1 | rec-1, release-5 | routing 6 of 6, ECO route 0 markers, 1,200 nets routed, 2 antenna rounds; antenna 1 of 1 | rec-4 |
+| DRC (kit deck with its extra rules) | no marker | 0 markers with the extra rules, 3 of 3 items (rec-1), and 3 of 3 without them at `--release` (release-5). Density not checked, SRAMs as black boxes | rec-1, release-5 | 0 markers with the extra rules, 3 of 3 (5,533 s) | rec-4 |
+| LVS | clean | clean, 12 of 12 (SRAMs as black boxes) | rec-1, release-5 | clean, 12 of 12, decaps and spares in the layout | rec-4 |
+| Static IR drop | 3% per rail, sources at the assumed TopMetal2 crossings | 0.10% (1.26 mV) on VDD, 0.10% (1.24 mV) on VSS, 2 of 2 items | rec-1, release-5 | 0.17% (2.07 mV), 2 of 2 items | rec-4 |
+| Power on the workload | reported | 134.9 mW (pass, 4 of 4 items) | rec-1, release-5 | 135.77 mW (4 of 4 items) | rec-4 |
+| Electrical limits, clock-pin slew | Liberty and SDC, 150 ps at typical | met, 19 of 19 items, clocks 16 of 16 | rec-1, release-5 | met, 19 of 19 items, clocks 16 of 16 | rec-4 |
+| Equivalence, RTL, gate simulation, crossings | pass | pass (6, 6, 24 and 7 items) | rec-1, release-5 | pass (6, 6, 24 and 7 items) | rec-4 |
+| Own checks | pass | all pass and each fails on its bad case. Scan shift through 8 chains (16,560 flops), four-state run, utilization 50.15%, clock report at slow and fast (SRAM leads with means of 0.693 to 0.912 ns at slow, `fe_` registers -0.114 to -0.049 ns from the mean), hold cells (0 of 2,021 on macro inputs) | rec-1, release-5 | views and own checks of rec-4 (see runs/closure.rst, section "Host-link repair") | rec-4 |
+| Views | abstract, netlists, Liberty and SPEF at three corners, SDC | 13 files in `runs/views_release-5.txt` (manifest with SHA-256). rec-1's `runs/views_rec-1.txt` lists the same files but for the GDS's dates and the SPEF's `*DATE` line | rec-1, release-5 | built in rec-4, manifest not committed | rec-4 |
 
 Final revision (`merope_rx_final`):
 
-| Target | Specification | Release 1.0 (17b789e) | Run | Release 1.1 candidate (fb77b11, scratch) | Run |
+| Target | Specification | Release 1.0 (17b789e) | Run | Release 1.1 candidate (b453b42, flow only) | Run |
 |---|---|---|---|---|---|
-| Bench, every base run with the bit clear and the estimator's directed runs | pass | 16 of 16 items | rec-1, release-5 | not yet measured | none yet |
-| Cycles per iteration, sustained run | as the base | 517, 44,530 cycles | rec-1, release-5 bench | not yet measured | none yet |
-| Coverage and mutants | 90% lines and branches, mutants 26 of 30 and 14 of 20 | coverage pass, 3 of 3 items. Mutants pass, 2 of 2 items, with the same survivor (mutant 99) | rec-1, release-5 | not yet measured | none yet |
-| Synthesized size | <= 54% of the core | 76,928 cells (Yosys, sign-off's record counts 76,913), 50.73% of the core with the SRAMs (own utilization check) | rec-1, release-5 | 51.13% with the spare clusters (own utilization check) | s11b |
-| Estimator in the spine | between the west and middle columns | 1,523 of 1,523 fenced cells, x 922.56 to 1,135.68 um, y 574.56 to 1,398.60 um | rec-1 (placement) | not yet measured | none yet |
-| Global route | no overflow | 17 congested edges on the first pass, 0 on the second with less derating | rec-1 | 89 overflow on 70 edges on the first pass, 0 on the second | s11a |
-| Setup at each stage, slow | >= 0 before detailed routing | placement +0.220, tree +0.188, global route +0.066, routed -0.309 ns before the ECO and +0.490 after it (own extraction) | rec-1 | placement +0.147, tree +0.218, global route -0.004, routed -0.279 before the ECO and +0.302 after it (own extraction) | s11a, s11b |
-| Setup, routed and extracted | WNS >= 0 | func +0.263 ns slow, +1.599 typical, +2.011 fast, shift +17.448, +18.173, +18.598 | rec-1, release-5 | +0.167 ns, worst over modes and corners | so-s11b |
-| Hold at every corner, both modes | >= 0 | func +0.102 ns slow, +0.102 typical, +0.070 fast, shift +0.193, +0.146, +0.070 | rec-1, release-5 | +0.070 ns, worst over modes and corners | so-s11b |
-| Routing and antenna | no overflow, marker, open or short, antenna clean | routing pass, 6 of 6 items, the ECO's route ended with 0 markers and no DRT-1231. Antenna 0 nets (1 ECO round), sign-off's check 1 of 1 | rec-1, release-5 | ECO route 0 markers, 1,155 nets routed, 0 antenna nets after 2 rounds | s11b |
-| Electrical limits, macros, grid, crossings, placement, structure | clean | pass (electrical 19 of 19, macros 15 of 15, grid 7 of 7, crossings 7 of 7) | rec-1, release-5 | electrical 19 of 19, others not run | so-s11b |
-| Same outline and pins as the base | `[frozen]` pins, pin_order, outline | pass, 3 of 3, in each run against the base's routed database of that run | rec-1, release-5 | not yet measured | none yet |
-| Clock-pin slew, equivalence, RTL, gate simulation | pass | pass (clocks 16 of 16, equiv 6, rtl 6, gatesim 24 items) | rec-1, release-5 | not yet measured | none yet |
-| Power on the workload | reported | 135.3 mW (pass, 4 of 4 items) | rec-1, release-5 | not yet measured | none yet |
-| DRC (kit deck with its extra rules) | no marker | 0 markers with the extra rules, 3 of 3 items (rec-1), and 3 of 3 without them at `--release` (release-5). Density not checked, SRAMs as black boxes | rec-1, release-5 | not yet measured | none yet |
-| LVS | clean | clean, 12 of 12 (SRAMs as black boxes) | rec-1, release-5 | not yet measured | none yet |
-| Static IR drop | 3% per rail | 0.11% (1.35 mV) on VDD, 0.12% (1.47 mV) on VSS | rec-1, release-5 | not yet measured | none yet |
-| Own checks | pass | all pass. Scan shift through 8 chains (17,052 flops), four-state run, utilization 50.73%, clock report at slow and fast (SRAM leads with means of 0.617 to 0.926 ns at slow, `fe_` registers -0.136 to -0.076 ns from the mean), hold cells (1 of 1,630 on macro inputs) | rec-1, release-5 | all pass: spare check (115 clusters), scan shift 17,052 flops, utilization 51.13%, decap report (79,341 decaps, 0.917 mm2, 2,525 pF) | s11b |
-| Views | as the base | 13 files in `runs/views_final_release-5.txt` (rec-1's in `runs/views_final_rec-1.txt`) | rec-1, release-5 | not yet measured | none yet |
+| Bench, every base run with the bit clear and the estimator's directed runs | pass | 16 of 16 items | rec-1, release-5 | not measured: the recording run's sign-off of the final was stopped (rec-4) | none yet |
+| Cycles per iteration, sustained run | as the base | 517, 44,530 cycles | rec-1, release-5 bench | not measured: the recording run's sign-off of the final was stopped (rec-4) | none yet |
+| Coverage and mutants | 90% lines and branches, mutants 26 of 30 and 14 of 20 | coverage pass, 3 of 3 items. Mutants pass, 2 of 2 items, with the same survivor (mutant 99) | rec-1, release-5 | not measured: the recording run's sign-off of the final was stopped (rec-4) | none yet |
+| Synthesized size | <= 54% of the core | 76,928 cells (Yosys, sign-off's record counts 76,913), 50.73% of the core with the SRAMs (own utilization check) | rec-1, release-5 | 51.20% with the 119 spare clusters (21 dense), 50.78% without (own utilization check) | rec-4 |
+| Estimator in the spine | between the west and middle columns | 1,523 of 1,523 fenced cells, x 922.56 to 1,135.68 um, y 574.56 to 1,398.60 um | rec-1 (placement) | not measured: the recording run's sign-off of the final was stopped (rec-4) | none yet |
+| Global route | no overflow | 17 congested edges on the first pass, 0 on the second with less derating | rec-1 | 0 overflow after its passes | rec-4 |
+| Setup at each stage, slow | >= 0 before detailed routing | placement +0.220, tree +0.188, global route +0.066, routed -0.309 ns before the ECO and +0.490 after it (own extraction) | rec-1 | placement +0.298, tree +0.217, global route +0.102, routed +0.332 before the ECO and +0.672 after it (own extraction, hold +0.026 fast) | rec-3, rec-4 |
+| Setup, routed and extracted | WNS >= 0 | func +0.263 ns slow, +1.599 typical, +2.011 fast, shift +17.448, +18.173, +18.598 | rec-1, release-5 | not measured: the recording run's sign-off of the final was stopped (rec-4) | none yet |
+| Hold at every corner, both modes | >= 0 | func +0.102 ns slow, +0.102 typical, +0.070 fast, shift +0.193, +0.146, +0.070 | rec-1, release-5 | not measured: the recording run's sign-off of the final was stopped (rec-4) | none yet |
+| Routing and antenna | no overflow, marker, open or short, antenna clean | routing pass, 6 of 6 items, the ECO's route ended with 0 markers and no DRT-1231. Antenna 0 nets (1 ECO round), sign-off's check 1 of 1 | rec-1, release-5 | ECO route 1,221 nets, 2 antenna rounds | rec-4 |
+| Electrical limits, macros, grid, crossings, placement, structure | clean | pass (electrical 19 of 19, macros 15 of 15, grid 7 of 7, crossings 7 of 7) | rec-1, release-5 | not measured: the recording run's sign-off of the final was stopped (rec-4) | none yet |
+| Same outline and pins as the base | `[frozen]` pins, pin_order, outline | pass, 3 of 3, in each run against the base's routed database of that run | rec-1, release-5 | not measured: the recording run's sign-off of the final was stopped (rec-4) | none yet |
+| Clock-pin slew, equivalence, RTL, gate simulation | pass | pass (clocks 16 of 16, equiv 6, rtl 6, gatesim 24 items) | rec-1, release-5 | not measured: the recording run's sign-off of the final was stopped (rec-4) | none yet |
+| Power on the workload | reported | 135.3 mW (pass, 4 of 4 items) | rec-1, release-5 | not measured: the recording run's sign-off of the final was stopped (rec-4) | none yet |
+| DRC (kit deck with its extra rules) | no marker | 0 markers with the extra rules, 3 of 3 items (rec-1), and 3 of 3 without them at `--release` (release-5). Density not checked, SRAMs as black boxes | rec-1, release-5 | not measured: the recording run's sign-off of the final was stopped (rec-4) | none yet |
+| LVS | clean | clean, 12 of 12 (SRAMs as black boxes) | rec-1, release-5 | not measured: the recording run's sign-off of the final was stopped (rec-4) | none yet |
+| Static IR drop | 3% per rail | 0.11% (1.35 mV) on VDD, 0.12% (1.47 mV) on VSS | rec-1, release-5 | not measured: the recording run's sign-off of the final was stopped (rec-4) | none yet |
+| Own checks | pass | all pass. Scan shift through 8 chains (17,052 flops), four-state run, utilization 50.73%, clock report at slow and fast (SRAM leads with means of 0.617 to 0.926 ns at slow, `fe_` registers -0.136 to -0.076 ns from the mean), hold cells (1 of 1,630 on macro inputs) | rec-1, release-5 | all pass: four-state run, scan shift 17,086 flops in 8 chains, utilization 51.20%, clock report at slow and fast, hold cells 0 on macro inputs, spare check (119 clusters), decap report (78,560 decaps, 0.907 mm2, 2,494 pF) | rec-4 |
+| Views | as the base | 13 files in `runs/views_final_release-5.txt` (rec-1's in `runs/views_final_rec-1.txt`) | rec-1, release-5 | built, manifest not committed | rec-4 |
 
 ## State
 
 Release 1.0 (17b789e) signed off both revisions, with every rule in the recording runs rec-1 and at
 `--release` in the release run release-5 (9,015 s, GDS and DEF equal to rec-1's digests). Its record
 is in `runs/releases.rst` and its digests in `runs/layouts_1.0.txt`; "Making a release"
-(`doc/releasing.rst`) describes the two steps. The figures of the 1.1 column come from the flow of
-fb77b11. The block is flat, so its sign-off timing is its flat timing.
+(`doc/releasing.rst`) describes the two steps. The figures of the 1.1 column come from b453b42. The
+block is flat, so its sign-off timing is its flat timing.
 
-Release 1.1 is not made. Its flow is in place (spares, decaps, ECO routing only its own nets, own
-checks and the spare list among the views) and `signoff/pending` has one row, the base's two A_BM pins.
+Release 1.1 is not made. The base of b453b42 is signed off with every rule (rec-4: "SIGNOFF PASS
+merope_rx: 29 passed"), and its digests are in `runs/layouts_1.1.txt` and its figures in
+`runs/signoff.csv`. The final revision's rows there are still release 1.0's. `signoff/pending` is
+empty.
 
 ## Open
 
-- Release 1.1: the base's electrical miss on `deint_bank0` `A_BM[54]` and `A_BM[55]` (0.6015 ns
-  against 0.5952 at slow, so-s11b), not yet traced; then the recording runs of both revisions with
-  every rule, and the release run in a later session. The final revision has had no sign-off run with
-  every rule on 1.1's flow, and the base's DRC, LVS, IR and power ran only on rec-2's earlier ECO.
-- A release's two steps take over 6 h (recording 3 h 49 min in rec-1, release 2 h 30 min in
-  release-5). Any change to a flow file needs both again.
-- Routing only the changed nets gave back little ECO time: the stage's detailed route of about 1,300
-  nets still takes 14 to 16 min, because the router's first passes cover the whole die, and two
-  antenna rounds add about 10 min each (base 2,373 s, final 2,607 s in s11b).
+- Release 1.1: the final revision's recording run with every rule (its sign-off in rec-4 was stopped,
+  about 100 min are needed after the base's), then the release run of both revisions in a later
+  session.
+- A release's two steps take over 6 h: the base's sign-off with the extra DRC rules alone took 5,533 s
+  of DRC in rec-4 (decaps and spares lengthen the deck). Any change to a flow file needs both again.
+- Routing only the changed nets gave back little ECO time: the stage took 2,870 s (base) and 2,900 s
+  (final) in rec-4, because the router's first passes cover the whole die, and two antenna rounds add
+  about 10 min each.
+- The ECO sets back 20 (base) and 45 (final) cells that it had sized, because legalization would move
+  them over 10 um; their nets keep the slew that the sizing was for (within the Liberty limits in
+  rec-4's base). Until b453b42 the set-back left such a cell upside down (rec-3).
 - Decap and spares: the base's empty spine takes decap at the share of the tiles it crosses; one
-  spare cluster of the base is spread over 92 x 114 um; new shift-hold delay cells are legalized up
-  to 143 um away, because decap leaves fewer free sites near the macro pin channels; 16 and 25 cells
-  sized for the slew limit are set back because they could not grow in place.
+  spare cluster of the base was spread over 92 x 114 um in s11a; new shift-hold delay cells are
+  legalized up to 86 um away in rec-4, because decap leaves fewer free sites near the macro pin
+  channels.
 - The flow reads the kit's stdcell Liberty (revision 0.1.4) and sign-off the platform's (0.1.3); on
   release-5's layout a flow session read +0.061 ns on the path where sign-off read +0.279. Not traced.
-- The tree stage's time is in its SRAM lead and host clock delay loops (5:07 and 4:04 of the base's
-  in release-5), not yet cut.
+- The tree stage's time is in its SRAM lead and host clock delay loops, not yet cut.
 - Sign-off's mutant run still counts one survivor, mutant 99 (`result_valid` inverted in the logic
   of `sym_rate`), because its own proof gives up. `make proof-mutant99` proves it equivalent at
   `llr_rate` and shows a counterexample for its control (`runs/mutants.rst`).
@@ -130,6 +133,6 @@ synthesized netlist, and the own checks on their bad cases. `make ci-flow` check
 endpoints, constraints that match nothing, macro placement and supply connections, and it runs
 `signoff run --early` on the placed database and `scripts/check_floorplan.py`, which must also
 reject a bad case. `.ci/run` installs what is missing and calls `make ci`. On a clean clone of
-fb77b11 with an empty HOME it printed "ci: 6 passed, 0 failed" after 876 s (run ci13; the commits
-after it change only documents, records and `signoff/pending`). The other make targets are listed in "Making
+711046c with HOME unset it printed "ci: 6 passed, 0 failed", its steps taking 1,467 s together (run
+ci14; the commits after it change only the ECO script, documents and records). The other make targets are listed in "Making
 a release" (`doc/releasing.rst`).
