@@ -50,8 +50,8 @@ Base revision (`merope_rx`):
 | Power on the workload | reported | 134.9 mW (pass, 4 of 4 items) | rec-1, release-5 | 135.77 mW (4 of 4 items) | rec-4 |
 | Electrical limits, clock-pin slew | Liberty and SDC, 150 ps at typical | met, 19 of 19 items, clocks 16 of 16 | rec-1, release-5 | met, 19 of 19 items, clocks 16 of 16 | rec-4 |
 | Equivalence, RTL, gate simulation, crossings | pass | pass (6, 6, 24 and 7 items) | rec-1, release-5 | pass (6, 6, 24 and 7 items) | rec-4 |
-| Own checks | pass | all pass and each fails on its bad case. Scan shift through 8 chains (16,560 flops), four-state run, utilization 50.15%, clock report at slow and fast (SRAM leads with means of 0.693 to 0.912 ns at slow, `fe_` registers -0.114 to -0.049 ns from the mean), hold cells (0 of 2,021 on macro inputs) | rec-1, release-5 | views and own checks of rec-4 (see runs/closure.rst, section "Host-link repair") | rec-4 |
-| Views | abstract, netlists, Liberty and SPEF at three corners, SDC | 13 files in `runs/views_release-5.txt` (manifest with SHA-256). rec-1's `runs/views_rec-1.txt` lists the same files but for the GDS's dates and the SPEF's `*DATE` line | rec-1, release-5 | built in rec-4, manifest not committed | rec-4 |
+| Own checks | pass | all pass and each fails on its bad case. Scan shift through 8 chains (16,560 flops), four-state run, utilization 50.15%, clock report at slow and fast (SRAM leads with means of 0.693 to 0.912 ns at slow, `fe_` registers -0.114 to -0.049 ns from the mean), hold cells (0 of 2,021 on macro inputs) | rec-1, release-5 | all pass and each fails on its bad case: four-state run, scan shift 16,594 flops in 8 chains (90 spare flops off the chains), utilization 50.51% with the spares, clock report at slow and fast (`fe_` registers -0.086 to +0.001 ns from the mean), hold cells 0 on macro inputs, spare check (90 clusters), decap report (77,346 decaps, 0.897 mm2, 2,469 pF) | rec-4 |
+| Views | abstract, netlists, Liberty and SPEF at three corners, SDC | 13 files in `runs/views_release-5.txt` (manifest with SHA-256). rec-1's `runs/views_rec-1.txt` lists the same files but for the GDS's dates and the SPEF's `*DATE` line | rec-1, release-5 | 14 files with the spare list, in `runs/views_rec-4.txt` | rec-4 |
 
 Final revision (`merope_rx_final`):
 
@@ -75,7 +75,7 @@ Final revision (`merope_rx_final`):
 | LVS | clean | clean, 12 of 12 (SRAMs as black boxes) | rec-1, release-5 | not measured: the recording run's sign-off of the final was stopped (rec-4) | none yet |
 | Static IR drop | 3% per rail | 0.11% (1.35 mV) on VDD, 0.12% (1.47 mV) on VSS | rec-1, release-5 | not measured: the recording run's sign-off of the final was stopped (rec-4) | none yet |
 | Own checks | pass | all pass. Scan shift through 8 chains (17,052 flops), four-state run, utilization 50.73%, clock report at slow and fast (SRAM leads with means of 0.617 to 0.926 ns at slow, `fe_` registers -0.136 to -0.076 ns from the mean), hold cells (1 of 1,630 on macro inputs) | rec-1, release-5 | all pass: four-state run, scan shift 17,086 flops in 8 chains, utilization 51.20%, clock report at slow and fast, hold cells 0 on macro inputs, spare check (119 clusters), decap report (78,560 decaps, 0.907 mm2, 2,494 pF) | rec-4 |
-| Views | as the base | 13 files in `runs/views_final_release-5.txt` (rec-1's in `runs/views_final_rec-1.txt`) | rec-1, release-5 | built, manifest not committed | rec-4 |
+| Views | as the base | 13 files in `runs/views_final_release-5.txt` (rec-1's in `runs/views_final_rec-1.txt`) | rec-1, release-5 | 14 files with the spare list, in `runs/views_final_rec-4.txt` | rec-4 |
 
 ## State
 
