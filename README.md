@@ -28,8 +28,8 @@ layouts (equal GDS and DEF digests) and read the same slack at every corner. A r
 where the figure needs every rule (DRC with the kit's extra rules) or was read from that run's
 reports. Release 1.1 adds spare clusters, decaps placed before detailed routing, an ECO that routes
 only the nets that it changes, and host out pins that hold an offered word until it is taken
-(e032915). Its column gives the recording run rec-4 (`make record` of b453b42 in a clean clone,
-`runs/closure.rst`, section "Host-link repair"). The base's sign-off there gave SIGNOFF PASS with every
+(e032915). Its column gives the recording run rec-4 (`make record` of b453b42 in the clean clone of
+rec-3, from the ECO on, `runs/closure.rst`, section "Host-link repair"). The base's sign-off there gave SIGNOFF PASS with every
 rule. The final's sign-off run was stopped before it ended, so its column has only flow figures.
 
 Base revision (`merope_rx`):
