@@ -884,3 +884,12 @@ produce the figure.
      - 0
      - 0 with the extra rules (base)
      - base "SIGNOFF PASS merope_rx: 29 passed", 135.77 mW, digests recorded; final's views and own checks pass, its sign-off stopped before it ended
+   * - rec-5
+     - ``make final-record-run`` then ``make final-layout-record`` of 8a4b00b in rec-3's clone, on the final layout that rec-4 built from b453b42
+     - final's sign-off with every rule
+     - final +0.481 (worst over modes at slow; rec-1 +0.263)
+     - 0
+     - final +0.064 fast (rec-1 +0.070)
+     - 0
+     - 0 with the extra rules (final)
+     - final "SIGNOFF PASS merope_rx_final: 30 passed", 136.87 mW, digests recorded

@@ -28,9 +28,10 @@ layouts (equal GDS and DEF digests) and read the same slack at every corner. A r
 where the figure needs every rule (DRC with the kit's extra rules) or was read from that run's
 reports. Release 1.1 adds spare clusters, decaps placed before detailed routing, an ECO that routes
 only the nets that it changes, and host out pins that hold an offered word until it is taken
-(e032915). Its column gives the recording run rec-4 (`make record` of b453b42 in the clean clone of
-rec-3, from the ECO on, `runs/closure.rst`, section "Host-link repair"). The base's sign-off there gave SIGNOFF PASS with every
-rule. The final's sign-off run was stopped before it ended, so its column has only flow figures.
+(e032915). Its columns give the recording runs of b453b42 (`runs/closure.rst`, section "Host-link
+repair"): rec-4 (`make record` in the clean clone of rec-3, from the ECO on), whose base sign-off gave
+SIGNOFF PASS with every rule, and rec-5 (`make final-record-run` in the same clone at 8a4b00b, on
+rec-4's final layout), whose final sign-off gave SIGNOFF PASS with every rule.
 
 Base revision (`merope_rx`):
 
@@ -55,25 +56,25 @@ Base revision (`merope_rx`):
 
 Final revision (`merope_rx_final`):
 
-| Target | Specification | Release 1.0 (17b789e) | Run | Release 1.1 candidate (b453b42, flow only) | Run |
+| Target | Specification | Release 1.0 (17b789e) | Run | Release 1.1 candidate (b453b42, recording runs) | Run |
 |---|---|---|---|---|---|
-| Bench, every base run with the bit clear and the estimator's directed runs | pass | 16 of 16 items | rec-1, release-5 | not measured: the recording run's sign-off of the final was stopped (rec-4) | none yet |
-| Cycles per iteration, sustained run | as the base | 517, 44,530 cycles | rec-1, release-5 bench | not measured: the recording run's sign-off of the final was stopped (rec-4) | none yet |
-| Coverage and mutants | 90% lines and branches, mutants 26 of 30 and 14 of 20 | coverage pass, 3 of 3 items. Mutants pass, 2 of 2 items, with the same survivor (mutant 99) | rec-1, release-5 | not measured: the recording run's sign-off of the final was stopped (rec-4) | none yet |
+| Bench, every base run with the bit clear and the estimator's directed runs | pass | 16 of 16 items | rec-1, release-5 | 16 of 16 items | rec-5 |
+| Cycles per iteration, sustained run | as the base | 517, 44,530 cycles | rec-1, release-5 bench | 517 from headers, run length 44,528 | rec-5 bench |
+| Coverage and mutants | 90% lines and branches, mutants 26 of 30 and 14 of 20 | coverage pass, 3 of 3 items. Mutants pass, 2 of 2 items, with the same survivor (mutant 99) | rec-1, release-5 | coverage 3 of 3 (98.9% lines, 97.8% branches), mutants 2 of 2 (30 of 30, control 19 of 20) with survivor 99 | rec-5 |
 | Synthesized size | <= 54% of the core | 76,928 cells (Yosys, sign-off's record counts 76,913), 50.73% of the core with the SRAMs (own utilization check) | rec-1, release-5 | 51.20% with the 119 spare clusters (21 dense), 50.78% without (own utilization check) | rec-4 |
-| Estimator in the spine | between the west and middle columns | 1,523 of 1,523 fenced cells, x 922.56 to 1,135.68 um, y 574.56 to 1,398.60 um | rec-1 (placement) | not measured: the recording run's sign-off of the final was stopped (rec-4) | none yet |
+| Estimator in the spine | between the west and middle columns | 1,523 of 1,523 fenced cells, x 922.56 to 1,135.68 um, y 574.56 to 1,398.60 um | rec-1 (placement) | 1,516 of 1,516 cells in the spine, x 922.08 to 1,136.16 um, y 820.26 to 1,406.16 um | rec-3 (placement, kept by rec-4) |
 | Global route | no overflow | 17 congested edges on the first pass, 0 on the second with less derating | rec-1 | 0 overflow after its passes | rec-4 |
 | Setup at each stage, slow | >= 0 before detailed routing | placement +0.220, tree +0.188, global route +0.066, routed -0.309 ns before the ECO and +0.490 after it (own extraction) | rec-1 | placement +0.298, tree +0.217, global route +0.102, routed +0.332 before the ECO and +0.672 after it (own extraction, hold +0.026 fast) | rec-3, rec-4 |
-| Setup, routed and extracted | WNS >= 0 | func +0.263 ns slow, +1.599 typical, +2.011 fast, shift +17.448, +18.173, +18.598 | rec-1, release-5 | not measured: the recording run's sign-off of the final was stopped (rec-4) | none yet |
-| Hold at every corner, both modes | >= 0 | func +0.102 ns slow, +0.102 typical, +0.070 fast, shift +0.193, +0.146, +0.070 | rec-1, release-5 | not measured: the recording run's sign-off of the final was stopped (rec-4) | none yet |
-| Routing and antenna | no overflow, marker, open or short, antenna clean | routing pass, 6 of 6 items, the ECO's route ended with 0 markers and no DRT-1231. Antenna 0 nets (1 ECO round), sign-off's check 1 of 1 | rec-1, release-5 | ECO route 1,221 nets, 2 antenna rounds | rec-4 |
-| Electrical limits, macros, grid, crossings, placement, structure | clean | pass (electrical 19 of 19, macros 15 of 15, grid 7 of 7, crossings 7 of 7) | rec-1, release-5 | not measured: the recording run's sign-off of the final was stopped (rec-4) | none yet |
-| Same outline and pins as the base | `[frozen]` pins, pin_order, outline | pass, 3 of 3, in each run against the base's routed database of that run | rec-1, release-5 | not measured: the recording run's sign-off of the final was stopped (rec-4) | none yet |
-| Clock-pin slew, equivalence, RTL, gate simulation | pass | pass (clocks 16 of 16, equiv 6, rtl 6, gatesim 24 items) | rec-1, release-5 | not measured: the recording run's sign-off of the final was stopped (rec-4) | none yet |
-| Power on the workload | reported | 135.3 mW (pass, 4 of 4 items) | rec-1, release-5 | not measured: the recording run's sign-off of the final was stopped (rec-4) | none yet |
-| DRC (kit deck with its extra rules) | no marker | 0 markers with the extra rules, 3 of 3 items (rec-1), and 3 of 3 without them at `--release` (release-5). Density not checked, SRAMs as black boxes | rec-1, release-5 | not measured: the recording run's sign-off of the final was stopped (rec-4) | none yet |
-| LVS | clean | clean, 12 of 12 (SRAMs as black boxes) | rec-1, release-5 | not measured: the recording run's sign-off of the final was stopped (rec-4) | none yet |
-| Static IR drop | 3% per rail | 0.11% (1.35 mV) on VDD, 0.12% (1.47 mV) on VSS | rec-1, release-5 | not measured: the recording run's sign-off of the final was stopped (rec-4) | none yet |
+| Setup, routed and extracted | WNS >= 0 | func +0.263 ns slow, +1.599 typical, +2.011 fast, shift +17.448, +18.173, +18.598 | rec-1, release-5 | func +0.481 ns slow, +1.640 typical, +2.037 fast, shift +17.490, +18.208, +18.629 | rec-5 |
+| Hold at every corner, both modes | >= 0 | func +0.102 ns slow, +0.102 typical, +0.070 fast, shift +0.193, +0.146, +0.070 | rec-1, release-5 | func +0.171 ns slow, +0.096 typical, +0.064 fast, shift +0.217, +0.128, +0.073 | rec-5 |
+| Routing and antenna | no overflow, marker, open or short, antenna clean | routing pass, 6 of 6 items, the ECO's route ended with 0 markers and no DRT-1231. Antenna 0 nets (1 ECO round), sign-off's check 1 of 1 | rec-1, release-5 | routing 6 of 6, ECO route 0 markers, 1,221 nets routed, 2 antenna rounds; antenna 1 of 1 | rec-4, rec-5 |
+| Electrical limits, macros, grid, crossings, placement, structure | clean | pass (electrical 19 of 19, macros 15 of 15, grid 7 of 7, crossings 7 of 7) | rec-1, release-5 | pass (electrical 19 of 19, macros 15 of 15, grid 7 of 7, crossings 7 of 7, placement 3 of 3, structure 7 of 7) | rec-5 |
+| Same outline and pins as the base | `[frozen]` pins, pin_order, outline | pass, 3 of 3, in each run against the base's routed database of that run | rec-1, release-5 | pass, 3 of 3, against rec-4's routed base | rec-5 |
+| Clock-pin slew, equivalence, RTL, gate simulation | pass | pass (clocks 16 of 16, equiv 6, rtl 6, gatesim 24 items) | rec-1, release-5 | pass (clocks 16 of 16, equiv 6, rtl 6, gatesim 24 items) | rec-5 |
+| Power on the workload | reported | 135.3 mW (pass, 4 of 4 items) | rec-1, release-5 | 136.87 mW (4 of 4 items) | rec-5 |
+| DRC (kit deck with its extra rules) | no marker | 0 markers with the extra rules, 3 of 3 items (rec-1), and 3 of 3 without them at `--release` (release-5). Density not checked, SRAMs as black boxes | rec-1, release-5 | 0 markers with the extra rules, 3 of 3 (4,950 s) | rec-5 |
+| LVS | clean | clean, 12 of 12 (SRAMs as black boxes) | rec-1, release-5 | clean, 12 of 12, decaps and spares in the layout | rec-5 |
+| Static IR drop | 3% per rail | 0.11% (1.35 mV) on VDD, 0.12% (1.47 mV) on VSS | rec-1, release-5 | 0.13% (1.61 mV) on VDD, 0.12% (1.48 mV) on VSS, 2 of 2 items | rec-5 |
 | Own checks | pass | all pass. Scan shift through 8 chains (17,052 flops), four-state run, utilization 50.73%, clock report at slow and fast (SRAM leads with means of 0.617 to 0.926 ns at slow, `fe_` registers -0.136 to -0.076 ns from the mean), hold cells (1 of 1,630 on macro inputs) | rec-1, release-5 | all pass: four-state run, scan shift 17,086 flops in 8 chains, utilization 51.20%, clock report at slow and fast, hold cells 0 on macro inputs, spare check (119 clusters), decap report (78,560 decaps, 0.907 mm2, 2,494 pF) | rec-4 |
 | Views | as the base | 13 files in `runs/views_final_release-5.txt` (rec-1's in `runs/views_final_rec-1.txt`) | rec-1, release-5 | 14 files with the spare list, in `runs/views_final_rec-4.txt` | rec-4 |
 
@@ -85,18 +86,17 @@ is in `runs/releases.rst` and its digests in `runs/layouts_1.0.txt`; "Making a r
 (`doc/releasing.rst`) describes the two steps. The figures of the 1.1 column come from b453b42. The
 block is flat, so its sign-off timing is its flat timing.
 
-Release 1.1 is not made. The base of b453b42 is signed off with every rule (rec-4: "SIGNOFF PASS
-merope_rx: 29 passed"), and its digests are in `runs/layouts_1.1.txt` and its figures in
-`runs/signoff.csv`. The final revision's rows there are still release 1.0's. `signoff/pending` is
-empty.
+Release 1.1 is not made. Both revisions of b453b42 are signed off with every rule: the base in
+rec-4 ("SIGNOFF PASS merope_rx: 29 passed") and the final in rec-5 ("SIGNOFF PASS merope_rx_final: 30
+passed"). Their digests are in `runs/layouts_1.1.txt` and their figures in `runs/signoff.csv`.
+`signoff/pending` is empty.
 
 ## Open
 
-- Release 1.1: the final revision's recording run with every rule (its sign-off in rec-4 was stopped,
-  about 100 min are needed after the base's), then the release run of both revisions in a later
-  session.
+- Release 1.1: the release run of both revisions (`make signoff` on a clean clone of the commit that
+  holds rec-4's and rec-5's records).
 - A release's two steps take over 6 h: the base's sign-off with the extra DRC rules alone took 5,533 s
-  of DRC in rec-4 (decaps and spares lengthen the deck). Any change to a flow file needs both again.
+  of DRC in rec-4 and the final's 4,950 s in rec-5 (decaps and spares lengthen the deck). Any change to a flow file needs both again.
 - Routing only the changed nets gave back little ECO time: the stage took 2,870 s (base) and 2,900 s
   (final) in rec-4, because the router's first passes cover the whole die, and two antenna rounds add
   about 10 min each.
