@@ -69,9 +69,20 @@ that also did: 17b789e, by its release run release-5 on the records of the recor
        rec-1's digests
      - 9,015 s (2:30:15)
      - **release 1.0**, against the recording runs rec-1
+   * - 05d4352
+     - release-6
+     - 2026-12-24 (08:12:35 UTC to 10:59:57 UTC)
+     - SIGNOFF PASS merope_rx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+       (``--release``); GDS and DEF equal to rec-4's digests
+     - SIGNOFF PASS merope_rx_final: 31 passed; not applicable: rebuilt, levels, faults
+       (``--release``; ``frozen`` against this run's base routed database); GDS and DEF equal to
+       rec-5's digests
+     - 10,042 s (2:47:22)
+     - **release 1.1**, against the recording runs rec-4 (base) and rec-5 (final)
 
 Recording runs (``make record``, ``--record`` with every rule; they write ``runs/signoff.csv`` and
-``runs/layouts.txt``, which the release run of a later commit compares with):
+the release's ``runs/layouts_<release>.txt``, ``runs/layouts.txt`` until release 1.0, which the
+release run of a later commit compares with):
 
 .. list-table::
    :header-rows: 1
@@ -90,6 +101,32 @@ Recording runs (``make record``, ``--record`` with every rule; they write ``runs
      - SIGNOFF PASS merope_rx_final: 29 passed; not applicable: lock, rebuilt, levels, faults, record
      - 13,744 s
      - release-5 of 17b789e, the commit that holds these records: both SIGNOFF PASS at
+       ``--release``, layouts equal
+   * - 4d1fe4d
+     - rec-2
+     - 2026-12-23
+     - SIGNOFF FAIL merope_rx (not signed off): 28 passed; failed: clocks
+     - no verdict: the final's chain was stopped in its ECO
+     - not kept (the build was copied in from a scratch run)
+     - none; the flow was changed after it
+   * - d3715d1
+     - rec-3
+     - 2026-12-24
+     - no verdict: stopped in DRC after grid, routing and LVS had failed on set-back cells left
+       upside down (fixed in b453b42)
+     - no verdict: its sign-off had not started
+     - stopped
+     - none; the ECO was changed after it
+   * - b453b42
+     - rec-4, then rec-5 (the final's sign-off, which rec-4 did not finish, run on rec-4's final
+       layout in the same clone at 8a4b00b)
+     - 2026-12-24
+     - SIGNOFF PASS merope_rx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+       (rec-4)
+     - SIGNOFF PASS merope_rx_final: 30 passed; not applicable: rebuilt, levels, faults, record
+       (rec-5)
+     - rec-4 9,384 s to the base's last step; rec-5 4,967 s
+     - release-6 of 05d4352, the commit that holds these records: both SIGNOFF PASS at
        ``--release``, layouts equal
 
 ``lock`` was not applicable in rec-1's clone, which lay outside the folder of the locked limits; it
@@ -163,13 +200,49 @@ were closed for release 1.0 (records in ``runs/closure.rst``):
   ``interference`` now ends with a frame-end overrun that fails on ``result_valid`` inverted at
   ``pass_done`` (89004d4).
 
-Release 1.1 (not yet made)
---------------------------
+Release 1.1
+-----------
 
-Release 1.1 adds spare clusters, decaps before detailed routing and an ECO that routes only the nets
-that it changes (``doc/plan.rst``). No recording run of its candidate has signed off yet: rec-2
-(``make record`` of 4d1fe4d, base only) ended "SIGNOFF FAIL merope_rx (not signed off): 28 passed;
-failed: clocks", and the flow of fb77b11 that mends it passed sign-off's timing and clock checks in
-both revisions but fails the base's electrical check on two SRAM pins (so-s11b, ``runs/closure.rst``,
-section "Release 1.1 candidate"). Its digests will go to ``runs/layouts_1.1.txt``; release 1.0's stay
-in ``runs/layouts_1.0.txt``.
+Release 1.1 adds spare clusters, decaps before detailed routing, an ECO that routes only the nets
+that it changes (``doc/plan.rst``), and host out pins that hold an offered word until it is taken
+(e032915, ``doc/interface.rst``, section "Host link"). Its candidate is b453b42. Both revisions of
+that commit are signed off with every rule: the base in rec-4 (``make record`` of b453b42 in rec-3's
+clone, from the ECO on) and the final in rec-5 (``make final-record-run`` and ``make
+final-layout-record`` in the same clone at 8a4b00b, on the final layout that rec-4 built; only the
+README and ``runs/`` changed after b453b42). The runs are described in ``runs/closure.rst``, section
+"Host-link repair: recording runs rec-3 and rec-4" and its part on rec-5. Their digests are in
+``runs/layouts_1.1.txt`` and their figures in ``runs/signoff.csv``; release 1.0's digests stay in
+``runs/layouts_1.0.txt``. Earlier recording runs of the candidate did not sign off: rec-2 (4d1fe4d,
+base only) failed ``clocks``, and rec-3 (d3715d1) failed grid, routing and LVS on cells that the ECO
+set back upside down.
+
+Release 1.1 is 05d4352, the commit that holds those records: its release run release-6 (``make
+signoff`` on a clean clone of 05d4352 beside the repository's checkout, empty build folder under
+``/var/cache``, 8 threads, both revisions) signed off both revisions at ``--release`` with ``lock``
+and ``record`` passing (``record`` 17 of 17 in each revision, against the rows of rec-4 and rec-5),
+and ``make layout-check`` and ``make final-layout-check`` found both revisions' GDS and DEF equal to
+the digests in ``runs/layouts_1.1.txt``. It built both revisions' views and ran their own checks,
+which passed. It took 10,042 s (2:47:22), within the 5 h target; a CI run (ci15, at nice 19) ran
+beside it from 0:28 to 1:41 into the run, through the place, tree, route and ECO stages, so the
+stage times of that part are not those of a machine with nothing else on it. Peak memory was 29.6 GB
+(the final's sign-off run). The run is described in ``runs/closure.rst``, section "Release run
+release-6 (05d4352): release 1.1", with its stage table in ``runs/release-6_stages.rst`` and its
+memory summary in ``runs/release-6_memory.rst``. The kit's extra DRC rules ran in rec-4 and rec-5 (0
+markers in both revisions); release-6, at the release bars, left them out, as ``signoff run
+--release`` does for a block of over 10,000 cells.
+
+The commits from b453b42 to 05d4352 change only the README and ``runs/``, and no flow file.
+
+Closed for release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Host out pins: an offered word holds until it is taken, and ``host_out_ready`` may wait for
+  ``host_out_valid`` (e032915; ``doc/interface.rst``, section "Host link"). The project's testbench
+  has a host whose ready follows valid by one cycle and checks in every run that an offered word holds;
+  both fail on release 1.0's RTL (``runs/bench.rst``, bench-8).
+- The recording step writes a layout's digests only when the run's report says SIGNOFF PASS
+  (8311270), and CI runs the final revision's mutants again.
+- Spare clusters, decaps placed before detailed routing, and an ECO that routes only the nets that it
+  changes and sets a set-back cell back with its orientation (b453b42).
+- ``signoff/pending`` is empty: the electrical row that release 1.1's candidates needed was narrowed
+  and then removed, since rec-4's base met electrical 19 of 19.

@@ -893,3 +893,21 @@ produce the figure.
      - 0
      - 0 with the extra rules (final)
      - final "SIGNOFF PASS merope_rx_final: 30 passed", 136.87 mW, digests recorded
+   * - ci15
+     - clean clone of 05d4352, ``.ci/run`` with HOME unset, at nice 19 beside the release run release-6
+     - CI
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - "ci: 6 passed, 0 failed", the steps 4,322 s together (function 252 s, flow 2,130 s, final-function 1,353 s with the final's mutants, final-early 579 s, own-check cases 7 s), slow beside release-6's route and ECO
+   * - release-6
+     - ``make signoff`` on a clean clone of 05d4352, empty build folder, 8 threads a chain, ci15 beside its place to ECO stages
+     - synthesis to sign-off at ``--release``, both revisions
+     - base +0.461, final +0.481 (equal to rec-4 and rec-5)
+     - 0
+     - base +0.076 fast, final +0.064 fast
+     - 0
+     - 3 of 3 without the extra rules
+     - "SIGNOFF PASS merope_rx: 30 passed", "SIGNOFF PASS merope_rx_final: 31 passed", GDS and DEF equal to the recorded digests, 10,042 s: release 1.1
