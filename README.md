@@ -115,6 +115,9 @@ the 1.1 columns come from the layouts of b453b42, which 05d4352 builds unchanged
   channels.
 - The flow reads the kit's stdcell Liberty (revision 0.1.4) and sign-off the platform's (0.1.3); on
   release-5's layout a flow session read +0.061 ns on the path where sign-off read +0.279. Not traced.
+- Not traced in release 1.1 (`runs/closure.rst`, rec-4 and rec-5): the base's IR drop rising from
+  0.10% to 0.17%, why release 1.0's worst base path left the three worst, and the final's hold at
+  fast and typical falling 6 ps below release 1.0's (+0.064 and +0.096 ns, all met).
 - The tree stage's time is in its SRAM lead and host clock delay loops, not yet cut.
 - Sign-off's mutant run still counts one survivor, mutant 99 (`result_valid` inverted in the logic
   of `sym_rate`), because its own proof gives up. `make proof-mutant99` proves it equivalent at
