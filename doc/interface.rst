@@ -361,7 +361,9 @@ readback then starts at once, and each tap and decision entry may come from befo
 those passes (see Conflicting requests).
 
 Packets leave whole. The arbiter alternates between codeword and readback packets when both wait, and
-a readback packet does not interleave with a codeword packet.
+a readback packet does not interleave with a codeword packet. A codeword packet waits from the end of
+its parity check, which starts when the previous codeword packet has left the decoder and takes about
+one iteration of its code, so two readback packets can come between two codeword packets.
 
 
 Conflicting requests
@@ -402,7 +404,7 @@ Requests meet in the following places. The outcome is fixed unless the order is 
      - Takes effect at its next frame start, where the channel becomes UNLOCKED and ignores its
        samples. No partial codeword exists at that point.
    * - Readback request and codeword packet
-     - Whole packets, round robin. The order between them is free.
+     - Whole packets, alternating when both wait (Readback packets).
    * - Probe ends of several channels close together
      - Corrections leave one per cycle in probe-end order.
 
