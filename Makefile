@@ -177,7 +177,7 @@ record-run:
 
 # Each release keeps its digests in a file of its own, so that a later release can show that its start is the
 # released layout.
-RELEASE       ?= 1.1
+RELEASE       ?= 1.2
 LAYOUT_RECORD ?= runs/layouts_$(RELEASE).txt
 RECORD_RUN    ?= make record
 layout-check:

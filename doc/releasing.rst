@@ -9,7 +9,11 @@ revision's verdict line from both, the wall time and the date.
 A release takes two steps on the same flow files. The recording runs sign off both revisions with every
 rule and record their figures and layouts. The release run then builds both revisions again from the
 sources and must give the same layouts and, at the release bars, the same figures. A change to any flow
-file needs new recording runs and a new release run.
+file needs new recording runs and a new release run. A release whose change leaves unchanged every file
+that the stages, the views, the own checks and the sign-off configurations read (a change to
+``doc/interface.rst`` alone, say) keeps the recording runs of the release before it: its
+``runs/layouts_<release>.txt`` repeats their digests and names the runs that recorded them, and its
+release run must again build those layouts and give those figures.
 
 
 Recording runs
@@ -24,7 +28,7 @@ date) and then, for each revision:
 
 The runs write the recorded figures to ``runs/signoff.csv``. For each revision whose verdict is SIGNOFF
 PASS they also write the digests of its GDS and DEF to the release's own file,
-``runs/layouts_<release>.txt`` (``RELEASE`` in the Makefile, 1.1 now). Both files are committed,
+``runs/layouts_<release>.txt`` (``RELEASE`` in the Makefile, 1.2 now). Both files are committed,
 and the release run is made from the commit that holds them.
 
 
