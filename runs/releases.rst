@@ -79,6 +79,16 @@ that also did: 17b789e, by its release run release-5 on the records of the recor
        rec-5's digests
      - 10,042 s (2:47:22)
      - **release 1.1**, against the recording runs rec-4 (base) and rec-5 (final)
+   * - 351a4af
+     - release-7
+     - 2026-12-24 (15:45:44 UTC to 19:15:22 UTC)
+     - SIGNOFF PASS merope_rx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+       (``--release``); GDS and DEF equal to rec-4's digests
+     - SIGNOFF PASS merope_rx_final: 31 passed; not applicable: rebuilt, levels, faults
+       (``--release``; ``frozen`` against this run's base routed database); GDS and DEF equal to
+       rec-5's digests
+     - 12,578 s (3:29:37)
+     - **release 1.2**, against the recording runs rec-4 (base) and rec-5 (final), kept from 1.1
 
 Recording runs (``make record``, ``--record`` with every rule; they write ``runs/signoff.csv`` and
 the release's ``runs/layouts_<release>.txt``, ``runs/layouts.txt`` until release 1.0, which the
@@ -127,7 +137,8 @@ release run of a later commit compares with):
        (rec-5)
      - rec-4 9,384 s to the base's last step; rec-5 4,967 s
      - release-6 of 05d4352, the commit that holds these records: both SIGNOFF PASS at
-       ``--release``, layouts equal
+       ``--release``, layouts equal; and release-7 of 351a4af (release 1.2), whose change no stage
+       or sign-off reads: both SIGNOFF PASS at ``--release``, layouts equal
 
 ``lock`` was not applicable in rec-1's clone, which lay outside the folder of the locked limits; it
 passed for both configurations in run lock-1, and in release-5, whose clone lay beside the repository's
@@ -246,3 +257,44 @@ Closed for release 1.1
   changes and sets a set-back cell back with its orientation (b453b42).
 - ``signoff/pending`` is empty: the electrical row that release 1.1's candidates needed was narrowed
   and then removed, since rec-4's base met electrical 19 of 19.
+
+Release 1.2
+-----------
+
+Release 1.2 changes the interface document only. ``doc/interface.rst`` now says, in section "Readback
+packets", when a decoded codeword's packet starts to wait at the arbiter: from the end of its parity
+check, which starts when the previous codeword packet has left the decoder and takes about one
+iteration of its code, so two readback packets can come between two codeword packets. The row
+"Readback request and codeword packet" of "Conflicting requests" says that the packets alternate
+when both wait, where it said round robin with a free order. ``eco/final.patch`` carries the same text
+(772d35d). The design and its behaviour are those of release 1.1.
+
+No stage, view, own check or sign-off configuration reads ``doc/interface.rst`` (the sign-off's
+specification is ``doc/plan.rst``), and the final revision's patched copy differs from release 1.1's
+in that file only (``diff -r`` of the two copies). Release 1.2 therefore keeps release 1.1's recording
+runs, rec-4 (base) and rec-5 (final), as "Making a release" (``doc/releasing.rst``) now allows for such a
+change: ``runs/layouts_1.2.txt`` repeats their digests, written again by ``scripts/layout_digest.py``
+from rec-4's GDS and DEF of both revisions, and ``runs/signoff.csv`` is unchanged. No new recording run
+was made, so the kit's extra DRC rules did not run again on these layouts; their 0 markers are rec-4's
+and rec-5's, on layouts whose digests release-7 found equal.
+
+Release 1.2 is 351a4af: its release run release-7 (``make signoff`` on a clean clone of 351a4af beside
+the repository's checkout, empty build folder under ``/var/cache``, 8 threads, both revisions, nothing
+else running) signed off both revisions at ``--release`` with ``lock`` and ``record`` passing
+(``record`` 17 of 17 in each revision), and ``make layout-check`` and ``make final-layout-check`` found
+both revisions' GDS and DEF equal to the digests in ``runs/layouts_1.2.txt``. Every figure of both
+revisions' sign-off reports equals release-6's but the RTL simulation's wall time. It built both
+revisions' views and ran their own checks, which passed. It took 12,578 s (3:29:37), within the 5 h
+target, 42 min more than release-6 with every step slower (not traced). Peak memory was 29.8 GB (the
+final's sign-off run). The run is described in ``runs/closure.rst``, section "Release run release-7
+(351a4af): release 1.2", with its stage table in ``runs/release-7_stages.rst`` and its memory summary in
+``runs/release-7_memory.rst``.
+
+The commits from 05d4352 to 351a4af change ``doc/interface.rst``, its hunks in ``eco/final.patch``,
+``doc/releasing.rst``, ``RELEASE`` in the Makefile, the README and ``runs/``, and no flow file.
+
+Closed for release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The interface document states when a codeword packet waits at the arbiter, in "Readback packets",
+  and the row of "Conflicting requests" agrees with it (772d35d), in both revisions' text.

@@ -911,3 +911,21 @@ produce the figure.
      - 0
      - 3 of 3 without the extra rules
      - "SIGNOFF PASS merope_rx: 30 passed", "SIGNOFF PASS merope_rx_final: 31 passed", GDS and DEF equal to the recorded digests, 10,042 s: release 1.1
+   * - ci16
+     - clean clone of 351a4af, ``.ci/run`` with HOME unset, alone on the machine
+     - CI
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - "ci: 6 passed, 0 failed", 1,934 s (function 312 s, flow 1,028 s, final-function 393 s, final-early 193 s, own-check cases 7 s)
+   * - release-7
+     - ``make signoff`` on a clean clone of 351a4af, empty build folder, 8 threads a chain, nothing beside it
+     - synthesis to sign-off at ``--release``, both revisions
+     - base +0.461, final +0.481 (equal to release-6)
+     - 0
+     - base +0.076 fast, final +0.064 fast
+     - 0
+     - 3 of 3 without the extra rules
+     - "SIGNOFF PASS merope_rx: 30 passed", "SIGNOFF PASS merope_rx_final: 31 passed", GDS and DEF equal to the recorded digests, every report figure equal to release-6's, 12,578 s: release 1.2

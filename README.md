@@ -13,8 +13,9 @@ base's sources in `build/final_rev/src`).
 
 ![Routed layout of the base](runs/routed_small.png)
 
-The picture shows the routed base of release 1.1 (05d4352, whose layout rec-4 and release-6 built
-from the same flow files as b453b42; the two runs' pictures are byte for byte equal). The
+The picture shows the routed base of releases 1.1 (05d4352) and 1.2 (351a4af), whose layout rec-4,
+release-6 and release-7 built from the same flow files as b453b42; the three runs' pictures are byte
+for byte equal. The
 spine between the west and middle columns holds the estimator in the final revision. The full-size
 pictures are `runs/routed.png` and `runs/routed_final.png`, and `runs/decap.png` and
 `runs/decap_final.png` show where the decaps (blue) and spare clusters (red) sit. Release 1.0's
@@ -36,7 +37,13 @@ final-record-run` in the same clone at 8a4b00b, on rec-4's final layout), whose 
 SIGNOFF PASS with every rule; and the release run release-6 (`make signoff` on a clean clone of
 05d4352, `--release`), which built the same layouts (equal GDS and DEF digests) and read the same
 slack at every corner. A row names rec-4 or rec-5 alone where the figure needs every rule or was read
-from that run's reports, and rec-3 where it comes from flow stages that rec-4 kept.
+from that run's reports, and rec-3 where it comes from flow stages that rec-4 kept. Release 1.2 is
+commit 351a4af. It changes only `doc/interface.rst` (section "Readback packets" and the row "Readback
+request and codeword packet" of "Conflicting requests") and the same text in `eco/final.patch`, which
+no stage, view, own check or sign-off configuration reads. It keeps rec-4 and rec-5 as its recording
+runs, and the 1.1 columns hold for it: its release run release-7 (`make signoff` on a clean clone of
+351a4af, `--release`) built the same layouts (equal GDS and DEF digests) and gave every figure of
+release-6's sign-off reports again, all but the simulation's wall time.
 
 Base revision (`merope_rx`):
 
@@ -97,11 +104,21 @@ and at `--release` in the release run release-6 (10,042 s; "SIGNOFF PASS merope_
 "SIGNOFF PASS merope_rx_final: 31 passed"; GDS and DEF equal to the recorded digests). The figures of
 the 1.1 columns come from the layouts of b453b42, which 05d4352 builds unchanged. Its record is in
 `runs/releases.rst`, its digests in `runs/layouts_1.1.txt` and its figures in `runs/signoff.csv`.
-`signoff/pending` is empty.
+
+Release 1.2 (351a4af) changes only the interface document's text on when a codeword packet waits at
+the arbiter (`doc/interface.rst`, "Readback packets" and "Conflicting requests", in both revisions).
+It keeps rec-4 and rec-5 as its recording runs, since nothing that the stages or the sign-off read
+changed, and no new recording run was made. Its release run release-7 (12,578 s, nothing beside it)
+gave "SIGNOFF PASS merope_rx: 30 passed" and "SIGNOFF PASS merope_rx_final: 31 passed" at
+`--release`, GDS and DEF equal to the digests in `runs/layouts_1.2.txt`, and every figure of
+release-6's sign-off reports again (`runs/releases.rst`, section "Release 1.2"; views in
+`runs/views_release-7.txt` and `runs/views_final_release-7.txt`). The figures above are therefore
+those of 351a4af too. `signoff/pending` is empty.
 
 ## Open
 
-- A release's two steps take over 6 h: the base's sign-off with the extra DRC rules alone took 5,533 s
+- A release's two steps take over 6 h (release-7 alone took 3:29:37, every step slower than in
+  release-6 on the same layouts, not traced): the base's sign-off with the extra DRC rules alone took 5,533 s
   of DRC in rec-4 and the final's 4,950 s in rec-5 (decaps and spares lengthen the deck). Any change to a flow file needs both again.
 - Routing only the changed nets gave back little ECO time: the stage took 2,870 s (base) and 2,900 s
   (final) in rec-4, because the router's first passes cover the whole die, and two antenna rounds add
@@ -142,6 +159,6 @@ synthesized netlist, and the own checks on their bad cases. `make ci-flow` check
 endpoints, constraints that match nothing, macro placement and supply connections, and it runs
 `signoff run --early` on the placed database and `scripts/check_floorplan.py`, which must also
 reject a bad case. `.ci/run` installs what is missing and calls `make ci`. On a clean clone of
-05d4352 with HOME unset it printed "ci: 6 passed, 0 failed" (run ci15, at nice 19 beside a release
-run, so its 4,322 s are no measure; ci14 on 711046c, alone on the machine, took 1,467 s). The other make targets are listed in "Making
+351a4af with HOME unset it printed "ci: 6 passed, 0 failed" in 1,934 s, alone on the machine (run
+ci16). The other make targets are listed in "Making
 a release" (`doc/releasing.rst`).
